@@ -1,0 +1,451 @@
+Nannygai-ACQ specification
+==========================
+
+Nannygai-ACQ is the snapshot acquisition engine for the Galileo E1-C pilot
+signal. It captures 8 ms of 2-bit complex samples at 4.096 Msps and, for each
+of up to 16 satellites, searches a range of 62.5 Hz Doppler bins under both
+secondary-code sign hypotheses with a 16,384-point FFT correlation. It reports
+the eight strongest code-phase candidates of each satellite on a result
+stream. The block is flat, on ASAP7, with 14 SRAM macros and about 50,000
+standard cells, clocked at 1.024 GHz (976.5625 ps, 250 times the sample rate).
+
+Revision A0 is closed with spare cells placed. Revision B0 changes two
+functions through metal and vias only (see `Revisions`_).
+
+The ports, registers and result words are given in the interface
+specification. This document gives the processing, the numeric formats that
+the bit-exact model and the RTL share, and the physical plan.
+
+Processing sequence
+-------------------
+
+1. After each core reset the twiddle generator fills the twiddle table and
+   sets ``TABLE_READY``. A search waits for it.
+2. The host writes each satellite's 4,092-chip primary code into the code
+   store over the register port.
+3. A trigger starts a capture at the next sample strobe. 2,048 strobe words
+   (32,768 samples) are written, the first code period into capture macro 0
+   and the second into capture macro 1. The time counter value that arrives
+   with the first captured strobe is the capture tag. A trigger while a
+   capture or search is busy is ignored.
+4. When the capture ends (and the table is ready) the search starts. For each
+   enabled satellite, in ascending index:
+
+   a. The replica generator writes 16,384 replica samples into the work
+      banks. The forward transform follows. A store pass then reads the
+      result, conjugates and quantizes it to 4-bit I and Q, and writes it to
+      the replica spectrum macros.
+   b. For each Doppler bin b from ``BIN_FIRST`` to ``BIN_FIRST + BIN_COUNT -
+      1``, and for each hypothesis h = +1 then h = -1: the load phase folds
+      and wipes the capture into the work banks, the forward transform runs
+      with the spectrum multiplication in its last pass, and the inverse
+      transform runs with its last pass feeding the detector.
+   c. The side-peak resolver corrects the candidate list, the threshold
+      against the noise floor is applied, and 18 result words leave on the
+      result stream. The next satellite starts only when all of them have
+      been accepted.
+
+Number formats
+--------------
+
+All rounding below is round half up: ``rnd(v, s) = (v + 2**(s-1)) >> s``
+with an arithmetic shift, and ``rnd(v, 0) = v``. ``bitlen(m)`` is the number
+of bits of the non-negative integer m (``bitlen(0) = 0``).
+
+Samples
+~~~~~~~
+
+A sample is a 2-bit I code and a 2-bit Q code. Code c stands for the value
+``2c - 3`` (-3, -1, +1, +3). In a 64-bit strobe word, sample j (j = 0 is the
+earliest) sits at bits ``[4j+3:4j]``, with I at ``[4j+3:4j+2]`` and Q at
+``[4j+1:4j]``. Capture sample n (0 to 32,767) is sample ``n mod 16`` of
+strobe word ``n / 16``.
+
+Replica
+~~~~~~~
+
+Code chip c (0 to 4,091) of satellite s is bit ``c mod 256`` of code store
+word ``16s + c / 256``. A bit of 0 stands for +1 and a bit of 1 for -1.
+Replica sample k (0 to 16,383) lies in chip ``floor(k*1023/4096)`` and
+half-chip ``floor(k*1023/2048)``. The BOC(1,1) subcarrier is +1 on even
+half-chips and -1 on odd ones. The replica point is ``I = 64 * code *
+subcarrier``, ``Q = 0``.
+
+Fold and carrier wipe-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For bin b (signed 8 bits) and hypothesis h, point n (0 to 16,383) is formed
+from capture samples ``x[n]`` and ``x[n+16384]``:
+
+* fold: ``f = x[n] + h * rot(x[n+16384])``, where ``rot`` multiplies by
+  ``(-j)**(b mod 4)``, because the second period starts ``b/4`` turns later
+  in carrier phase. The components of f lie in -6 to +6.
+* carrier phase: ``phi = (b * n) mod 65536`` and ``q = phi >> 10``.
+* carrier table: ``c = floor(7*cos(2*pi*q/64) + 0.5)`` and
+  ``s = floor(7*sin(2*pi*q/64) + 0.5)``.
+* wipe: ``I = fI*c + fQ*s`` and ``Q = fQ*c - fI*s`` (multiplication by
+  ``exp(-j*2*pi*phi/65536)``). Both lie in -84 to +84.
+
+Work banks
+~~~~~~~~~~
+
+A point is 8-bit I and 8-bit Q, two's complement. Point i (0 to 16,383) lies
+in word ``w = i / 8`` at bits ``[16(i mod 8)+15 : 16(i mod 8)]``, I in the
+upper byte. Word w is held in bank ``w mod 8`` at address ``w / 8``.
+
+Transforms
+~~~~~~~~~~
+
+Both transforms are radix-4, in place, with seven passes. ``W = exp(-j*2*pi/
+16384)``.
+
+* Forward pass p (0 to 6), decimation in frequency, stride ``S = 4**(6-p)``.
+  For each block base B (a multiple of 4S) and offset m (0 to S-1), with
+  ``a, b, c, d`` the points at ``B+m``, ``+S``, ``+2S``, ``+3S`` and
+  ``k = m * 4**p``::
+
+      y0 = a + b + c + d
+      y1 = (a - jb - c + jd) * W**k
+      y2 = (a - b + c - d) * W**2k
+      y3 = (a + jb - c - jd) * W**3k
+
+* Inverse pass p (0 to 6), decimation in time, stride ``S = 4**p`` and
+  ``k = m * 4**(6-p)``, with ``b' = b * conj(W**k)``, ``c' = c *
+  conj(W**2k)``, ``d' = d * conj(W**3k)``::
+
+      y0 = a + b' + c' + d'
+      y1 = a + jb' - c' - jd'
+      y2 = a - b' + c' - d'
+      y3 = a - jb' - c' + jd'
+
+The forward transform leaves spectrum index ``digitrev4(i)`` at point i, and
+the inverse transform takes that order back to natural order.
+
+Butterflies run in this order: block bases ascending, then offsets ascending.
+Twiddle products are exact; the sums and products are kept at full precision,
+and each output component is ``rnd(v, 17 + s)`` for a product with a twiddle
+(17 fraction bits) and ``rnd(v, s)`` for an output without one. When k = 0
+the twiddle is exactly 1 and the product is not rounded twice.
+
+Block floating point. Let M be the largest ``|I|`` or ``|Q|`` written by the
+step before a pass (the load phase, or the previous pass, after the spectrum
+multiplication where there is one). The pass shift is ``s = max(0, bitlen(M)
+- 4)``. Every output then fits in 8 bits, because a radix-4 butterfly grows a
+component by at most ``4*sqrt(2)``. The block exponent E of a bin is the sum
+of the 14 pass shifts of its forward and inverse transforms.
+
+Twiddles
+~~~~~~~~
+
+The twiddle table holds entry ``T[k] = (C, S)`` for k = 0 to 2,047, as two
+19-bit two's complement numbers with 17 fraction bits
+(``C ~ 2**17 * cos(2*pi*k/16384)``), in bits ``[37:19]`` and ``[18:0]`` of
+the 39-bit word (bit 38 is 0).
+
+The twiddle generator computes each entry by CORDIC in rotation mode:
+
+* angle unit ``2**-26`` turn, so ``z0 = k << 12``.
+* constants ``A[i] = floor(atan(2**-i) / (2*pi) * 2**26 + 0.5)`` for i = 0
+  to 19.
+* ``x0 = floor(0.6072529350088813 * 2**21 + 0.5)``, ``y0 = 0``.
+* 20 iterations i = 0 to 19: if ``z >= 0`` then ``x, y, z = x - (y >> i),
+  y + (x >> i), z - A[i]``, else ``x, y, z = x + (y >> i), y - (x >> i),
+  z + A[i]`` (arithmetic shifts).
+* ``C = rnd(x, 4)``, ``S = rnd(y, 4)``.
+
+The generated table is within 2 LSB of ``2**17 * cos`` and ``2**17 * sin``
+for every k (checked by the model's tests).
+
+The lookup for ``0 <= k < 4096`` gives ``W**k = Wr + j*Wi``:
+
+* k < 2048: ``Wr = C[k]``, ``Wi = -S[k]``.
+* k = 2048: ``Wr = 92682``, ``Wi = -92682``.
+* k > 2048: with ``k' = 4096 - k``, ``Wr = S[k']``, ``Wi = -C[k']``.
+
+``W**2k = cmul(W**k, W**k)`` and ``W**3k = cmul(W**2k, W**k)``, where
+``cmul`` rounds each component of the exact product with ``rnd(v, 17)``.
+The inverse uses the conjugates of these three values.
+
+Replica spectrum
+~~~~~~~~~~~~~~~~
+
+After the replica's forward transform, with M the largest component written
+by its last pass and ``q = max(0, bitlen(M) - 3)``, each point becomes
+``R = (clamp(rnd(I, q)), -clamp(rnd(Q, q)))``, clamped to -7 to +7. Point i
+of the replica spectrum is held in macro ``i / 8192``, word ``(i mod 8192) /
+32``, bits ``[8(i mod 32)+7 : 8(i mod 32)]``, R's I in the upper nibble.
+
+Spectrum multiplication
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the last forward pass, whose twiddles are all 1, each butterfly output Y
+(already scaled) at point i becomes ``Z = Y * R[i]`` with each component
+``rnd(v, 4)``. The components of Z lie in -80 to +80.
+
+Detector
+~~~~~~~~
+
+The last inverse pass produces, for m = 0 to 4,095 in order, the correlation
+at code phases ``4096q + m`` in lane q (q = 0 to 3). It is not written back.
+
+* Power ``P = I*I + Q*Q`` (15 bits). The power exponent of the bin is ``X =
+  2E``.
+* Key of a power: 0 if P = 0, else a 7-bit exponent ``X + lz + 14`` above a
+  15-bit mantissa ``P << (14 - lz)``, where lz is the position of P's leading
+  one. Comparing keys as 22-bit integers compares ``P * 2**X`` exactly.
+* Lane windows. Each lane holds its first eight powers. After its own 4,096
+  powers it is fed the next lane's first eight (lane 3 is followed by lane
+  0), so that it evaluates the centers m = 4 to 4,099. A center at lane
+  position m stands for code phase ``(4096q + m) mod 16384``, and every
+  phase is evaluated exactly once.
+* A center is a local maximum when ``P(n) > P(n-1)`` and ``P(n) >= P(n+1)``.
+* Of the lanes' local maxima in one cycle, the one with the largest key is
+  kept, and on equal keys the one with the lowest code phase.
+* Insertion. The list holds at most eight entries in descending order. The
+  kept candidate is compared with each listed entry as ``{key, tie, ~phase}``
+  against ``{key, 0, ~phase}`` (22 + 1 + 14 bits). It is inserted ahead of
+  the first listed entry that it strictly exceeds, or at the end of a list
+  that is not full, and the last entry drops off a full list. The tie bit is
+  1 in A0, so a new candidate equal in key to a listed one goes ahead of it.
+* Each entry holds its key, its power P, code phase, bin, hypothesis, X, and
+  the powers at phases ``n-4``, ``n-2``, ``n+2`` and ``n+4``.
+* The list is cleared when a satellite starts and is kept across its bins and
+  hypotheses.
+* Noise floor. For each bin and hypothesis, ``F`` is the sum of its 16,384
+  powers. Its floor key has the exponent ``X + lz(F)`` and the 15 bits of F
+  from its leading one down as mantissa (truncated, and 0 if F = 0). The
+  satellite's floor is the smallest floor key over its bins and hypotheses.
+  The floor key is therefore the mean power on the key's scale.
+
+Resolver and threshold
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the satellite's last bin, each valid entry, in list order, is checked
+for a BOC side peak:
+
+* if ``P(n+2) > P(n)`` and ``P(n+2) >= P(n-2)``, it moves to ``n+2``: power
+  ``P(n+2)``, neighbors ``n-4 -> P(n-2)``, ``n-2 -> P(n)``, ``n+2 -> P(n+4)``,
+  ``n+4 -> 0``.
+* else if ``P(n-2) > P(n)``, it moves to ``n-2``: power ``P(n-2)``,
+  neighbors ``n-4 -> 0``, ``n-2 -> P(n-4)``, ``n+2 -> P(n)``, ``n+4 ->
+  P(n+2)``.
+
+Phases are taken modulo 16,384 and the key is formed again from the new
+power and the entry's X. The list is then sorted by key, descending, keeping
+list order among equal keys, and an entry whose phase equals that of an
+entry ahead of it is removed. Removed entries leave invalid slots at the end.
+
+An entry is detected when its key exceeds the floor key with ``THRESHOLD``
+added to its exponent (saturating at 127).
+
+Cycle budget
+------------
+
+At POINTS_PER_CYCLE = 4 one radix-4 butterfly completes per cycle. A bank word
+holds 8 points, so a pass moves 2,048 words in and 2,048 words out, and the
+bank interface alternates one word read and one word write every cycle. At
+most one bank is accessed in any cycle, so no bank schedule can conflict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase of one bin and hypothesis
+     - cycles
+   * - load, fold and wipe at 8 points per cycle
+     - 2,048
+   * - forward transform, 7 passes of 4,096
+     - 28,672
+   * - inverse transform with detection, 7 passes
+     - 28,672
+   * - pass turnaround, at most 40 for each of 14 passes
+     - 560
+   * - detector seam windows and drain
+     - about 20
+   * - total, against the limit of 64,000
+     - about 59,970
+
+POINTS_PER_CYCLE is a parameter of the top. Only 4 is implemented; 2 and 8
+stop elaboration. The limit scales as ``64000 * 4 / POINTS_PER_CYCLE``.
+
+The replica of each satellite adds 2,048 load cycles, one forward transform
+and a 2,048-cycle store pass, once per satellite.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - sample_port
+     - input registers for samples and time counter, three-stage forward path
+   * - capture
+     - trigger, capture tag, capture macro writes and load-phase reads
+   * - code_store
+     - code store macro and its load path from the registers
+   * - replica_gen
+     - code and BOC(1,1) subcarrier at 8 samples per cycle
+   * - wipe_fold
+     - fold across periods with the hypothesis sign, carrier wipe-off
+   * - fft_control
+     - pass sequencer, addresses, bank schedule, block exponent
+   * - bank_crossbar
+     - work bank interface, read and write word assembly, pipelined crossbar
+   * - butterfly
+     - radix-4 butterfly, twiddle multiplication, block floating-point scaling
+   * - twiddle
+     - table generator, lookup, octant folding, W**2k and W**3k
+   * - spectrum_multiplier
+     - replica spectrum store and multiplication
+   * - detector
+     - powers, noise floor, lane windows, candidate insertion loop
+   * - peak_resolver
+     - BOC side-peak correction, re-sort, duplicate merge, threshold
+   * - result_stream
+     - result words and valid/ready handshake
+   * - search_control
+     - satellites, bins and hypotheses, busy state, cycle counter
+   * - control_registers
+     - register map in the core domain
+   * - register_bridge
+     - four-phase port, handshake crossing to the core domain
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers:
+``sram_capture``, ``sram_bank``, ``sram_spectrum``, ``sram_code``,
+``sram_twiddle``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. Every macro
+output is registered beside its pins before any logic.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - organization
+   * - capture
+     - fakeram7_2048x39
+     - 2
+     - one code period each, 8 samples (bits 31:0) a word
+   * - FFT work banks
+     - fakeram_256x128
+     - 8
+     - 8 points of 8-bit I and Q a word
+   * - replica spectrum
+     - fakeram7_256x256
+     - 2
+     - 32 points of 4-bit I and Q a word
+   * - code store
+     - fakeram7_256x256
+     - 1
+     - 16 words per satellite
+   * - twiddles
+     - fakeram7_2048x39
+     - 1
+     - eighth-wave cosine and sine, 19 bits each
+
+The macros are single-port, with all pins on one long edge on M4 and one
+typical Liberty view. Timing on them carries a 10% derate, and figures that
+rest on their views are estimates.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - core
+     - clk_core
+     - 976.5625 ps
+     - 10 ns
+   * - register port
+     - clk_reg
+     - 7.8125 ns, asynchronous to clk_core
+     - 10 ns
+
+Uncertainty is 30 ps for setup and 8 ps for hold in every mode, with 5% OCV
+on cells and nets and 10% on the macros. Each domain has its own active-low
+reset port, synchronized in two stages by reset_sync and used as a
+synchronous reset, because ASAP7 scan flops have no asynchronous reset. In
+test_mode the synchronizers are bypassed. Full scan uses SDFHx1, which has
+only QN, so chains invert. Chains never mix clocks. Clock gates (ICGx1 behind
+clock_gate) have SE on scan_en and are enabled while their domain is in
+reset, so that every gated flop sees the synchronous reset.
+
+The register bridge passes a request level from clk_reg to clk_core through
+sync_2ff and returns an acknowledge level the same way. Address, write data
+and read data are held while their level is up, so they cross as qualified
+data.
+
+Floorplan
+---------
+
+The outline is 1.3:1, long side east-west, at 53% starting utilization
+(standard-cell area after scan insertion plus macro area, over the core
+area). The macros take 29,776 um2 (8 x 1,404.5 for the banks, 3 x 3,387.0
+for the 2048x39 macros and 3 x 2,793.0 for the 256x256 macros). With an
+estimated 7,800 um2 of cells the core is about 71,000 um2, 304 by 234 um.
+The two bank rows (2 x 84 um) and the capture macros (166.6 um) set the
+minimum height.
+
+* West: the capture pair, mirrored so that their pin edges face one channel
+  that holds capture and wipe_fold. The sample and time inputs enter through
+  a strip kept free along the west edge.
+* Center: the eight work banks in a north row and a south row of four. Each
+  row is two mirrored pairs whose pin edges face a shared channel. The band
+  between the rows holds the crossbar, butterfly and spectrum multiplier at
+  no more than 50% density.
+* East of the banks: the twiddle macro and the replica spectrum pair, pin
+  edges facing west, then the detector, resolver and result stream at the
+  east edge.
+* South: the code store, replica generator, control registers and register
+  bridge, near the register port pins.
+
+Signals use M1 to M7, and M5 to M7 cross the macros. Power uses M1 and M2
+rails, M5 and M6 straps, and an M8 and M9 mesh fed at bump sites every 50 um.
+The grid is sized for a static drop under 3% on each rail, with 3 mW for
+each fakeram7 macro and 2 mW for each fakeram_256x128.
+
+The clock root is at the middle of the south edge. SRAM clock pins hang on
+the register tree about 40 ps early, which gives the macros' 50 ps input hold
+without hold buffers. Insertion delay is planned at 300 ps or less and skew
+at 30 ps or less.
+
+Timing budgets
+--------------
+
+A period of 976.5625 ps less 30 ps of uncertainty, about 120 ps of
+clock-to-output, 40 ps of setup and 5% OCV leaves about 760 ps of logic and
+wire per stage at SS, 0.63 V, 100 C.
+
+* SRAM read: 218 ps of access, 240 ps with the derate, into a register at the
+  pins; the crossbar follows in two stages.
+* Sample forward: three registers across about 300 um.
+* Insertion loop: eight key comparisons, a priority select and a shift in one
+  cycle, planned at 650 ps or less. It is never pipelined, because that would
+  change which peaks survive.
+* Register port: 3.5 ns of 7.8 ns at each side.
+
+Revisions
+---------
+
+A0 places spare groups on a grid of about 40 um, so that no cell lies farther
+than 30 um from one. A group is about 5 um2: four scan flops, four each of
+NAND2, NOR2 and INV, two each of XOR2, XNOR2, AOI22, OAI22 and BUF, and tie
+cells. Inputs are tied, outputs open, and spare flops neither clocked nor
+stitched.
+
+B0 changes two functions with spare cells and metal only:
+
+1. Ties. The tie bit of new candidates moves to a spare TIELO, so a listed
+   entry is kept against a new one of equal key unless the new one has the
+   lower code phase.
+2. A sticky capture-overrun status flag, set by a trigger while a capture or
+   search is busy and cleared by writing one.
