@@ -1,0 +1,67 @@
+# Nannygai-ACQ functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk_core -period 976.5625 [get_ports clk_core]
+create_clock -name clk_reg -period 7812.5 [get_ports clk_reg]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan held off
+# scan_en and test_mode are tied low by the chip in functional use.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The macros have a typical view only, so they carry twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set_timing_derate -cell_delay -late 1.10 [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+
+# Samples and time counter, west
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -max 440 [get_ports {sample_strobe sample_data[*] time_count[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {sample_strobe sample_data[*] time_count[*]}]
+
+# Forwarded samples, east
+set_output_delay {*}$core_outside -max 390 [get_ports {fwd_strobe fwd_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {fwd_strobe fwd_data[*]}]
+
+# Result stream, east
+set_input_delay {*}$core_outside -max 490 [get_ports result_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports result_ready]
+set_output_delay {*}$core_outside -max 490 [get_ports {result_valid result_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {result_valid result_data[*]}]
+
+# Register port, south
+set reg_outside [at_mean_arrival clk_reg]
+set_input_delay {*}$reg_outside -max 3500 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$reg_outside -max 3500 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Scan data
+# The chains are idle in functional mode, but their ends still get budgets so that no path is left open.
+set_input_delay {*}$core_outside -max 490 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 490 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# Register port crossings
+# The request and acknowledge levels pass two-flop synchronizers, and address, data and read data are held while
+# their level is up, so one core period bounds every path between the clocks and hold does not apply.
+set_max_delay -ignore_clock_latency 976.5625 -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 976.5625 -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# Asynchronous resets
+# Each reset port reaches only the first stage of its reset synchronizer while test_mode is low.
+set_max_delay -ignore_clock_latency 976.5625 -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
