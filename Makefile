@@ -1,0 +1,83 @@
+# Nannygai-ACQ build
+
+include tools/tools.mk
+
+ROOT := $(CURDIR)
+BUILD := build
+RTL := $(shell python3 scripts/design_files.py design.json)
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+STAMP := scripts/stamp.sh
+export FLOW_HOME ?= /opt/orfs/flow
+export ROOT
+
+# Vt flavors of synthesis; the first gives flops and clock cells
+SYNTH_FLAVORS := RVT LVT
+
+.PHONY: all synth floorplan place picture check-floorplan equivalence early bench signoff-ci ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ design.json $(RTL) flow/cells/clock_gate.v flow/cells/tie_high.v tools/synth.tcl constraints/func.sdc
+
+$(BUILD)/synth/nannygai_acq.v: $(BUILD)/synth/inputs.sha
+	@echo "synthesis: $(words $(RTL)) RTL files"
+	$(SYNTHESIZE) $(ROOT) $(ROOT)/$(BUILD)/synth "$(SYNTH_FLAVORS)" $(addprefix $(ROOT)/,$(RTL)) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	@grep -E "^(cells|area|registers|worst|total)" $(BUILD)/synth/synth.log || true
+
+synth: $(BUILD)/synth/nannygai_acq.v
+
+# Floorplan, pins, taps, grid and scan flops
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/nannygai_acq.v FORCE
+	@$(STAMP) $@ $< flow/floorplan.py flow/floorplan.tcl flow/setup.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
+	python3 flow/floorplan.py $(BUILD)/synth/nannygai_acq.v $(BUILD)/floorplan/plan.tcl
+	PLAN=$(BUILD)/floorplan/plan.tcl STAGE_DIR=$(BUILD)/floorplan NETLIST=$(BUILD)/synth/nannygai_acq.v \
+	    $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || (tail -30 $(BUILD)/floorplan/floorplan.log; exit 1)
+	@python3 scripts/log_check.py $(BUILD)/floorplan/floorplan.log
+
+floorplan: $(BUILD)/floorplan/floorplan.odb
+
+# Global placement, spares, scan chains and legalization
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/place.tcl flow/setup.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/func.sdc
+
+$(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
+	PLAN=$(BUILD)/floorplan/plan.tcl STAGE_DIR=$(BUILD)/place INPUT=$(BUILD)/floorplan/floorplan.odb \
+	    $(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || (tail -30 $(BUILD)/place/place.log; exit 1)
+	@python3 scripts/log_check.py $(BUILD)/place/place.log
+	@grep -E "^(worst slack|tns)" $(BUILD)/place/place.log
+
+place: $(BUILD)/place/place.odb
+
+# Layout picture
+$(BUILD)/place/place.png: $(BUILD)/place/place.odb
+	DEF=$(BUILD)/place/place.def IMAGE=$(ROOT)/$@ $(PYTHON_KLAYOUT) flow/picture.py
+
+picture: $(BUILD)/place/place.png
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(BUILD)/place/place.odb
+	$(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1 || (cat $(BUILD)/place/check_floorplan.log; exit 1)
+	@grep -E "^check" $(BUILD)/place/check_floorplan.log
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(BUILD)/place/place.odb
+	$(EQUIVALENCE) $(BUILD)/place/place.v $(BUILD)/equivalence $(RTL)
+
+# Sign-off checks of CI
+bench:
+	signoff run signoff/nannygai_acq.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+early: $(BUILD)/place/place.odb
+	signoff run signoff/nannygai_acq.toml --early $(BUILD)/place/place.def --out $(BUILD)/signoff/early
+
+ci: bench place check-floorplan equivalence early
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/signoff
+
+FORCE:

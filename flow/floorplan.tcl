@@ -1,0 +1,78 @@
+# Floorplan, macros, pins, taps, power grid and scan flops
+
+source $::env(ROOT)/flow/setup.tcl
+source $::env(PLAN)
+set out $::env(STAGE_DIR)
+
+read_verilog $::env(NETLIST)
+link_design nannygai_acq
+read_sdc $::env(ROOT)/constraints/func.sdc
+set_dont_use $dont_use_cells
+
+# Make the outline and rows
+initialize_floorplan -die_area $floorplan_die -core_area $floorplan_core -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Place macros by role
+# Each role is found by the macro's master and the name of the unit that owns it; indexes follow name order.
+proc macros_of {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+set roles [dict create \
+    capture [macros_of fakeram7_2048x39 *capture*] \
+    twiddle [macros_of fakeram7_2048x39 *twiddle*] \
+    bank [macros_of fakeram_256x128 *] \
+    spectrum [macros_of fakeram7_256x256 *spectrum*] \
+    code [macros_of fakeram7_256x256 *code*]]
+set placed 0
+foreach place $floorplan_macros {
+    lassign $place role index x y orientation
+    set name [lindex [dict get $roles $role] $index]
+    if {$name eq ""} {
+        error "floorplan: no macro for $role $index"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    puts "floorplan: $role $index $name at $x $y $orientation"
+    incr placed
+}
+if {$placed != 14} {
+    error "floorplan: placed $placed macros, expected 14"
+}
+
+# Cut rows and place taps
+# Taps every 25 um keep each cell within the kit's 30 um of a tap.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $floorplan_halo -halo_width_y $floorplan_halo
+
+# Place pins by side
+lassign $floorplan_die die_left die_bottom die_right die_top
+set middle [expr {$die_right / 2}]
+place_pin -pin_name clk_core -layer M5 -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name clk_reg -layer M5 -location [list [expr {$die_right * 0.80}] 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names {sample_strobe sample_data[*] time_count[*]} -region left:*
+set_io_pin_constraint -pin_names {fwd_strobe fwd_data[*] result_valid result_data[*] result_ready} \
+    -region right:[expr {$die_top * 0.38}]-[expr {$die_top * 0.95}]
+set_io_pin_constraint -pin_names {reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*] rst_reg_n} \
+    -region bottom:[expr {$die_right * 0.62}]-[expr {$die_right * 0.98}]
+set_io_pin_constraint -pin_names {rst_core_n scan_en test_mode scan_in[*] scan_out[*]} \
+    -region bottom:[expr {$die_right * 0.05}]-[expr {$die_right * 0.45}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+
+# Build the power grid
+source $::env(ROOT)/flow/pdn.tcl
+
+# Swap flops for scan flops
+source $::env(ROOT)/flow/scan_swap.tcl
+
+# Save the stage
+write_db $out/floorplan.odb
+write_def $out/floorplan.def
+report_design_area
