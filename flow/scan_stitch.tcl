@@ -42,10 +42,14 @@ foreach inst [$block getInsts] {
 # Cut clk_core into columns of equal length
 set core_flops [lsort -integer -index 1 [dict get $by_clock clk_core]]
 set core_chains [expr {$chain_count - 1}]
-set per_chain [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
+set base [expr {[llength $core_flops] / $core_chains}]
+set extra [expr {[llength $core_flops] % $core_chains}]
 set chains {}
+set first 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set column [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+    set column [lrange $core_flops $first [expr {$first + $length - 1}]]
+    incr first $length
     set order [expr {$chain % 2 ? "-decreasing" : "-increasing"}]
     lappend chains [list clk_core [lsort -integer -index 2 $order $column]]
 }

@@ -1,7 +1,8 @@
 # Spare cell groups
-# Groups go on a square grid whose pitch gives at least 3.2% of the cell area in spares and at most 40 um
-# between groups, plus one group at the middle of the detector and one at the control registers. Inputs
-# are tied low, outputs stay open, and flops are neither clocked nor stitched.
+# Groups go on a square grid whose pitch gives at least 3.2% of the cell area in spares and at most 34 um
+# between groups, so that groups pushed aside by macros still leave every cell within 30 um of one. One more
+# group sits in the detector and one in the control registers. Inputs are tied low, outputs stay open, and
+# flops are neither clocked nor stitched.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -29,7 +30,7 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_width [ord::dbu_to_microns [$core dx]]
 set core_height [ord::dbu_to_microns [$core dy]]
-set pitch [expr {min(40.0, sqrt($core_width * $core_height * $group_area / (0.032 * $cell_area)))}]
+set pitch [expr {min(34.0, sqrt($core_width * $core_height * $group_area / (0.032 * $cell_area)))}]
 set columns [expr {int(ceil($core_width / $pitch))}]
 set rows [expr {int(ceil($core_height / $pitch))}]
 puts "spares: $cell_area um2 of cells, groups of $group_area um2 on a $columns x $rows grid, pitch [format %.1f $pitch] um"
