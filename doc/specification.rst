@@ -390,28 +390,59 @@ Floorplan
 The outline is 1.3:1, long side east-west, at 53% starting utilization
 (standard-cell area after scan insertion plus macro area, over the core
 area). The macros take 29,776 um2 (8 x 1,404.5 for the banks, 3 x 3,387.0
-for the 2048x39 macros and 3 x 2,793.0 for the 256x256 macros). With an
-estimated 7,800 um2 of cells the core is about 71,000 um2, 304 by 234 um.
-The two bank rows (2 x 84 um) and the capture macros (166.6 um) set the
-minimum height.
+for the 2048x39 macros and 3 x 2,793.0 for the 256x256 macros). The core side
+follows from the synthesized cell area A: ``core area = (A + 29,776) / 0.53``,
+width ``sqrt(1.3 * core area)``. At A = 10,000 um2 the core is about 75,000
+um2, 312 by 240 um. The core is 2.16 um inside the die.
 
-* West: the capture pair, mirrored so that their pin edges face one channel
-  that holds capture and wipe_fold. The sample and time inputs enter through
-  a strip kept free along the west edge.
-* Center: the eight work banks in a north row and a south row of four. Each
-  row is two mirrored pairs whose pin edges face a shared channel. The band
-  between the rows holds the crossbar, butterfly and spectrum multiplier at
-  no more than 50% density.
-* East of the banks: the twiddle macro and the replica spectrum pair, pin
-  edges facing west, then the detector, resolver and result stream at the
-  east edge.
-* South: the code store, replica generator, control registers and register
-  bridge, near the register port pins.
+Macros are placed west to east, by role, without rotation (R0 or MY):
 
-Signals use M1 to M7, and M5 to M7 cross the macros. Power uses M1 and M2
-rails, M5 and M6 straps, and an M8 and M9 mesh fed at bump sites every 50 um.
-The grid is sized for a static drop under 3% on each rail, with 3 mW for
-each fakeram7 macro and 2 mW for each fakeram_256x128.
+* West: a pin strip of 8 um for the sample and time inputs, then the capture
+  pair, vertically centered. Capture macro 0 is mirrored (MY) so that the pin
+  edges of the two face one 14 um channel, which holds capture and
+  wipe_fold.
+* Center, after an 8 um gap: the eight work banks in a north row at the top
+  edge and a south row at the bottom edge. Each row is two mirrored pairs
+  (MY then R0) whose pin edges face a 16 um channel that holds the bank
+  registers, and the pairs are 4 um apart. The band between the rows holds
+  the crossbar, butterfly and spectrum multiplier. With two rows of 84 um it
+  is ``H - 168`` um tall, about 70 um.
+* East of the banks: a 14 um channel, which holds the twiddle unit and ends
+  the band, then the twiddle macro (R0, pins west), vertically centered.
+* Then, after 12 um: replica spectrum macro 0 at the top edge and macro 1 at
+  the bottom edge, pins west, and the code store in the south-east corner,
+  pins west. The detector, resolver and result stream take the east strip
+  between them, beside the result pins.
+
+The width needed is about 299 um, so the core must be at least 68,500 um2 at
+1.3:1, which holds for a cell area of 6,500 um2 or more at 53%. A smaller
+netlist stops the floorplan stage with a message.
+
+Pins: samples and time counter on the west edge; forwarded samples and the
+result stream on the east edge between 38% and 95% of the height; the register
+port and rst_reg_n on the south edge under the east macros; rst_core_n and the
+scan ports on the south edge in the west half; clk_core at the middle of the
+south edge and clk_reg at 80% of its width. Signal pins are on M4 (west,
+east) and M5 (south).
+
+Keep-outs: rows are cut 2 um around each macro. Global placement holds the
+band, the bank channels and the two mouths of the bank field at 50% density
+and the capture channel at 60%; the legalizer then works without them.
+
+Signals use M1 to M7 (routing from M2, with M1 for pin access), and clocks M5
+to M7. Power uses M1 and M2 rails, M5 and M6 straps every 10.8 um, M5 straps
+every 5.4 um over each macro's M4 supply pins, and an M8 and M9 mesh of 2 um
+straps every 12.5 um, fed at bump sites every 50 um. The grid is sized for a
+static drop under 3% on each rail, with 3 mW for each fakeram7 macro and 2 mW
+for each fakeram_256x128.
+
+Spare groups sit on a grid whose pitch is the smaller of 34 um and the pitch
+that gives 3.2% of the cell area in spares, so that every cell lies within 30
+um of one even where a group is pushed aside by a macro. One more group sits
+in the detector and one in the control registers.
+
+Scan: 16 chains. clk_reg's flops form chain 15. clk_core's flops are cut by x
+into 15 columns whose lengths differ by at most one, each ordered by y.
 
 The clock root is at the middle of the south edge. SRAM clock pins hang on
 the register tree about 40 ps early, which gives the macros' 50 ps input hold
