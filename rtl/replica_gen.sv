@@ -1,0 +1,196 @@
+// Replica code and BOC(1,1) subcarrier generator
+
+module replica_gen (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         start,
+  input  logic [3:0]   satellite,
+  output logic         code_read_enable,
+  output logic [7:0]   code_read_address,
+  input  logic [255:0] code_read_data,
+  output logic         replica_begin,
+  output logic         replica_valid,
+  output logic [10:0]  replica_word,
+  output logic [127:0] replica_data,
+  output logic         replica_done
+);
+
+  // Chip position advance for 8 samples, 8 * 1023, in units of 1/4096 chip
+  localparam logic [23:0] POSITION_STEP = 24'd8184;
+
+  logic [3:0]        satellite_held;
+  logic              loading;
+  logic              request_next;
+  logic              code_read_to_next;
+  logic [2:0]        return_pipe;
+  logic [2:0]        return_to_next_pipe;
+  logic              window_ready;
+  logic [255:0]      current_word;
+  logic [255:0]      next_word;
+  logic [3:0]        window_index;
+  logic [257:0]      window_extended;
+
+  logic              position_valid;
+  logic [23:0]       position;
+  logic [10:0]       position_word;
+  logic              advance;
+
+  logic              chip_valid;
+  logic [10:0]       chip_word;
+  logic [7:0]        chip_index;
+  logic [7:0][1:0]   chip_offset;
+  logic [7:0]        chip_parity;
+  logic [7:0][13:0]  lane_position;
+
+  logic              slice_valid;
+  logic [10:0]       slice_word;
+  logic [17:0]       slice_bits;
+  logic [3:0]        slice_index;
+  logic [7:0][1:0]   slice_offset;
+  logic [7:0]        slice_parity;
+  logic [2:0]        chip_bits;
+
+  logic [7:0]        replica_negative;
+
+  // Fetch the first two code words, then one word ahead at each word crossing
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loading <= 1'b0;
+      request_next <= 1'b0;
+      code_read_enable <= 1'b0;
+      return_pipe <= 3'd0;
+      window_ready <= 1'b0;
+    end else begin
+      code_read_enable <= 1'b0;
+      window_ready <= 1'b0;
+
+      if (start) begin
+        loading <= 1'b1;
+        request_next <= 1'b1;
+        code_read_enable <= 1'b1;
+        code_read_address <= {satellite, 4'd0};
+        code_read_to_next <= 1'b0;
+        satellite_held <= satellite;
+      end else if (request_next) begin
+        request_next <= 1'b0;
+        code_read_enable <= 1'b1;
+        code_read_address <= {satellite_held, 4'd1};
+        code_read_to_next <= 1'b1;
+      end else if (advance) begin
+        code_read_enable <= 1'b1;
+        code_read_address <= {satellite_held, window_index + 4'd2};
+        code_read_to_next <= 1'b1;
+      end
+
+      return_pipe <= {return_pipe[1:0], code_read_enable};
+
+      // Start the samples once the second word has arrived
+      if (loading && return_pipe[2] && return_to_next_pipe[2]) begin
+        loading <= 1'b0;
+        window_ready <= 1'b1;
+      end
+    end
+  end
+
+  // Mark which window register each read fills
+  always_ff @(posedge clk) begin
+    return_to_next_pipe <= {return_to_next_pipe[1:0], code_read_to_next};
+  end
+
+  // Load or shift the code window
+  always_ff @(posedge clk) begin
+    if (return_pipe[2] && !return_to_next_pipe[2])
+      current_word <= code_read_data;
+    else if (advance)
+      current_word <= next_word;
+
+    if (return_pipe[2] && return_to_next_pipe[2])
+      next_word <= code_read_data;
+
+    if (window_ready)
+      window_index <= 4'd0;
+    else if (advance)
+      window_index <= window_index + 4'd1;
+  end
+
+  // Step through the 2048 words
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      position_valid <= 1'b0;
+    end else if (window_ready) begin
+      position_valid <= 1'b1;
+    end else if (position_valid && position_word == 11'd2047) begin
+      position_valid <= 1'b0;
+    end
+
+    if (window_ready) begin
+      position <= 24'd0;
+      position_word <= 11'd0;
+    end else if (position_valid) begin
+      position <= position + POSITION_STEP;
+      position_word <= position_word + 11'd1;
+    end
+  end
+
+  // Advance the window when the first sample of a word enters a new code word
+  assign advance = position_valid & (position[23:20] != window_index);
+
+  // Split each lane into a chip offset from the word's first chip and a half-chip parity
+  always_comb begin
+    for (int j = 0; j < 8; j++)
+      lane_position[j] = {2'b00, position[11:0]} + 14'(1023 * j);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      chip_valid <= 1'b0;
+    else
+      chip_valid <= position_valid;
+    chip_word <= position_word;
+    chip_index <= position[19:12];
+    for (int j = 0; j < 8; j++) begin
+      chip_offset[j] <= lane_position[j][13:12];
+      chip_parity[j] <= lane_position[j][11];
+    end
+  end
+
+  // Select the 18 chips around the first chip
+  assign window_extended = {next_word[1:0], current_word};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      slice_valid <= 1'b0;
+    else
+      slice_valid <= chip_valid;
+    slice_word <= chip_word;
+    slice_bits <= window_extended[{1'b0, chip_index[7:4], 4'b0000} +: 18];
+    slice_index <= chip_index[3:0];
+    slice_offset <= chip_offset;
+    slice_parity <= chip_parity;
+  end
+
+  // Form the sign of each replica point
+  assign chip_bits = slice_bits[{1'b0, slice_index} +: 3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replica_begin <= 1'b0;
+      replica_valid <= 1'b0;
+      replica_done <= 1'b0;
+    end else begin
+      replica_begin <= chip_valid & (chip_word == 11'd0);
+      replica_valid <= slice_valid;
+      replica_done <= replica_valid & (replica_word == 11'd2047);
+    end
+    replica_word <= slice_word;
+    for (int j = 0; j < 8; j++)
+      replica_negative[j] <= chip_bits[slice_offset[j]] ^ slice_parity[j];
+  end
+
+  // Drive I = +64 or -64 and Q = 0
+  always_comb begin
+    for (int j = 0; j < 8; j++)
+      replica_data[16 * j +: 16] = {replica_negative[j], 7'b100_0000, 8'h00};
+  end
+
+endmodule
