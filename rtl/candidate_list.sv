@@ -1,0 +1,133 @@
+// Candidate list and insertion loop
+
+module candidate_list (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        clear,
+  input  logic        rotate,
+  input  logic        tie_bit,
+  input  logic        peak_valid,
+  input  logic [14:0] peak_power,
+  input  logic [14:0] peak_minus4,
+  input  logic [14:0] peak_minus2,
+  input  logic [14:0] peak_plus2,
+  input  logic [14:0] peak_plus4,
+  input  logic [13:0] peak_phase,
+  input  logic [7:0]  peak_bin,
+  input  logic        peak_hypothesis,
+  input  logic [5:0]  peak_exponent,
+  output logic        tail_valid,
+  output logic [21:0] tail_key,
+  output logic [13:0] tail_phase,
+  output logic [14:0] tail_power,
+  output logic [14:0] tail_minus4,
+  output logic [14:0] tail_minus2,
+  output logic [14:0] tail_plus2,
+  output logic [14:0] tail_plus4,
+  output logic [7:0]  tail_bin,
+  output logic        tail_hypothesis,
+  output logic [5:0]  tail_exponent
+);
+
+  localparam int ENTRIES = 8;
+  localparam int PAYLOAD_BITS = 90;
+
+  logic [21:0]             peak_key;
+  logic                    candidate_valid;
+  logic [21:0]             candidate_key;
+  logic [13:0]             candidate_phase_inverted;
+  logic [PAYLOAD_BITS-1:0] candidate_payload;
+
+  logic                    entry_valid [ENTRIES];
+  logic [21:0]             entry_key [ENTRIES];
+  logic [13:0]             entry_phase_inverted [ENTRIES];
+  logic [PAYLOAD_BITS-1:0] entry_payload [ENTRIES];
+
+  logic                    insert;
+  logic                    exceeds [ENTRIES];
+  logic                    shift [ENTRIES];
+  logic                    load [ENTRIES];
+
+  // Form the key of the kept peak
+  power_key peak_power_key (
+    .power    (peak_power),
+    .exponent (peak_exponent),
+    .key      (peak_key)
+  );
+
+  // Register the candidate
+  // The phase is held inverted, so that {key, tie, ~phase} reaches the comparators straight from the flops.
+  always_ff @(posedge clk) begin
+    if (rst)
+      candidate_valid <= 1'b0;
+    else
+      candidate_valid <= peak_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_key <= peak_key;
+    candidate_phase_inverted <= ~peak_phase;
+    candidate_payload <= {peak_power, peak_minus4, peak_minus2, peak_plus2, peak_plus4, peak_bin, peak_hypothesis, peak_exponent};
+  end
+
+  // Compare the candidate with every entry
+  // A rotation forces the candidate in at the head, so that the list and the two peak registers form a ring.
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++)
+      exceeds[k] = ~entry_valid[k] | ({candidate_key, tie_bit, candidate_phase_inverted} > {entry_key[k], 1'b0, entry_phase_inverted[k]});
+    exceeds[0] = exceeds[0] | rotate;
+  end
+
+  // Select the first entry exceeded
+  always_comb begin
+    insert = candidate_valid | rotate;
+    shift[0] = 1'b0;
+    for (int k = 1; k < ENTRIES; k++)
+      shift[k] = shift[k - 1] | exceeds[k - 1];
+    for (int k = 0; k < ENTRIES; k++)
+      load[k] = insert & (shift[k] | exceeds[k]);
+  end
+
+  // Insert at the head
+  always_ff @(posedge clk) begin
+    if (rst || clear)
+      entry_valid[0] <= 1'b0;
+    else if (load[0])
+      entry_valid[0] <= candidate_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load[0]) begin
+      entry_key[0] <= candidate_key;
+      entry_phase_inverted[0] <= candidate_phase_inverted;
+      entry_payload[0] <= candidate_payload;
+    end
+  end
+
+  // Insert further down or shift down by one
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < ENTRIES; k++) begin
+      if (rst || clear)
+        entry_valid[k] <= 1'b0;
+      else if (load[k])
+        entry_valid[k] <= shift[k] ? entry_valid[k - 1] : candidate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < ENTRIES; k++) begin
+      if (load[k]) begin
+        entry_key[k] <= shift[k] ? entry_key[k - 1] : candidate_key;
+        entry_phase_inverted[k] <= shift[k] ? entry_phase_inverted[k - 1] : candidate_phase_inverted;
+        entry_payload[k] <= shift[k] ? entry_payload[k - 1] : candidate_payload;
+      end
+    end
+  end
+
+  // Hand the last entry to the resolver
+  assign tail_valid = entry_valid[ENTRIES - 1];
+  assign tail_key = entry_key[ENTRIES - 1];
+  assign tail_phase = ~entry_phase_inverted[ENTRIES - 1];
+  assign {tail_power, tail_minus4, tail_minus2, tail_plus2, tail_plus4, tail_bin, tail_hypothesis, tail_exponent} = entry_payload[ENTRIES - 1];
+
+endmodule

@@ -1,0 +1,96 @@
+// Noise floor of the satellite
+
+module noise_floor (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        clear,
+  input  logic        power_valid,
+  input  logic        power_first,
+  input  logic        power_last,
+  input  logic [59:0] powers,
+  input  logic [5:0]  exponent,
+  output logic [21:0] floor_key
+);
+
+  logic        sum_valid;
+  logic        sum_first;
+  logic        sum_last;
+  logic [16:0] sum;
+  logic        total_done;
+  logic [28:0] total;
+  logic        zeros_done;
+  logic [4:0]  zeros;
+  logic [4:0]  zeros_next;
+  logic        bin_done;
+  logic [21:0] bin_key;
+  logic [14:0] mantissa;
+  logic [6:0]  bin_exponent;
+
+  // Pace the bin's sum through the stages
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+      total_done <= 1'b0;
+      zeros_done <= 1'b0;
+      bin_done <= 1'b0;
+    end else begin
+      sum_valid <= power_valid;
+      total_done <= sum_valid & sum_last;
+      zeros_done <= total_done;
+      bin_done <= zeros_done;
+    end
+  end
+
+  // Add the four lanes
+  always_ff @(posedge clk) begin
+    sum_first <= power_first;
+    sum_last <= power_last;
+    sum <= {2'd0, powers[14:0]} + {2'd0, powers[29:15]} + {2'd0, powers[44:30]} + {2'd0, powers[59:45]};
+  end
+
+  // Accumulate the 16,384 powers of the bin
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      if (sum_first)
+        total <= {12'd0, sum};
+      else
+        total <= total + {12'd0, sum};
+    end
+  end
+
+  // Count the zeros above the leading one
+  always_comb begin
+    zeros_next = 5'd31;
+    for (int i = 0; i < 29; i++) begin
+      if (total[i])
+        zeros_next = 5'(28 - i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (total_done)
+      zeros <= zeros_next;
+  end
+
+  // Form the floor key from the leading fifteen bits
+  assign mantissa = 15'((total << zeros) >> 14);
+  assign bin_exponent = {exponent, 1'b0} + 7'd28 - {2'd0, zeros};
+
+  always_ff @(posedge clk) begin
+    if (zeros_done) begin
+      if (zeros == 5'd31)
+        bin_key <= 22'd0;
+      else
+        bin_key <= {bin_exponent, mantissa};
+    end
+  end
+
+  // Keep the smallest floor key of the satellite
+  always_ff @(posedge clk) begin
+    if (clear)
+      floor_key <= 22'h3FFFFF;
+    else if (bin_done && bin_key < floor_key)
+      floor_key <= bin_key;
+  end
+
+endmodule
