@@ -7,7 +7,7 @@ BUILD=${BUILD:-$ROOT/build/front/units}
 HERE=$ROOT/tests/units/front
 VECTORS=$BUILD/vectors
 THREADS=${THREADS:-4}
-BENCHES=${*:-register_bridge_tb sample_port_tb capture_tb replica_tb wipe_fold_tb}
+BENCHES=${*:-register_bridge_tb sample_port_tb capture_tb replica_tb wipe_fold_tb search_control_tb}
 
 mkdir -p "$BUILD"
 echo "generating vectors in $VECTORS"
@@ -21,6 +21,7 @@ sources() {
     capture_tb) echo "rtl/sample_port.sv rtl/sram_capture.sv rtl/capture.sv rtl/wipe_fold.sv" ;;
     replica_tb) echo "rtl/sram_code.sv rtl/code_store.sv rtl/replica_gen.sv" ;;
     wipe_fold_tb) echo "rtl/wipe_fold.sv" ;;
+    search_control_tb) echo "rtl/search_control.sv" ;;
     *) return 1 ;;
   esac
 }
