@@ -101,16 +101,10 @@ def capture_from_words(words):
 
 def words_from_capture(capture):
     """Return the 2,048 strobe words of 32,768 capture samples."""
-    samples = list(_as_pairs(capture))
+    samples = list(capture)
     claim(len(samples) == CAPTURE_SAMPLES, "a capture holds 32768 samples")
     return [pack_strobe_word(samples[w * 16:(w + 1) * 16])
             for w in range(STROBE_WORDS)]
-
-
-def _as_pairs(points):
-    if isinstance(points, np.ndarray):
-        return [tuple(p) for p in points.tolist()]
-    return points
 
 
 def _point_arrays(points):
@@ -237,11 +231,7 @@ _CARRIER_SIN = np.array(CARRIER_SIN, dtype=np.int64)
 
 
 def _capture_arrays(capture):
-    if isinstance(capture, tuple) and len(capture) == 2 \
-            and isinstance(capture[0], np.ndarray):
-        i_values, q_values = capture
-    else:
-        i_values, q_values = _point_arrays(capture)
+    i_values, q_values = _point_arrays(capture)
     claim(i_values.shape == (CAPTURE_SAMPLES,), "a capture holds 32768 samples")
     claim(bool(np.all(np.abs(i_values) <= 3) and np.all(np.abs(q_values) <= 3)),
           "capture samples lie in -3 to +3")
@@ -534,8 +524,8 @@ class Entry:
     power: int
     phase: int
     bin: int
-    hypothesis: int
-    exponent: int
+    hypothesis: int  # 1 for h = -1
+    exponent: int  # power exponent X
     minus4: int
     minus2: int
     plus2: int

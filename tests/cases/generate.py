@@ -231,11 +231,12 @@ def check_multi(results, _):
 def check_seams(results, _):
     listed = {e.phase for e in results[0].listed}
     final = {e.phase for e in results[0].detector.entries}
-    present = [delay for delay in SEAM_DELAYS if delay in final]
+    direct = [delay for delay in SEAM_DELAYS if delay in listed]
     missing = [delay for delay in SEAM_DELAYS if delay not in final]
     seam_phases = {p for p in listed | final if p % 4096 < 4 or p % 4096 > 4091}
-    return not missing, (f"delays in the final list {present}, not in it {missing}; "
-                         f"seam phases listed {sorted(seam_phases)}")
+    return not missing and len(direct) >= 4, (
+        f"delays listed before the resolver {direct}, missing from the final list "
+        f"{missing}; seam phases listed {sorted(seam_phases)}")
 
 
 def check_sidepeak(results, _):
