@@ -48,9 +48,20 @@ Processing sequence
 Number formats
 --------------
 
-All rounding below is round half up: ``rnd(v, s) = (v + 2**(s-1)) >> s``
-with an arithmetic shift, and ``rnd(v, 0) = v``. ``bitlen(m)`` is the number
-of bits of the non-negative integer m (``bitlen(0) = 0``).
+Two roundings are used, both with an arithmetic shift and the identity for a
+shift of 0:
+
+* data (butterfly outputs, spectrum multiplication, replica quantization)
+  rounds half away from zero: ``rnd(v, s) = (v + 2**(s-1) - [v < 0]) >> s``.
+  Rounding half up would add a mean of 1/2 LSB times the rounding rate to
+  every spectrum point, and the inverse transform turns that constant into a
+  false peak at code phase 0, 29 to 74 times the mean power in pure noise.
+* twiddles (CORDIC output and the products that give W**2k and W**3k) round
+  half up: ``rnd_up(v, s) = (v + 2**(s-1)) >> s``. Their errors are fixed
+  values, not offsets that accumulate.
+
+``bitlen(m)`` is the number of bits of the non-negative integer m
+(``bitlen(0) = 0``).
 
 Samples
 ~~~~~~~
@@ -151,7 +162,7 @@ The twiddle generator computes each entry by CORDIC in rotation mode:
 * 20 iterations i = 0 to 19: if ``z >= 0`` then ``x, y, z = x - (y >> i),
   y + (x >> i), z - A[i]``, else ``x, y, z = x + (y >> i), y - (x >> i),
   z + A[i]`` (arithmetic shifts).
-* ``C = rnd(x, 4)``, ``S = rnd(y, 4)``.
+* ``C = rnd_up(x, 4)``, ``S = rnd_up(y, 4)``.
 
 The generated table is within 2 LSB of ``2**17 * cos`` and ``2**17 * sin``
 for every k (checked by the model's tests).
@@ -163,7 +174,7 @@ The lookup for ``0 <= k < 4096`` gives ``W**k = Wr + j*Wi``:
 * k > 2048: with ``k' = 4096 - k``, ``Wr = S[k']``, ``Wi = -C[k']``.
 
 ``W**2k = cmul(W**k, W**k)`` and ``W**3k = cmul(W**2k, W**k)``, where
-``cmul`` rounds each component of the exact product with ``rnd(v, 17)``.
+``cmul`` rounds each component of the exact product with ``rnd_up(v, 17)``.
 The inverse uses the conjugates of these three values.
 
 Replica spectrum

@@ -42,9 +42,10 @@ def rnd(value, shift):
 
 
 def _rnd_array(values, shift):
+    # Data rounds half away from zero, so that rounding adds no offset to a spectrum
     if shift == 0:
         return values
-    return (values + (1 << (shift - 1))) >> shift
+    return (values + (1 << (shift - 1)) - (values < 0)) >> shift
 
 
 def bitlen(value):

@@ -11,7 +11,7 @@ N = am.POINTS
 
 
 def rnd(value, shift):
-    return (value + (1 << (shift - 1))) >> shift if shift else value
+    return (value + (1 << (shift - 1)) - (value < 0)) >> shift if shift else value
 
 
 def reference_forward_pass(points, p, shift, spectrum=None):

@@ -17,12 +17,7 @@ CAPTURE_CYCLES = 2 * am.STROBE_WORDS
 CODE_SEED = 1000
 TIES_SEEDS = range(1, 200)
 
-# The phase-0 peak comes from the spectrum multiplication's round-half-up bias,
-# which adds a constant to every spectrum point of the inverse transform.
-KNOWN_MISSES = {
-    "noise": "the rounding bias of the spectrum multiplication puts a peak at code "
-             "phase 0 that exceeds the floor by more than 2**THRESHOLD",
-}
+KNOWN_MISSES = {}
 
 
 @dataclass
