@@ -43,6 +43,11 @@ module candidate_list (
   logic [13:0]             entry_phase_inverted [ENTRIES];
   logic [PAYLOAD_BITS-1:0] entry_payload [ENTRIES];
 
+  logic                    above_valid [ENTRIES];
+  logic [21:0]             above_key [ENTRIES];
+  logic [13:0]             above_phase_inverted [ENTRIES];
+  logic [PAYLOAD_BITS-1:0] above_payload [ENTRIES];
+
   logic                    insert;
   logic                    exceeds [ENTRIES];
   logic                    shift [ENTRIES];
@@ -88,38 +93,36 @@ module candidate_list (
       load[k] = insert & (shift[k] | exceeds[k]);
   end
 
-  // Insert at the head
-  always_ff @(posedge clk) begin
-    if (rst || clear)
-      entry_valid[0] <= 1'b0;
-    else if (load[0])
-      entry_valid[0] <= candidate_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (load[0]) begin
-      entry_key[0] <= candidate_key;
-      entry_phase_inverted[0] <= candidate_phase_inverted;
-      entry_payload[0] <= candidate_payload;
+  // Take each entry's successor from the one above, or the candidate at the head
+  always_comb begin
+    above_valid[0] = candidate_valid;
+    above_key[0] = candidate_key;
+    above_phase_inverted[0] = candidate_phase_inverted;
+    above_payload[0] = candidate_payload;
+    for (int k = 1; k < ENTRIES; k++) begin
+      above_valid[k] = entry_valid[k - 1];
+      above_key[k] = entry_key[k - 1];
+      above_phase_inverted[k] = entry_phase_inverted[k - 1];
+      above_payload[k] = entry_payload[k - 1];
     end
   end
 
-  // Insert further down or shift down by one
+  // Insert the candidate and shift the entries below it down by one
   always_ff @(posedge clk) begin
-    for (int k = 1; k < ENTRIES; k++) begin
+    for (int k = 0; k < ENTRIES; k++) begin
       if (rst || clear)
         entry_valid[k] <= 1'b0;
       else if (load[k])
-        entry_valid[k] <= shift[k] ? entry_valid[k - 1] : candidate_valid;
+        entry_valid[k] <= shift[k] ? above_valid[k] : candidate_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 1; k < ENTRIES; k++) begin
+    for (int k = 0; k < ENTRIES; k++) begin
       if (load[k]) begin
-        entry_key[k] <= shift[k] ? entry_key[k - 1] : candidate_key;
-        entry_phase_inverted[k] <= shift[k] ? entry_phase_inverted[k - 1] : candidate_phase_inverted;
-        entry_payload[k] <= shift[k] ? entry_payload[k - 1] : candidate_payload;
+        entry_key[k] <= shift[k] ? above_key[k] : candidate_key;
+        entry_phase_inverted[k] <= shift[k] ? above_phase_inverted[k] : candidate_phase_inverted;
+        entry_payload[k] <= shift[k] ? above_payload[k] : candidate_payload;
       end
     end
   end

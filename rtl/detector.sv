@@ -40,8 +40,12 @@ module detector (
 
   logic signed [7:0]  point_i [LANES];
   logic signed [7:0]  point_q [LANES];
-  logic signed [15:0] square_i [LANES];
-  logic signed [15:0] square_q [LANES];
+  logic signed [15:0] product_i [LANES];
+  logic signed [15:0] product_q [LANES];
+  logic               square_valid;
+  logic [11:0]        square_index;
+  logic [14:0]        square_i [LANES];
+  logic [14:0]        square_q [LANES];
 
   logic        power_valid;
   logic [11:0] power_index;
@@ -105,27 +109,43 @@ module detector (
       exponent <= lane_exponent;
   end
 
-  // Square and add I and Q of each lane
+  // Square I and Q of each lane
   always_comb begin
     for (int q = 0; q < LANES; q++) begin
       point_i[q] = input_data[16*q+8 +: 8];
       point_q[q] = input_data[16*q +: 8];
-      square_i[q] = point_i[q] * point_i[q];
-      square_q[q] = point_q[q] * point_q[q];
+      product_i[q] = point_i[q] * point_i[q];
+      product_q[q] = point_q[q] * point_q[q];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst)
-      power_valid <= 1'b0;
+      square_valid <= 1'b0;
     else
-      power_valid <= input_valid;
+      square_valid <= input_valid;
   end
 
   always_ff @(posedge clk) begin
-    power_index <= input_index;
+    square_index <= input_index;
+    for (int q = 0; q < LANES; q++) begin
+      square_i[q] <= 15'(product_i[q]);
+      square_q[q] <= 15'(product_q[q]);
+    end
+  end
+
+  // Add the squares
+  always_ff @(posedge clk) begin
+    if (rst)
+      power_valid <= 1'b0;
+    else
+      power_valid <= square_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    power_index <= square_index;
     for (int q = 0; q < LANES; q++)
-      power[q] <= 15'(square_i[q] + square_q[q]);
+      power[q] <= square_i[q] + square_q[q];
   end
 
   assign power_first = (power_index == 12'd0);

@@ -12,6 +12,11 @@ module noise_floor (
   output logic [21:0] floor_key
 );
 
+  logic        pair_valid;
+  logic        pair_first;
+  logic        pair_last;
+  logic [15:0] pair_low;
+  logic [15:0] pair_high;
   logic        sum_valid;
   logic        sum_first;
   logic        sum_last;
@@ -29,23 +34,29 @@ module noise_floor (
   // Pace the bin's sum through the stages
   always_ff @(posedge clk) begin
     if (rst) begin
+      pair_valid <= 1'b0;
       sum_valid <= 1'b0;
       total_done <= 1'b0;
       zeros_done <= 1'b0;
       bin_done <= 1'b0;
     end else begin
-      sum_valid <= power_valid;
+      pair_valid <= power_valid;
+      sum_valid <= pair_valid;
       total_done <= sum_valid & sum_last;
       zeros_done <= total_done;
       bin_done <= zeros_done;
     end
   end
 
-  // Add the four lanes
+  // Add the lanes in pairs, then the pairs
   always_ff @(posedge clk) begin
-    sum_first <= power_first;
-    sum_last <= power_last;
-    sum <= {2'd0, powers[14:0]} + {2'd0, powers[29:15]} + {2'd0, powers[44:30]} + {2'd0, powers[59:45]};
+    pair_first <= power_first;
+    pair_last <= power_last;
+    pair_low <= {1'b0, powers[14:0]} + {1'b0, powers[29:15]};
+    pair_high <= {1'b0, powers[44:30]} + {1'b0, powers[59:45]};
+    sum_first <= pair_first;
+    sum_last <= pair_last;
+    sum <= {1'b0, pair_low} + {1'b0, pair_high};
   end
 
   // Accumulate the 16,384 powers of the bin

@@ -234,10 +234,12 @@ module tb_detector_group;
     end
   end
 
-  // Check that the port is quiet in reset
+  // Check that the port is quiet in reset and that no control output is unknown after it
   always @(posedge clk) begin
     if (rst && result_valid)
       fail("result_valid high in reset");
+    if (!rst && $isunknown({det_bin_done, result_valid, results_done, word_ready, ring_rotate}))
+      fail("control output unknown after reset");
   end
 
   // Drive the inputs away from the sampling edge
