@@ -62,11 +62,13 @@ module detector (
   logic [14:0] head [LANES];
   logic [14:0] minus4 [LANES];
   logic [14:0] minus2 [LANES];
-  logic [14:0] minus1 [LANES];
   logic [14:0] center [LANES];
-  logic [14:0] plus1 [LANES];
   logic [14:0] plus2 [LANES];
   logic [14:0] plus4 [LANES];
+  logic [14:0] center_next [LANES];
+  logic        peak [LANES];
+  logic        at_least [LANES][LANES];
+  logic        above [LANES];
 
   logic        evaluate;
   logic [11:0] position;
@@ -187,11 +189,11 @@ module detector (
       .head         (head[q]),
       .minus4       (minus4[q]),
       .minus2       (minus2[q]),
-      .minus1       (minus1[q]),
       .center       (center[q]),
-      .plus1        (plus1[q]),
       .plus2        (plus2[q]),
-      .plus4        (plus4[q])
+      .plus4        (plus4[q]),
+      .center_next  (center_next[q]),
+      .peak         (peak[q])
     );
   end
 
@@ -201,22 +203,31 @@ module detector (
   assign center_index = position - 12'd4;
   assign wrap = seam_feed & seam_count[2];
 
+  // Order the lanes' next centers by power
+  // Lane 3 needs the strict order too, because it holds the lowest phases while it evaluates the wrapped centers.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES - 1; i++) begin
+      for (int j = i + 1; j < LANES; j++)
+        at_least[i][j] <= center_next[i] >= center_next[j];
+      above[i] <= center_next[i] > center_next[LANES - 1];
+    end
+  end
+
   // Find the local maxima
   always_comb begin
     for (int q = 0; q < LANES; q++)
-      maximum[q] = evaluate & (center[q] > minus1[q]) & (center[q] >= plus1[q]);
+      maximum[q] = evaluate & peak[q];
   end
 
-  // Order the lanes by power, then by code phase
-  // Lane 3 holds the lowest phases while it evaluates the wrapped centers.
+  // Put each lane ahead of another on power, then on code phase
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       ahead[i][i] = 1'b1;
       for (int j = i + 1; j < LANES; j++) begin
         if (wrap && j == LANES - 1)
-          ahead[i][j] = center[i] > center[j];
+          ahead[i][j] = above[i];
         else
-          ahead[i][j] = center[i] >= center[j];
+          ahead[i][j] = at_least[i][j];
         ahead[j][i] = ~ahead[i][j];
       end
     end

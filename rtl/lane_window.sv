@@ -10,14 +10,15 @@ module lane_window (
   output logic [14:0] head,
   output logic [14:0] minus4,
   output logic [14:0] minus2,
-  output logic [14:0] minus1,
   output logic [14:0] center,
-  output logic [14:0] plus1,
   output logic [14:0] plus2,
-  output logic [14:0] plus4
+  output logic [14:0] plus4,
+  output logic [14:0] center_next,
+  output logic        peak
 );
 
   logic [14:0] window [8];
+  logic [14:0] window_next [8];
   logic [14:0] first [8];
   logic [14:0] feed;
 
@@ -25,13 +26,27 @@ module lane_window (
   assign feed = seam ? next_head : power;
 
   // Shift the window towards the oldest power
-  always_ff @(posedge clk) begin
+  always_comb begin
+    for (int i = 0; i < 8; i++)
+      window_next[i] = window[i];
     if (window_shift) begin
       for (int i = 0; i < 7; i++)
-        window[i] <= window[i + 1];
-      window[7] <= feed;
+        window_next[i] = window[i + 1];
+      window_next[7] = feed;
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++)
+      window[i] <= window_next[i];
+  end
+
+  // Flag a local maximum at the center one cycle ahead
+  always_ff @(posedge clk) begin
+    peak <= (window_next[4] > window_next[3]) & (window_next[4] >= window_next[5]);
+  end
+
+  assign center_next = window_next[4];
 
   // Hold the first eight powers and hand them out oldest first
   always_ff @(posedge clk) begin
@@ -47,9 +62,7 @@ module lane_window (
   // Tap the window around the center n = p - 4
   assign minus4 = window[0];
   assign minus2 = window[2];
-  assign minus1 = window[3];
   assign center = window[4];
-  assign plus1 = window[5];
   assign plus2 = window[6];
   assign plus4 = feed;
 

@@ -15,12 +15,16 @@ module noise_floor (
   logic        pair_valid;
   logic        pair_first;
   logic        pair_last;
-  logic [15:0] pair_low;
-  logic [15:0] pair_high;
+  logic [15:0] pair_lower;
+  logic [15:0] pair_upper;
   logic        sum_valid;
   logic        sum_first;
   logic        sum_last;
   logic [16:0] sum;
+  logic        lower_done;
+  logic [16:0] total_lower;
+  logic        total_carry;
+  logic [11:0] total_upper;
   logic        total_done;
   logic [28:0] total;
   logic        zeros_done;
@@ -36,13 +40,15 @@ module noise_floor (
     if (rst) begin
       pair_valid <= 1'b0;
       sum_valid <= 1'b0;
+      lower_done <= 1'b0;
       total_done <= 1'b0;
       zeros_done <= 1'b0;
       bin_done <= 1'b0;
     end else begin
       pair_valid <= power_valid;
       sum_valid <= pair_valid;
-      total_done <= sum_valid & sum_last;
+      lower_done <= sum_valid & sum_last;
+      total_done <= lower_done;
       zeros_done <= total_done;
       bin_done <= zeros_done;
     end
@@ -52,22 +58,34 @@ module noise_floor (
   always_ff @(posedge clk) begin
     pair_first <= power_first;
     pair_last <= power_last;
-    pair_low <= {1'b0, powers[14:0]} + {1'b0, powers[29:15]};
-    pair_high <= {1'b0, powers[44:30]} + {1'b0, powers[59:45]};
+    pair_lower <= {1'b0, powers[14:0]} + {1'b0, powers[29:15]};
+    pair_upper <= {1'b0, powers[44:30]} + {1'b0, powers[59:45]};
     sum_first <= pair_first;
     sum_last <= pair_last;
-    sum <= {1'b0, pair_low} + {1'b0, pair_high};
+    sum <= {1'b0, pair_lower} + {1'b0, pair_upper};
   end
 
   // Accumulate the 16,384 powers of the bin
+  // The upper twelve bits take the carry of the lower seventeen a cycle later, to keep the adder short.
   always_ff @(posedge clk) begin
     if (sum_valid) begin
       if (sum_first)
-        total <= {12'd0, sum};
+        {total_carry, total_lower} <= {1'b0, sum};
       else
-        total <= total + {12'd0, sum};
+        {total_carry, total_lower} <= {1'b0, total_lower} + {1'b0, sum};
+    end else begin
+      total_carry <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid && sum_first)
+      total_upper <= 12'd0;
+    else
+      total_upper <= total_upper + {11'd0, total_carry};
+  end
+
+  assign total = {total_upper, total_lower};
 
   // Count the zeros above the leading one
   always_comb begin
