@@ -29,7 +29,6 @@ module bank_crossbar (
 
   output logic               column_valid,
   output logic [63:0]        column_points,
-  input  logic               result_valid,
   input  logic [63:0]        result_points,
 
   output logic               store_valid,
@@ -42,7 +41,8 @@ module bank_crossbar (
   localparam logic [1:0] ORDER_FOUR = 2'd1;
 
   logic [10:0]        request_word;
-  logic [2:0]         read_bank [4];
+  logic [2:0]         read_bank [3];
+  logic               read_row;
   logic [3:0]         read_pipe_valid;
   logic [1:0]         read_pipe_slot [4];
   logic [3:0]         read_pipe_gather;
@@ -109,10 +109,12 @@ module bank_crossbar (
 
   always_ff @(posedge clk) begin
     read_bank[0] <= read_word[2:0];
+    read_bank[1] <= read_bank[0];
+    read_bank[2] <= read_bank[1];
+    read_row <= read_bank[2][2];
     read_pipe_slot[0] <= read_slot;
     read_pipe_gather[0] <= read_gather;
     for (int i = 1; i < 4; i++) begin
-      read_bank[i] <= read_bank[i - 1];
       read_pipe_slot[i] <= read_pipe_slot[i - 1];
       read_pipe_gather[i] <= read_pipe_gather[i - 1];
     end
@@ -124,7 +126,7 @@ module bank_crossbar (
     south_data <= bank_read_data[{1'b1, read_bank[2][1:0]}];
   end
 
-  assign read_data = read_bank[3][2] ? south_data : north_data;
+  assign read_data = read_row ? south_data : north_data;
 
   // Gather the first three words of a group
   always_ff @(posedge clk) begin
@@ -177,11 +179,11 @@ module bank_crossbar (
   assign column_valid = column_live[0];
   assign column_points = column[0];
 
-  // Collect eight butterfly results, newest in the last column
+  // Collect butterfly results, newest in the last column. Results arrive in
+  // every cycle of a pass, so the collector shifts without an enable and
+  // holds a whole group when the group's first write slot comes up.
   always_ff @(posedge clk) begin
-    if (result_valid) begin
-      collector <= {result_points, collector[7:1]};
-    end
+    collector <= {result_points, collector[7:1]};
   end
 
   always_comb begin

@@ -14,7 +14,6 @@ module butterfly (
   input  logic [37:0] twiddle_2,
   input  logic [37:0] twiddle_3,
 
-  output logic        result_valid,
   output logic [63:0] result_points,
 
   output logic        lane_valid,
@@ -28,9 +27,16 @@ module butterfly (
   logic signed [7:0]         input_im [4];
   logic signed [8:0]         first_re [4];
   logic signed [8:0]         first_im [4];
+  logic signed [9:0]         next_re [4];
+  logic signed [9:0]         next_im [4];
   logic signed [9:0]         term_re [4];
   logic signed [9:0]         term_im [4];
-  logic [2:0][37:0]          twiddle;
+  logic signed [10:0]        term_sum [1:3];
+  logic signed [18:0]        twiddle_in_re [3];
+  logic signed [18:0]        twiddle_in_im [3];
+  logic signed [18:0]        twiddle_re [3];
+  logic signed [19:0]        twiddle_sum [3];
+  logic signed [19:0]        twiddle_difference [3];
   logic signed [9:0]         direct_re [3];
   logic signed [9:0]         direct_im [3];
   logic signed [27:0]        product_re [4];
@@ -39,10 +45,38 @@ module butterfly (
   logic signed [27:0]        half_im [4];
   logic signed [27:0]        output_re [4];
   logic signed [27:0]        output_im [4];
-  logic [3:0][9:0]           window_re;
-  logic [3:0][9:0]           window_im;
-  logic [3:0][9:0]           rounded_re;
-  logic [3:0][9:0]           rounded_im;
+
+  // Round half away from zero at 17 + s fraction bits: take the value
+  // floored at 16 + s, add one unless the value is negative with nothing
+  // below that bit, and halve
+  function automatic logic [7:0] round_output(input logic signed [27:0] value,
+                                              input logic [2:0] shift);
+    logic [9:0] window;
+    logic       sticky;
+    case (shift)
+      3'd0: begin
+        window = value[25:16];
+        sticky = |value[15:0];
+      end
+      3'd1: begin
+        window = value[26:17];
+        sticky = |value[16:0];
+      end
+      3'd2: begin
+        window = value[27:18];
+        sticky = |value[17:0];
+      end
+      3'd3: begin
+        window = {value[27], value[27:19]};
+        sticky = |value[18:0];
+      end
+      default: begin
+        window = {{2{value[27]}}, value[27:20]};
+        sticky = |value[19:0];
+      end
+    endcase
+    return 8'((window + {9'd0, !value[27] || sticky}) >> 1);
+  endfunction
 
   // Keep the stage valid bits
   always_ff @(posedge clk) begin
@@ -80,36 +114,67 @@ module butterfly (
   end
 
   // Finish the forward sums: a+c +- (b+d) and a-c -+ j(b-d)
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (pass_inverse) begin
       for (int j = 0; j < 4; j++) begin
-        term_re[j] <= 10'(first_re[j]);
-        term_im[j] <= 10'(first_im[j]);
+        next_re[j] = 10'(first_re[j]);
+        next_im[j] = 10'(first_im[j]);
       end
     end else begin
-      term_re[0] <= 10'(first_re[0]) + 10'(first_re[2]);
-      term_im[0] <= 10'(first_im[0]) + 10'(first_im[2]);
-      term_re[2] <= 10'(first_re[0]) - 10'(first_re[2]);
-      term_im[2] <= 10'(first_im[0]) - 10'(first_im[2]);
-      term_re[1] <= 10'(first_re[1]) + 10'(first_im[3]);
-      term_im[1] <= 10'(first_im[1]) - 10'(first_re[3]);
-      term_re[3] <= 10'(first_re[1]) - 10'(first_im[3]);
-      term_im[3] <= 10'(first_im[1]) + 10'(first_re[3]);
+      next_re[0] = 10'(first_re[0]) + 10'(first_re[2]);
+      next_im[0] = 10'(first_im[0]) + 10'(first_im[2]);
+      next_re[2] = 10'(first_re[0]) - 10'(first_re[2]);
+      next_im[2] = 10'(first_im[0]) - 10'(first_im[2]);
+      next_re[1] = 10'(first_re[1]) + 10'(first_im[3]);
+      next_im[1] = 10'(first_im[1]) - 10'(first_re[3]);
+      next_re[3] = 10'(first_re[1]) - 10'(first_im[3]);
+      next_im[3] = 10'(first_im[1]) + 10'(first_re[3]);
     end
-    twiddle <= {twiddle_3, twiddle_2, twiddle_1};
   end
 
-  // Multiply three terms by their twiddles, conjugated in the inverse pass
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      term_re[j] <= next_re[j];
+      term_im[j] <= next_im[j];
+    end
+    for (int j = 1; j < 4; j++) begin
+      term_sum[j] <= 11'(next_re[j]) + 11'(next_im[j]);
+    end
+  end
+
+  // Take the twiddles with their sums, conjugated in the inverse pass
+  assign twiddle_in_re[0] = twiddle_1[37:19];
+  assign twiddle_in_im[0] = twiddle_1[18:0];
+  assign twiddle_in_re[1] = twiddle_2[37:19];
+  assign twiddle_in_im[1] = twiddle_2[18:0];
+  assign twiddle_in_re[2] = twiddle_3[37:19];
+  assign twiddle_in_im[2] = twiddle_3[18:0];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      twiddle_re[j] <= twiddle_in_re[j];
+      if (pass_inverse) begin
+        twiddle_sum[j] <= 20'(twiddle_in_re[j]) - 20'(twiddle_in_im[j]);
+        twiddle_difference[j] <= -20'(twiddle_in_re[j]) - 20'(twiddle_in_im[j]);
+      end else begin
+        twiddle_sum[j] <= 20'(twiddle_in_re[j]) + 20'(twiddle_in_im[j]);
+        twiddle_difference[j] <= 20'(twiddle_in_im[j]) - 20'(twiddle_in_re[j]);
+      end
+    end
+  end
+
+  // Multiply three terms by their twiddles
   for (genvar j = 1; j < 4; j++) begin : gen_product
     twiddle_product product (
-      .clk        (clk),
-      .conjugate  (pass_inverse),
-      .value_re   (term_re[j]),
-      .value_im   (term_im[j]),
-      .twiddle_re (twiddle[j - 1][37:19]),
-      .twiddle_im (twiddle[j - 1][18:0]),
-      .product_re (product_re[j]),
-      .product_im (product_im[j])
+      .clk                (clk),
+      .value_re           (term_re[j]),
+      .value_im           (term_im[j]),
+      .value_sum          (term_sum[j]),
+      .twiddle_re         (twiddle_re[j - 1]),
+      .twiddle_sum        (twiddle_sum[j - 1]),
+      .twiddle_difference (twiddle_difference[j - 1]),
+      .product_re         (product_re[j]),
+      .product_im         (product_im[j])
     );
   end
 
@@ -160,41 +225,18 @@ module butterfly (
     end
   end
 
-  // Round half up at 17 + s fraction bits: floor at 16 + s, add one, halve
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      case (pass_shift)
-        3'd0:    window_re[j] = output_re[j][25:16];
-        3'd1:    window_re[j] = output_re[j][26:17];
-        3'd2:    window_re[j] = output_re[j][27:18];
-        3'd3:    window_re[j] = {output_re[j][27], output_re[j][27:19]};
-        default: window_re[j] = {{2{output_re[j][27]}}, output_re[j][27:20]};
-      endcase
-      case (pass_shift)
-        3'd0:    window_im[j] = output_im[j][25:16];
-        3'd1:    window_im[j] = output_im[j][26:17];
-        3'd2:    window_im[j] = output_im[j][27:18];
-        3'd3:    window_im[j] = {output_im[j][27], output_im[j][27:19]};
-        default: window_im[j] = {{2{output_im[j][27]}}, output_im[j][27:20]};
-      endcase
-      rounded_re[j] = window_re[j] + 10'd1;
-      rounded_im[j] = window_im[j] + 10'd1;
-    end
-  end
-
+  // Scale the outputs
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      result_points[16 * j + 8 +: 8] <= rounded_re[j][8:1];
-      result_points[16 * j +: 8] <= rounded_im[j][8:1];
+      result_points[16 * j + 8 +: 8] <= round_output(output_re[j], pass_shift);
+      result_points[16 * j +: 8] <= round_output(output_im[j], pass_shift);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_valid <= 1'b0;
       lane_valid <= 1'b0;
     end else begin
-      result_valid <= valid[6] && !pass_lanes;
       lane_valid <= valid[6] && pass_lanes;
     end
   end

@@ -7,9 +7,7 @@ module spectrum_multiplier (
   input  logic               pass_multiply,
   input  logic [2:0]         store_scale,
 
-  input  logic               product_valid,
   input  logic [63:0]        product_points,
-  output logic               result_valid,
   output logic [63:0]        result_points,
 
   input  logic               spectrum_read_valid,
@@ -41,27 +39,24 @@ module spectrum_multiplier (
   logic signed [11:0]       re_im [4];
   logic signed [11:0]       im_re [4];
   logic [63:0]              passed_points;
-  logic                     passed_valid;
   logic signed [12:0]       sum_re [4];
   logic signed [12:0]       sum_im [4];
-  logic [12:0]              scaled_re [4];
-  logic [12:0]              scaled_im [4];
+  logic signed [12:0]       scaled_re [4];
+  logic signed [12:0]       scaled_im [4];
 
   logic [63:0]              quantized;
   logic                     quantized_valid;
   logic [63:0]              quantized_points;
 
-  // Round half up at q fraction bits and clamp to -7..7
+  // Round half away from zero at q fraction bits and clamp to -7..7
   function automatic logic signed [3:0] quantize(input logic signed [7:0] value, input logic [2:0] scale);
-    logic signed [8:0] doubled;
-    logic signed [8:0] floored;
-    logic signed [9:0] rounded;
-    doubled = {value, 1'b0};
-    floored = doubled >>> scale;
-    rounded = (10'(floored) + 10'sd1) >>> 1;
-    if (rounded > 10'sd7) begin
+    logic signed [8:0] offset;
+    logic signed [8:0] rounded;
+    offset = (scale == 3'd0) ? 9'sd0 : (9'sd1 <<< (scale - 3'd1)) - 9'(value[7]);
+    rounded = (9'(value) + offset) >>> scale;
+    if (rounded > 9'sd7) begin
       return 4'sd7;
-    end else if (rounded < -10'sd7) begin
+    end else if (rounded < -9'sd7) begin
       return -4'sd7;
     end
     return 4'(rounded);
@@ -126,8 +121,8 @@ module spectrum_multiplier (
     for (int j = 0; j < 4; j++) begin
       sum_re[j] = 13'(re_re[j]) - 13'(im_im[j]);
       sum_im[j] = 13'(re_im[j]) + 13'(im_re[j]);
-      scaled_re[j] = (sum_re[j] + 13'sd8) >>> 4;
-      scaled_im[j] = (sum_im[j] + 13'sd8) >>> 4;
+      scaled_re[j] = (sum_re[j] + (sum_re[j][12] ? 13'sd7 : 13'sd8)) >>> 4;
+      scaled_im[j] = (sum_im[j] + (sum_im[j][12] ? 13'sd7 : 13'sd8)) >>> 4;
     end
   end
 
@@ -135,16 +130,6 @@ module spectrum_multiplier (
     for (int j = 0; j < 4; j++) begin
       result_points[16 * j + 8 +: 8] <= pass_multiply ? scaled_re[j][7:0] : passed_points[16 * j + 8 +: 8];
       result_points[16 * j +: 8] <= pass_multiply ? scaled_im[j][7:0] : passed_points[16 * j +: 8];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      passed_valid <= 1'b0;
-      result_valid <= 1'b0;
-    end else begin
-      passed_valid <= product_valid;
-      result_valid <= passed_valid;
     end
   end
 

@@ -54,9 +54,7 @@ module fft_group_tb;
   logic [7:0][127:0]  fft_bank_read_data;
   logic               fft_column_valid;
   logic [63:0]        fft_column_points;
-  logic               fft_product_valid;
   logic [63:0]        fft_product_points;
-  logic               fft_result_valid;
   logic [63:0]        fft_result_points;
   logic               fft_store_valid;
   logic [127:0]       fft_store_data;
@@ -129,7 +127,6 @@ module fft_group_tb;
     .bank_read_data  (fft_bank_read_data),
     .column_valid    (fft_column_valid),
     .column_points   (fft_column_points),
-    .result_valid    (fft_result_valid),
     .result_points   (fft_result_points),
     .store_valid     (fft_store_valid),
     .store_data      (fft_store_data)
@@ -218,7 +215,6 @@ module fft_group_tb;
     .twiddle_1     (fft_twiddle_1),
     .twiddle_2     (fft_twiddle_2),
     .twiddle_3     (fft_twiddle_3),
-    .result_valid  (fft_product_valid),
     .result_points (fft_product_points),
     .lane_valid    (lane_valid),
     .lane_index    (lane_index),
@@ -255,9 +251,7 @@ module fft_group_tb;
     .rst                    (rst),
     .pass_multiply          (fft_pass_multiply),
     .store_scale            (fft_store_scale),
-    .product_valid          (fft_product_valid),
     .product_points         (fft_product_points),
-    .result_valid           (fft_result_valid),
     .result_points          (fft_result_points),
     .spectrum_read_valid    (fft_spectrum_read_valid),
     .spectrum_read_address  (fft_spectrum_read_address),
