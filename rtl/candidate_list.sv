@@ -48,6 +48,7 @@ module candidate_list (
   logic [13:0]             above_phase_inverted [ENTRIES];
   logic [PAYLOAD_BITS-1:0] above_payload [ENTRIES];
 
+  logic [36:0]             candidate_order;
   logic                    insert;
   logic                    exceeds [ENTRIES];
   logic                    shift [ENTRIES];
@@ -61,7 +62,8 @@ module candidate_list (
   );
 
   // Register the candidate
-  // The phase is held inverted, so that {key, tie, ~phase} reaches the comparators straight from the flops.
+  // The phase is held inverted, so that {key, tie, ~phase} reaches the
+  // comparators straight from the flops.
   always_ff @(posedge clk) begin
     if (rst)
       candidate_valid <= 1'b0;
@@ -72,14 +74,18 @@ module candidate_list (
   always_ff @(posedge clk) begin
     candidate_key <= peak_key;
     candidate_phase_inverted <= ~peak_phase;
-    candidate_payload <= {peak_power, peak_minus4, peak_minus2, peak_plus2, peak_plus4, peak_bin, peak_hypothesis, peak_exponent};
+    candidate_payload <= {peak_power, peak_minus4, peak_minus2, peak_plus2, peak_plus4,
+                          peak_bin, peak_hypothesis, peak_exponent};
   end
 
   // Compare the candidate with every entry
-  // A rotation forces the candidate in at the head, so that the list and the two peak registers form a ring.
+  // A rotation forces the candidate in at the head, so that the list, the
+  // candidate and the peak register form a ring.
+  assign candidate_order = {candidate_key, tie_bit, candidate_phase_inverted};
+
   always_comb begin
     for (int k = 0; k < ENTRIES; k++)
-      exceeds[k] = ~entry_valid[k] | ({candidate_key, tie_bit, candidate_phase_inverted} > {entry_key[k], 1'b0, entry_phase_inverted[k]});
+      exceeds[k] = ~entry_valid[k] | (candidate_order > {entry_key[k], 1'b0, entry_phase_inverted[k]});
     exceeds[0] = exceeds[0] | rotate;
   end
 
@@ -131,6 +137,7 @@ module candidate_list (
   assign tail_valid = entry_valid[ENTRIES - 1];
   assign tail_key = entry_key[ENTRIES - 1];
   assign tail_phase = ~entry_phase_inverted[ENTRIES - 1];
-  assign {tail_power, tail_minus4, tail_minus2, tail_plus2, tail_plus4, tail_bin, tail_hypothesis, tail_exponent} = entry_payload[ENTRIES - 1];
+  assign {tail_power, tail_minus4, tail_minus2, tail_plus2, tail_plus4,
+          tail_bin, tail_hypothesis, tail_exponent} = entry_payload[ENTRIES - 1];
 
 endmodule

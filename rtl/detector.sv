@@ -32,6 +32,7 @@ module detector (
 );
 
   localparam int LANES = 4;
+  localparam logic [3:0] SEAM_LAST = 4'd9;
 
   logic        input_valid;
   logic [11:0] input_index;
@@ -66,7 +67,7 @@ module detector (
   logic [14:0] plus2 [LANES];
   logic [14:0] plus4 [LANES];
   logic [14:0] center_next [LANES];
-  logic        peak [LANES];
+  logic        center_maximum [LANES];
   logic        at_least [LANES][LANES];
   logic        above [LANES];
 
@@ -154,19 +155,20 @@ module detector (
   assign power_last = (power_index == 12'd4095);
 
   // Run the seam windows after the last lane word
+  // Eight counts feed the seam positions, and two more let the last seam window pass the insertion loop.
   always_ff @(posedge clk) begin
     if (rst) begin
       seam_active <= 1'b0;
       seam_count <= 4'd0;
       det_bin_done <= 1'b0;
     end else begin
-      det_bin_done <= seam_active & (seam_count == 4'd9);
+      det_bin_done <= seam_active & (seam_count == SEAM_LAST);
       if (power_valid && power_last) begin
         seam_active <= 1'b1;
         seam_count <= 4'd0;
       end else if (seam_active) begin
         seam_count <= seam_count + 4'd1;
-        if (seam_count == 4'd9)
+        if (seam_count == SEAM_LAST)
           seam_active <= 1'b0;
       end
     end
@@ -180,20 +182,20 @@ module detector (
   // Lane q is fed lane (q + 1) mod 4's first eight, so lane 3 ends with the wrapped phases 0 to 3.
   for (genvar q = 0; q < LANES; q++) begin : g_lane
     lane_window lane (
-      .clk          (clk),
-      .window_shift (window_shift),
-      .first_shift  (first_shift),
-      .seam         (seam_feed),
-      .power        (power[q]),
-      .next_head    (head[(q + 1) % LANES]),
-      .head         (head[q]),
-      .minus4       (minus4[q]),
-      .minus2       (minus2[q]),
-      .center       (center[q]),
-      .plus2        (plus2[q]),
-      .plus4        (plus4[q]),
-      .center_next  (center_next[q]),
-      .peak         (peak[q])
+      .clk            (clk),
+      .window_shift   (window_shift),
+      .first_shift    (first_shift),
+      .seam           (seam_feed),
+      .power          (power[q]),
+      .next_head      (head[(q + 1) % LANES]),
+      .head           (head[q]),
+      .minus4         (minus4[q]),
+      .minus2         (minus2[q]),
+      .center         (center[q]),
+      .plus2          (plus2[q]),
+      .plus4          (plus4[q]),
+      .center_next    (center_next[q]),
+      .center_maximum (center_maximum[q])
     );
   end
 
@@ -204,7 +206,8 @@ module detector (
   assign wrap = seam_feed & seam_count[2];
 
   // Order the lanes' next centers by power
-  // Lane 3 needs the strict order too, because it holds the lowest phases while it evaluates the wrapped centers.
+  // Lane 3 needs the strict order too, because it holds the lowest phases
+  // while it evaluates the wrapped centers.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES - 1; i++) begin
       for (int j = i + 1; j < LANES; j++)
@@ -213,10 +216,10 @@ module detector (
     end
   end
 
-  // Find the local maxima
+  // Qualify the local maxima
   always_comb begin
     for (int q = 0; q < LANES; q++)
-      maximum[q] = evaluate & peak[q];
+      maximum[q] = evaluate & center_maximum[q];
   end
 
   // Put each lane ahead of another on power, then on code phase

@@ -14,7 +14,7 @@ module lane_window (
   output logic [14:0] plus2,
   output logic [14:0] plus4,
   output logic [14:0] center_next,
-  output logic        peak
+  output logic        center_maximum
 );
 
   logic [14:0] window [8];
@@ -43,7 +43,7 @@ module lane_window (
 
   // Flag a local maximum at the center one cycle ahead
   always_ff @(posedge clk) begin
-    peak <= (window_next[4] > window_next[3]) & (window_next[4] >= window_next[5]);
+    center_maximum <= (window_next[4] > window_next[3]) & (window_next[4] >= window_next[5]);
   end
 
   assign center_next = window_next[4];

@@ -72,10 +72,12 @@ module peak_resolver (
   logic        next_detected;
   logic [13:0] next_phase;
   logic [2:0]  emit_rank;
+  logic        entry_here;
   logic        accepted;
 
   // Step the ring position once a cycle while it rotates
-  // The list, the peak register and the candidate register hold ten slots, so an entry passes the tail every ten cycles at the same slot number.
+  // The list, the candidate and the peak register form a ring of ten slots,
+  // so an entry passes the tail at the same slot number every ten cycles.
   assign revolution_end = (slot == LAST_SLOT);
 
   always_ff @(posedge clk) begin
@@ -118,7 +120,8 @@ module peak_resolver (
   // An entry with the phase of the entry selected before it is marked done, which merges duplicates.
   assign repeated = have_last & (tail_phase == last_phase);
   assign slot_done = slot[3] | done[slot[2:0]];
-  assign take = (state == SELECT) & tail_valid & ~slot_done & ~repeated & (~best_found | (tail_key >= best_key));
+  assign take = (state == SELECT) & tail_valid & ~slot_done & ~repeated
+                & (~best_found | (tail_key >= best_key));
 
   assign next_found = best_found | take;
   assign next_key = take ? tail_key : best_key;
@@ -145,7 +148,8 @@ module peak_resolver (
       word_kind = 2'b11;
   end
 
-  assign word_valid = (state == EMIT) & ((word < 5'd2) | ~word_filled | (~slot[3] & (slot[2:0] == selected_slot[emit_rank])));
+  assign entry_here = ~slot[3] & (slot[2:0] == selected_slot[emit_rank]);
+  assign word_valid = (state == EMIT) & ((word < 5'd2) | ~word_filled | entry_here);
   assign accepted = word_valid & word_ready;
 
   // Sequence the revolutions

@@ -38,8 +38,10 @@ module result_stream (
   logic        result_last;
 
   // Clear every field after the rank of an empty rank
-  assign candidate_fields = word_filled ? {1'b1, word_detected, tail_hypothesis, tail_bin, 8'd0, tail_phase, tail_key} : 55'd0;
-  assign neighbor_fields = word_filled ? {3'd0, tail_exponent, 1'b0, tail_minus2, tail_plus2, tail_power} : 55'd0;
+  assign candidate_fields = word_filled ? {1'b1, word_detected, tail_hypothesis, tail_bin, 8'd0, tail_phase, tail_key}
+                                        : 55'd0;
+  assign neighbor_fields = word_filled ? {3'd0, tail_exponent, 1'b0, tail_minus2, tail_plus2, tail_power}
+                                       : 55'd0;
 
   // Assemble the word
   always_comb begin

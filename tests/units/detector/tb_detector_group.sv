@@ -287,6 +287,7 @@ module tb_detector_group;
     int          plus2;
     int          plus4;
     logic [21:0] expected_floor;
+    logic [89:0] payload;
 
     count = $fscanf(fd, "%d %d %d", exponent, bin_value, hypothesis);
     det_bin = 8'(bin_value);
@@ -344,13 +345,13 @@ module tb_detector_group;
       end
       count = $fscanf(fd, "%h %d %d %d %d %d %d %d %d %d", key, phase, power, entry_bin,
                       entry_hypothesis, x, minus4, minus2, plus2, plus4);
+      payload = {15'(power), 15'(minus4), 15'(minus2), 15'(plus2), 15'(plus4), 8'(entry_bin),
+                 1'(entry_hypothesis), 6'(x / 2)};
       if (!snapshot_valid[k])
         fail($sformatf("entry %0d empty, expected key %06x phase %0d", k, key, phase));
-      else if (snapshot_key[k] !== key || snapshot_phase[k] !== 14'(phase)
-               || snapshot_payload[k] !== {15'(power), 15'(minus4), 15'(minus2), 15'(plus2), 15'(plus4), 8'(entry_bin), 1'(entry_hypothesis), 6'(x / 2)})
-        fail($sformatf("entry %0d is key %06x phase %0d payload %023x, expected key %06x phase %0d power %0d bin %0d hypothesis %0d X %0d neighbors %0d %0d %0d %0d",
-                       k, snapshot_key[k], snapshot_phase[k], snapshot_payload[k], key, phase, power,
-                       entry_bin, entry_hypothesis, x, minus4, minus2, plus2, plus4));
+      else if (snapshot_key[k] !== key || snapshot_phase[k] !== 14'(phase) || snapshot_payload[k] !== payload)
+        fail($sformatf("entry %0d is key %06x phase %0d payload %023x, expected %06x %0d %023x",
+                       k, snapshot_key[k], snapshot_phase[k], snapshot_payload[k], key, phase, payload));
     end
     expect_token(fd, "floor");
     count = $fscanf(fd, "%h", expected_floor);
