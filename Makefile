@@ -24,7 +24,7 @@ $(BUILD)/synth/inputs.sha: FORCE
 
 $(BUILD)/synth/nannygai_acq.v: $(BUILD)/synth/inputs.sha
 	@echo "synthesis: $(words $(RTL)) RTL files"
-	$(SYNTHESIZE) $(ROOT) $(ROOT)/$(BUILD)/synth "$(SYNTH_FLAVORS)" $(addprefix $(ROOT)/,$(RTL)) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	$(SYNTHESIZE) $(ROOT) $(ROOT)/$(BUILD)/synth "$(SYNTH_FLAVORS)" $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
 	@grep -E "^(cells|area|registers|worst|total)" $(BUILD)/synth/synth.log || true
 
 synth: $(BUILD)/synth/nannygai_acq.v

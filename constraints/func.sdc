@@ -48,10 +48,15 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan data
 # The chains are idle in functional mode, but their ends still get budgets so that no path is left open.
-set_input_delay {*}$core_outside -max 490 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max 200 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 490 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan inputs of the flops
+# scan_en is held at 0 in this mode, so the scan flop's multiplexer never selects SI and no value crosses a
+# stitching wire. The library's SI checks carry no condition on SE, so they are cut here.
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 
 # Register port crossings
 # The request and acknowledge levels pass two-flop synchronizers, and address, data and read data are held while
@@ -62,6 +67,9 @@ set_max_delay -ignore_clock_latency 976.5625 -from [get_clocks clk_core] -to [ge
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Asynchronous resets
-# Each reset port reaches only the first stage of its reset synchronizer while test_mode is low.
+# Each reset port reaches only the first stage of its reset synchronizer while test_mode is low. The zero
+# input delays name the clock of each synchronizer, and the maximum delay bounds the path.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
 set_max_delay -ignore_clock_latency 976.5625 -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

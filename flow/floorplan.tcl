@@ -6,7 +6,6 @@ set out $::env(STAGE_DIR)
 
 read_verilog $::env(NETLIST)
 link_design nannygai_acq
-read_sdc $::env(ROOT)/constraints/func.sdc
 set_dont_use $dont_use_cells
 
 # Make the outline and rows
@@ -71,6 +70,9 @@ source $::env(ROOT)/flow/pdn.tcl
 
 # Swap flops for scan flops
 source $::env(ROOT)/flow/scan_swap.tcl
+
+# Read the constraints, which name the scan flops' pins
+read_sdc $::env(ROOT)/constraints/func.sdc
 
 # Save the stage
 write_db $out/floorplan.odb

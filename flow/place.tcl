@@ -24,6 +24,15 @@ foreach channel $floorplan_channels {
 }
 partial_blockage $floorplan_capture_channel 60
 
+# Keep the tie cell of the candidate tie bit
+# Revision B0 moves this one net to a spare TIELO, so repair must neither copy nor resize the cell.
+set tie_cell [$block findInst u_tie_bit.u_cell]
+if {$tie_cell eq "NULL"} {
+    error "place: no tie cell u_tie_bit.u_cell"
+}
+$tie_cell setDoNotTouch 1
+[[$tie_cell findITerm H] getNet] setDoNotTouch 1
+
 # Place globally with timing
 set_thread_count 4
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1

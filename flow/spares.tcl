@@ -66,7 +66,6 @@ set group 0
 foreach site $sites {
     lassign $site site_x site_y
     set tie_net [odb::dbNet_create $block spare_${group}_tie]
-    $tie_net setDoNotTouch 1
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${group}_tielo]
     odb::dbITerm_connect [$tie findITerm L] $tie_net
     set members [list $tie]
@@ -83,6 +82,8 @@ foreach site $sites {
             lappend members $inst
         }
     }
+
+    $tie_net setDoNotTouch 1
 
     # Place the members in a small cluster for the legalizer
     set offset 0.0
