@@ -174,10 +174,18 @@ A core reset alone:
   refills after the reset, and ignores ``sample_strobe`` and
   ``result_ready`` while in reset;
 * holds a register request until the core is out of reset; the access is then
-  performed once. If the core had already performed the access and raised its
+  performed once. The core half of the register bridge (request
+  synchronizer, acknowledge level and read data hold) is not cleared by the
+  core reset. If the core had already performed the access and raised its
   acknowledge, the acknowledge is completed normally (it is never cut short)
   and the read data is the value read at the access. A write acknowledged
-  before or during a core reset is lost with the reset.
+  before or during a core reset is lost with the reset;
+* keeps the code store contents (an SRAM), and clears the CODE_DATA staging
+  word.
+
+Note that a core reset is the only way to stop a search, and that forwarded
+words are dropped while the core is in reset. Reset the core only when the
+tracking channels can lose those words.
 
 A register domain reset alone:
 
@@ -240,7 +248,8 @@ register gives 0.
    * - 0x02
      - STATUS
      - R
-     - [0] TABLE_READY, [1] CAPTURE_BUSY, [2] SEARCH_BUSY
+     - [0] TABLE_READY, [1] CAPTURE_BUSY, [2] SEARCH_BUSY, [3] OVERRUN
+       (revision B0 only; reads 0 in A0)
      - 0
    * - 0x03
      - SAT_ENABLE
@@ -283,6 +292,11 @@ register gives 0.
      - [31:0] cycles of the last completed bin and hypothesis
      - 0
 
+In revision B0, OVERRUN is set by a TRIGGER written while CAPTURE_BUSY or
+SEARCH_BUSY is high, and is cleared by writing STATUS with bit 3 set. Other
+writes to STATUS are ignored, as are all writes to STATUS in A0. When a set
+and a clear meet in one access cycle, the set wins.
+
 ``CAPTURE_BUSY`` is high from the accepted trigger until the last capture
 word is written. ``SEARCH_BUSY`` is high from then until the last result word
 of the search has been accepted. ``BIN_CYCLES`` counts from the first load
@@ -293,7 +307,7 @@ Code store loading
 ~~~~~~~~~~~~~~~~~~
 
 A write to CODE_DATA stores its data in chunk ``CODE_ADDR[2:0]`` of a
-256-bit staging word, and CODE_ADDR then counts up by one (wrapping from
+256-bit staging word (data bit j is chip ``32*chunk + j`` of the word), and CODE_ADDR then counts up by one (wrapping from
 0x7FF to 0). A write to chunk 7 writes the staging word into code store word
 ``CODE_ADDR[10:3]``. Write the eight chunks of each word in order. Chips 4,092
 to 4,095 of a satellite are not used.
@@ -307,7 +321,9 @@ strobe's ``time_count`` becomes the capture tag (TAG_LOW, TAG_HIGH), which is
 valid from the end of the capture. After 2,048 strobe words the search starts
 as soon as TABLE_READY is high. It searches the satellites enabled in
 SAT_ENABLE, over BIN_COUNT bins from BIN_FIRST, and both hypotheses.
-SAT_ENABLE, BIN_RANGE and THRESHOLD are copied when the search starts.
+SAT_ENABLE, BIN_RANGE and THRESHOLD are copied when the search starts. Bins
+count modulo 256 as signed 8-bit numbers, so BIN_FIRST = 127 with two bins
+searches bins 127 and -128, and reports them so.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -339,7 +355,8 @@ Result stream
 -------------
 
 A word is transferred at each rising clk_core edge with ``result_valid`` and
-``result_ready`` both high. While ``result_valid`` is high and
+``result_ready`` both high. ``result_valid`` and ``result_data`` come
+straight from registers beside the east pins. While ``result_valid`` is high and
 ``result_ready`` low, ``result_valid`` and ``result_data`` hold.
 
 Each searched satellite gives 18 words, in this order: header, noise floor,

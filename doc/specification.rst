@@ -225,7 +225,10 @@ at code phases ``4096q + m`` in lane q (q = 0 to 3). It is not written back.
 * Noise floor. For each bin and hypothesis, ``F`` is the sum of its 16,384
   powers. Its floor key has the exponent ``X + lz(F)`` and the 15 bits of F
   from its leading one down as mantissa (truncated, and 0 if F = 0). The
-  satellite's floor is the smallest floor key over its bins and hypotheses.
+  satellite's floor is the smallest floor key over its bins and hypotheses
+  whose F is not 0. A bin with F = 0 (a capture whose two periods cancel)
+  would otherwise set the floor to 0 and mark every candidate detected. With
+  no such bin the floor key stays at its start value, ``2**22 - 1``.
   The floor key is therefore the mean power on the key's scale.
 
 Resolver and threshold

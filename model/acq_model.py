@@ -573,9 +573,11 @@ class Detector:
               "key exponent does not fit 7 bits")
 
         # fold the noise floor
-        bin_floor = floor_key(int(powers.sum()), x)
+        total = int(powers.sum())
+        bin_floor = floor_key(total, x)
         self.bin_floors.append((b, hypothesis, bin_floor))
-        self.floor_key = min(self.floor_key, bin_floor)
+        if total:
+            self.floor_key = min(self.floor_key, bin_floor)
 
         # find the local maxima of every lane window
         before = np.roll(powers, 1)

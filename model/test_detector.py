@@ -29,8 +29,6 @@ class ReferenceDetector:
             lead = total.bit_length() - 1
             mantissa = total >> (lead - 14) if lead >= 14 else total << (14 - lead)
             self.floor = min(self.floor, ((exponent + lead) << 15) | mantissa)
-        else:
-            self.floor = 0
         windows = [powers[lane] + powers[(lane + 1) % 4][:8] for lane in range(4)]
         for m in range(4, 4100):
             candidates = []
@@ -91,6 +89,20 @@ def test_lane_windows_against_reference():
         list_ties = sum(1 for e in model.events if e["type"] == "list_tie")
         print(f"  tie bit {tie_bit}: 5 bins agree with the cycle reference, "
               f"{lane_ties} lane ties and {list_ties} list ties seen")
+
+
+def test_zero_floor_bin_is_skipped():
+    detector = am.Detector()
+    detector.start_satellite()
+    silent = [[(0, 0)] * 4 for _ in range(LANE_LENGTH)]
+    detector.run_bin(silent, 3, 0, 1, 1)
+    assert detector.floor_key == am.FLOOR_START, hex(detector.floor_key)
+    noisy = [[(m % 5, 1)] * 4 for m in range(LANE_LENGTH)]
+    detector.run_bin(noisy, 3, 1, 1, 1)
+    assert detector.floor_key < am.FLOOR_START
+    kept = detector.floor_key
+    detector.run_bin(silent, 3, 2, 1, 1)
+    assert detector.floor_key == kept
 
 
 def test_seam_windows():
