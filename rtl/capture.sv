@@ -135,7 +135,7 @@ module capture (
     end
   end
 
-  sram_capture period_low (
+  sram_capture period_0 (
     .clk          (clk),
     .chip_enable  (chip_enable_low),
     .write_enable (write_enable),
@@ -144,7 +144,7 @@ module capture (
     .read_data    (read_data_low)
   );
 
-  sram_capture period_high (
+  sram_capture period_1 (
     .clk          (clk),
     .chip_enable  (chip_enable_high),
     .write_enable (write_enable),

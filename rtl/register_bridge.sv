@@ -34,10 +34,11 @@ module register_bridge (
   // Accept a request only after the previous one has fully returned to idle
   assign request_start = reg_req & request_seen_low & ~request_level & ~reg_ack & ~acknowledge_synced;
 
-  // Run the four phases in the register domain
+  // Run the four phases in the register domain.
+  // A request held high through a reset is refused until it falls; one that is low at the last edge in reset is not held over.
   always_ff @(posedge clk_reg) begin
     if (rst_reg) begin
-      request_seen_low <= 1'b0;
+      request_seen_low <= ~reg_req;
       request_level <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= 32'd0;

@@ -155,9 +155,9 @@ module capture_tb;
   task automatic check_memories();
     int misses = 0;
     for (int a = 0; a < 2048; a++) begin
-      if (dut.period_low.macro.mem[a] !== {7'd0, strobe_words[a / 2][32 * (a % 2) +: 32]})
+      if (dut.period_0.macro.mem[a] !== {7'd0, strobe_words[a / 2][32 * (a % 2) +: 32]})
         misses++;
-      if (dut.period_high.macro.mem[a] !== {7'd0, strobe_words[1024 + a / 2][32 * (a % 2) +: 32]})
+      if (dut.period_1.macro.mem[a] !== {7'd0, strobe_words[1024 + a / 2][32 * (a % 2) +: 32]})
         misses++;
     end
     check(misses == 0, $sformatf("%0d capture words differ", misses));

@@ -272,17 +272,28 @@ module register_bridge_tb;
     @(posedge clk_reg);
     expect_read(8'h00, 32'h4E41_4351);
 
-    // First access right after a register reset: low at the first edge out of reset, high at the next
+    // First access right after a register reset: low at edge e2, the last in reset, and high at edge e3
     rst_reg_n = 1'b0;
     repeat (3) @(posedge clk_reg);
     #0.7;
     rst_reg_n = 1'b1;
     repeat (2) @(posedge clk_reg);
     check(rst_reg === 1'b1, "register domain left reset before edge e3");
+    #0.5;
+    reg_write = 1'b0;
+    reg_addr = 8'h03;
+    reg_req = 1'b1;
     @(posedge clk_reg);
     check(rst_reg === 1'b0, "register domain still in reset at edge e3");
-    read(8'h03, value);
-    check(value === 32'h0000_A5C3, $sformatf("first read after a register reset gave %h", value));
+    #0.1;
+    check(bridge.request_level === 1'b1, "request in the first cycle after a register reset not accepted at edge e3");
+    while (!reg_ack)
+      @(posedge clk_reg);
+    check(reg_rdata === 32'h0000_A5C3, $sformatf("first read after a register reset gave %h", reg_rdata));
+    #0.5;
+    reg_req = 1'b0;
+    while (reg_ack)
+      @(posedge clk_reg);
     $display("register reset rules checked");
 
     // First access right after a core reset: a pending request is performed at edge e3

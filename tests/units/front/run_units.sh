@@ -7,7 +7,7 @@ BUILD=${BUILD:-$ROOT/build/front/units}
 HERE=$ROOT/tests/units/front
 VECTORS=$BUILD/vectors
 THREADS=${THREADS:-4}
-BENCHES=${*:-register_bridge_tb sample_port_tb capture_tb replica_tb wipe_fold_tb search_control_tb}
+BENCHES=${*:-register_bridge_tb sample_port_tb capture_tb replica_tb wipe_fold_tb search_control_tb top_smoke_tb}
 
 mkdir -p "$BUILD"
 echo "generating vectors in $VECTORS"
@@ -22,6 +22,7 @@ sources() {
     replica_tb) echo "rtl/sram_code.sv rtl/code_store.sv rtl/replica_gen.sv" ;;
     wipe_fold_tb) echo "rtl/wipe_fold.sv" ;;
     search_control_tb) echo "rtl/search_control.sv" ;;
+    top_smoke_tb) python3 "$ROOT/scripts/design_files.py" "$ROOT/design.json" ;;
     *) return 1 ;;
   esac
 }
@@ -35,12 +36,16 @@ for bench in $BENCHES; do
   if ! (cd "$ROOT" && verilator --binary --timing -j "$THREADS" -Wno-fatal --timescale 1ns/1ps \
         --x-assign unique --x-initial unique --top-module "$bench" -Mdir "$BUILD/$bench" -o "$bench" \
         tests/units/front/models/fakeram7_2048x39.sv tests/units/front/models/fakeram7_256x256.sv \
+        tests/units/front/models/fakeram_256x128.sv \
         $files "tests/units/front/$bench.sv" > "$BUILD/$bench.build.log" 2>&1); then
     echo "$bench: build failed, see $BUILD/$bench.build.log"
     failed=$((failed + 1))
     continue
   fi
-  if (cd "$ROOT" && timeout 600 "$BUILD/$bench/$bench" +verilator+rand+reset+2 +verilator+seed+7 "+vectors=$VECTORS") > "$BUILD/$bench.log" 2>&1 \
+  # The top-level smoke test also searches one testbench case
+  extra=""
+  [ "$bench" = top_smoke_tb ] && extra="+case=tests/cases/seams"
+  if (cd "$ROOT" && timeout 600 "$BUILD/$bench/$bench" +verilator+rand+reset+2 +verilator+seed+7 "+vectors=$VECTORS" $extra) > "$BUILD/$bench.log" 2>&1 \
       && grep -q "^$bench: PASS" "$BUILD/$bench.log" && ! grep -q "%Error\|FAIL" "$BUILD/$bench.log"; then
     grep -v "^- " "$BUILD/$bench.log" | tail -n 6
     passed=$((passed + 1))
