@@ -1,0 +1,229 @@
+Design review record
+====================
+
+The plan was checked before design work by reviewers who had only the
+requirements and the plan, and again after the specification changed the
+architecture. Each row gives a failing case that was shown, the fix, and the
+test or run that must show it closed. "Open" in the last column means that the
+run has not been made yet.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 6 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - The twiddle table is an SRAM and nothing wrote it, so the replica's
+       first pass read undefined words and every result was garbage.
+     - high
+     - The twiddle generator fills the table after each core reset and sets
+       TABLE_READY. A search waits for it.
+     - Bench runs ``workload`` and ``reset_results`` (search right after a
+       reset); model test of the table against exact cosine and sine; four-state
+       simulation after reset (open).
+   * - 2
+     - Keeping the listed entry on ties did not give the earliest code phase,
+       because arrival order is not phase order (phase 4196 at cycle 100,
+       phase 200 at cycle 200, equal power).
+     - high
+     - The key is {power, tie bit, inverted phase}. The tie bit comes from one
+       kept tie cell: 1 in A0 (new wins), a spare TIELO in B0 (lowest phase
+       wins, equal phase keeps the listed entry).
+     - Bench run ``ties`` with the A0 and B0 expectations; ECO run (open).
+   * - 3
+     - A tie rule rebuilt from spares needed about 200 cells and added 40 to
+       100 ps to the single-cycle insertion loop.
+     - high
+     - The same tie-bit hook, so B0 moves one net and adds no delay.
+     - B0 sign-off: loop slack equal to A0's (open).
+   * - 4
+     - A trigger during a search restarted the capture, whose writes collided
+       with the load phase's reads of both single-port capture macros and
+       changed the tag mid-search.
+     - high
+     - A trigger while a capture or search is busy is ignored. B0's overrun
+       flag records it.
+     - Bench run ``trigger_busy``; B0 bench (open).
+   * - 5
+     - A core reset within about 13 ns of the core's access cleared the
+       acknowledge and read data, so a write was repeated or lost at random
+       and a read returned mixed bits.
+     - high
+     - The core side accesses only out of reset, and its acknowledge and read
+       data registers clear only while the synchronized request is low.
+     - Bench run ``core_reset_handshake`` at a sweep of offsets.
+   * - 6
+     - With synchronous reset, the unit enables closed the clock gates three
+       cycles into a reset, so gated flops never saw it and kept old
+       candidates and a high result_valid.
+     - high
+     - Clock gates are enabled while their domain is in reset.
+     - Bench run ``reset_results``; four-state simulation after reset (open).
+   * - 7
+     - The detector windows broke at the lane seams and the wrap: a main peak
+       at 4097 made its side peak at 4095 a false maximum whose +2 neighbor
+       was missing.
+     - medium
+     - Each lane holds its first eight powers and is fed the next lane's after
+       its own, so every phase is evaluated once with all neighbors.
+     - Bench run ``seams`` (peaks at 0, 2, 4094, 4097, 8192 and 16383).
+   * - 8
+     - A candidate moved from 998 to 1000 needed the power at 1002, which was
+       never stored, and the list order went stale.
+     - medium
+     - Entries store the powers at plus and minus two and four samples. The
+       resolver sorts again after a move and merges equal phases.
+     - Bench run ``sidepeak``.
+   * - 9
+     - A key normalized to 10 bits without the shift ranked 511 above 520
+       and tied 300 with 600.
+     - medium
+     - The key's exponent is the power exponent plus the leading-one position.
+     - Model test of key order against exact powers; bench run ``ties``.
+   * - 10
+     - The stage budget left out register overhead: 47 ps remained for a 700
+       ps loop.
+     - high
+     - About 760 ps of logic and wire per stage; the loop planned at 650 ps
+       or less.
+     - Placed timing of the insertion loop at SS (placement run).
+   * - 11
+     - A pin register gives 36 to 54 ps of hold at FF against the macros'
+       58 ps, so about 2,000 macro inputs each needed a delay cell.
+     - medium
+     - SRAM clock pins come from a tap one level above their pin registers'
+       leaves, about 40 ps early.
+     - Clock tree run: hold buffers and FF hold slack at the macros (open).
+   * - 12
+     - The band between the bank rows had to hold crossbar, butterfly,
+       twiddle and multipliers at 50 to 60% density.
+     - medium
+     - The twiddle unit moves to the twiddle macro's pin channel, and global
+       placement holds the band at 50%.
+     - Placement run: density and global-route overflow of the band.
+   * - 13
+     - One set of the listed spare cells is 1.25 um2, so 48 sites gave 0.8%
+       of the cell area, and ASAP7 has no MUX2.
+     - medium
+     - Groups of about 3.9 um2 without MUX2, on a grid of at most 34 um sized
+       for 3.2% of the cell area.
+     - Own floorplan check: spare share, 30 um reach and scan flops in every
+       group.
+
+Review of the specification
+---------------------------
+
+The specification changed the plan's bank schedule (one bank access per
+cycle), the twiddle generator (iterative CORDIC), the rounding and the
+floorplan, so it was reviewed again on the same terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 6 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - 14
+     - With the tie bit a constant 1, ``{key, 1, ~phase} > {key, 0, ~phase}``
+       reduces to ``key >= key``, so synthesis could remove the eight phase
+       comparators that B0 needs, and no spare group could rebuild them.
+     - high
+     - The tie bit comes from an instantiated TIEHI cell that synthesis keeps,
+       and the flow marks it and its net dont_touch. The A0 netlist was
+       checked: the tie net drives an inverter that feeds the eight
+       comparators.
+     - Synthesis run of the first placement (netlist read by hand); ECO run
+       (open).
+   * - 15
+     - The requirement says B0 keeps the listed entry; the specification lets
+       a new equal key with a lower phase win.
+     - medium
+     - No change. Keeping the listed entry does not give the earliest code
+       phase, which is what the change is for (finding 2).
+     - Bench run ``ties`` in B0 (open).
+   * - 16
+     - The overrun flag had no bit, no clear address and no A0 value, so no
+       bench could check it.
+     - medium
+     - STATUS[3] OVERRUN, set by a TRIGGER while busy, cleared by writing
+       one, reading 0 in A0; set wins over a clear in one cycle.
+     - B0 bench (open).
+   * - 17
+     - Only one lane maximum is kept per cycle, so a second real peak in
+       another lane at the same m is lost to weaker peaks of later cycles.
+     - medium
+     - None in A0. The plan reduces the lanes to one insertion per cycle to
+       keep the insertion loop single-cycle; a queue or per-lane lists would
+       change the detector. Listed as a known limitation.
+     - None.
+   * - 18
+     - Copies of one peak in neighboring bins and the other hypothesis fill
+       the list, and the resolver's merge then leaves few valid entries
+       (seen in the workload case: one valid rank).
+     - medium
+     - None yet. A phase match inside the insertion loop would keep one entry
+       per phase; it changes the loop and is held for a later revision.
+     - Bench run ``workload`` shows the behavior.
+   * - 19
+     - A bin whose power sum F is 0 gave a floor key of 0, so every candidate
+       of the satellite was reported detected.
+     - medium
+     - Bins with F = 0 are left out of the floor minimum.
+     - Model test ``test_zero_floor_bin_is_skipped``; RTL (open).
+   * - 20
+     - A core reset drops forwarded words, and a core reset is the only way
+       to stop a search, so stopping a search costs the tracking channels
+       16 samples.
+     - high
+     - No change to the block: the plan holds fwd_strobe low in reset. The
+       interface document tells the integrator to reset the core only when
+       the words can be lost.
+     - Bench run ``forward``.
+   * - 21
+     - The interface said that a core reset returns every register to its
+       reset value, which would cut an acknowledge short.
+     - medium
+     - The core half of the register bridge is not cleared by the core reset,
+       as the RTL already does; the interface now says so.
+     - Bench run ``core_reset_handshake``.
+   * - 22
+     - A 40 um spare grid of 5 um2 groups gave 2.99% of the cell area.
+     - medium
+     - The grid pitch is derived for 3.2% and capped at 34 um.
+     - Own floorplan check (spares).
+   * - 23
+     - Bin overflow, the code store across a reset and the CODE_DATA bit
+       order were not stated.
+     - low
+     - Bins wrap as signed 8 bits, the code store keeps its contents, and
+       data bit j is chip ``32*chunk + j``.
+     - Bench runs ``registers`` and ``workload``.
+   * - 24
+     - The result outputs leave about 82 ps after a 300 ps tree, so any gate
+       after the output register fails.
+     - low
+     - result_valid and result_data come straight from registers beside the
+       east pins.
+     - Placement and sign-off timing of the result ports.
+   * - 25
+     - The code store has no place on the south edge under the bank rows or
+       the capture pair at 234 um of height.
+     - low
+     - The code store has its own column in the south-east corner.
+     - Own floorplan check (macro places).
+   * - 26
+     - Rounding half up put a false peak at code phase 0, 29 to 74 times the
+       mean power in pure noise, so noise-only searches detected it.
+     - high
+     - Data rounds half away from zero.
+     - Bench run ``noise``; model cases.
