@@ -428,13 +428,141 @@ module fft_group_tb;
     end
   endtask
 
-  initial begin
-    int     fill_cycles;
-    int     errors;
-    int     job_cycles;
-    logic   timed_out;
+  task automatic wait_table(output int cycles);
+    cycles = 0;
+    while (!table_ready && cycles < TABLE_FILL_LIMIT) begin
+      @(posedge clk);
+      cycles++;
+    end
+    $display("table ready after %0d cycles", cycles);
+  endtask
+
+  task automatic check_table(string name);
+    int errors;
+    errors = table_ready ? 0 : 1;
+    for (int k = 0; k < 2048; k++) begin
+      if (twiddle_table.macro.mem[k] !== table_expected[k]) begin
+        if (errors < 5) begin
+          $display("  table entry %0d: %010h, expected %010h", k, twiddle_table.macro.mem[k],
+                   table_expected[k]);
+        end
+        errors++;
+      end
+    end
+    report(name, errors);
+  endtask
+
+  // Run one job of the vector set and check what it leaves
+  task automatic run_job(int job, string label);
+    logic       mode;
+    logic [7:0] exponent;
+    string      name;
+    string      kind;
+    int         errors;
+    int         job_cycles;
+    logic       timed_out;
+    longint     load_first;
+
+    mode = jobs[job + 1][8];
+    exponent = jobs[job + 1][7:0];
+    kind = mode ? "correlation" : "replica";
+    name = $sformatf("job %0d%s (%s)", job, label, kind);
+    $display("%s: loading", name);
+    $readmemh($sformatf("%s/job%0d_load.hex", vectors, job), load_words);
+
+    if (!mode) begin
+      $readmemh($sformatf("%s/job%0d_spectrum.hex", vectors, job), spectrum_expected);
+      if (broken == "spectrum") begin
+        spectrum_expected[7][100] ^= 1'b1;
+      end
+      load_phase(load_first);
+      start_job(1'b0);
+      wait_done(name, job_cycles, timed_out);
+      $display("%s: done %0d cycles after fft_start, %0d after the first load word", name,
+               job_cycles + 1, cycle - load_first);
+      errors = timed_out ? 1 : 0;
+      for (int a = 0; a < 512; a++) begin
+        logic [255:0] stored;
+        stored = a < 256 ? spectrum_0.macro.mem[a] : spectrum_1.macro.mem[a - 256];
+        if (stored !== spectrum_expected[a]) begin
+          if (errors < 5) begin
+            $display("  spectrum word %0d: %064h\n      expected     %064h", a, stored,
+                     spectrum_expected[a]);
+          end
+          errors++;
+        end
+      end
+      report({name, " replica spectrum"}, errors);
+    end else begin
+      $readmemh($sformatf("%s/job%0d_lanes.hex", vectors, job), lanes_expected);
+      if (broken == "lanes") begin
+        lanes_expected[100][3] ^= 1'b1;
+      end
+      if (broken == "exponent") begin
+        exponent ^= 8'd1;
+      end
+      lane_count = 0;
+      lane_errors = 0;
+      lanes_open = 1'b1;
+      load_phase(load_first);
+      start_job(1'b1);
+      wait_done(name, job_cycles, timed_out);
+      $display("%s: done %0d cycles after fft_start, %0d after the first load word", name,
+               job_cycles + 1, cycle - load_first);
+      $display("FIGURE fft_group_cycles_per_bin %0d", cycle - load_first);
+      @(posedge clk);
+      lanes_open = 1'b0;
+      if (lane_count != 4096) begin
+        $display("  %0d lane outputs, expected 4096", lane_count);
+        lane_errors++;
+      end
+      report({name, " lanes"}, lane_errors + (timed_out ? 1 : 0));
+      if (lane_exponent != exponent[5:0]) begin
+        $display("  block exponent %0d, expected %0d", lane_exponent, exponent);
+      end
+      report({name, " block exponent"}, lane_exponent == exponent[5:0] ? 0 : 1);
+    end
+    wait_cycles(10);
+  endtask
+
+  // Reset the group while a correlation job sends its lanes; nothing may
+  // leave the group until the table has been filled again
+  task automatic reset_during_job();
     longint load_first;
-    string  name;
+    int     errors;
+    int     fill_cycles;
+
+    $readmemh($sformatf("%s/job1_load.hex", vectors), load_words);
+    load_phase(load_first);
+    start_job(1'b1);
+    wait_cycles(56000);
+    if (!lane_valid) begin
+      $display("  the reset does not fall in the lane pass");
+    end
+    @(negedge clk);
+    rst = 1'b1;
+    wait_cycles(3);
+    @(negedge clk);
+    rst = 1'b0;
+    errors = 0;
+    if (table_ready) begin
+      $display("  table ready right after the reset");
+      errors++;
+    end
+    fill_cycles = 0;
+    while (!table_ready && fill_cycles < TABLE_FILL_LIMIT) begin
+      @(posedge clk);
+      fill_cycles++;
+      if (fft_done || lane_valid) begin
+        errors++;
+      end
+    end
+    $display("table ready after %0d cycles", fill_cycles);
+    report("quiet after a reset in a job", errors);
+  endtask
+
+  initial begin
+    int fill_cycles;
 
     if (!$value$plusargs("vectors=%s", vectors)) begin
       $display("FAIL setup: no +vectors=DIR given");
@@ -466,90 +594,17 @@ module fft_group_tb;
     wait_cycles(4);
     @(negedge clk);
     rst = 1'b0;
-    fill_cycles = 0;
-    while (!table_ready && fill_cycles < TABLE_FILL_LIMIT) begin
-      @(posedge clk);
-      fill_cycles++;
-    end
-    $display("table ready after %0d cycles", fill_cycles);
-    errors = 0;
-    if (!table_ready) begin
-      errors++;
-    end
-    for (int k = 0; k < 2048; k++) begin
-      if (twiddle_table.macro.mem[k] !== table_expected[k]) begin
-        if (errors < 5) begin
-          $display("  table entry %0d: %010h, expected %010h", k, twiddle_table.macro.mem[k],
-                   table_expected[k]);
-        end
-        errors++;
-      end
-    end
-    report("twiddle table", errors);
+    wait_table(fill_cycles);
+    check_table("twiddle table");
 
     for (int job = 0; job < job_count; job++) begin
-      logic       mode;
-      logic [7:0] exponent;
-      mode = jobs[job + 1][8];
-      exponent = jobs[job + 1][7:0];
-      name = $sformatf("job %0d (%s)", job, mode ? "correlation" : "replica");
-      $display("%s: loading", name);
-      $readmemh($sformatf("%s/job%0d_load.hex", vectors, job), load_words);
-
-      if (!mode) begin
-        $readmemh($sformatf("%s/job%0d_spectrum.hex", vectors, job), spectrum_expected);
-        if (broken == "spectrum") begin
-          spectrum_expected[7][100] ^= 1'b1;
-        end
-        load_phase(load_first);
-        start_job(1'b0);
-        wait_done(name, job_cycles, timed_out);
-        $display("%s: done %0d cycles after fft_start, %0d after the first load word", name,
-                 job_cycles + 1, cycle - load_first);
-        errors = timed_out ? 1 : 0;
-        for (int a = 0; a < 512; a++) begin
-          logic [255:0] stored;
-          stored = a < 256 ? spectrum_0.macro.mem[a] : spectrum_1.macro.mem[a - 256];
-          if (stored !== spectrum_expected[a]) begin
-            if (errors < 5) begin
-              $display("  spectrum word %0d: %064h\n      expected     %064h", a, stored,
-                       spectrum_expected[a]);
-            end
-            errors++;
-          end
-        end
-        report({name, " replica spectrum"}, errors);
-      end else begin
-        $readmemh($sformatf("%s/job%0d_lanes.hex", vectors, job), lanes_expected);
-        if (broken == "lanes") begin
-          lanes_expected[100][3] ^= 1'b1;
-        end
-        if (broken == "exponent") begin
-          exponent ^= 8'd1;
-        end
-        lane_count = 0;
-        lane_errors = 0;
-        lanes_open = 1'b1;
-        load_phase(load_first);
-        start_job(1'b1);
-        wait_done(name, job_cycles, timed_out);
-        $display("%s: done %0d cycles after fft_start, %0d after the first load word", name,
-                 job_cycles + 1, cycle - load_first);
-        $display("FIGURE fft_group_cycles_per_bin %0d", cycle - load_first);
-        @(posedge clk);
-        lanes_open = 1'b0;
-        if (lane_count != 4096) begin
-          $display("  %0d lane outputs, expected 4096", lane_count);
-          lane_errors++;
-        end
-        report({name, " lanes"}, lane_errors + (timed_out ? 1 : 0));
-        report({name, " block exponent"}, lane_exponent == exponent[5:0] ? 0 : 1);
-        if (lane_exponent != exponent[5:0]) begin
-          $display("  block exponent %0d, expected %0d", lane_exponent, exponent);
-        end
-      end
-      wait_cycles(10);
+      run_job(job, "");
     end
+
+    reset_during_job();
+    check_table("twiddle table after the reset");
+    run_job(0, " after the reset");
+    run_job(1, " after the reset");
 
     report("bank schedule", schedule_errors);
     $display("%0d passed, %0d failed", passed, failed);

@@ -9,6 +9,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
+import numpy as np  # noqa: E402
+
 import acq_model as am  # noqa: E402
 import synthetic_signal as sig  # noqa: E402
 
@@ -64,6 +66,22 @@ def transform_points(points, spectrum):
     return lanes, exponent
 
 
+def spectrum_of(points):
+    """Return the replica spectrum that a replica job stores for any load points."""
+    i_values, q_values = am._point_arrays(points)
+    i_values, q_values, _ = am._forward_transform(i_values, q_values)
+    scale = max(0, am.bitlen(am._max_component(i_values, q_values)) - 3)
+    r_i = np.clip(am._rnd_array(i_values, scale), -7, 7)
+    r_q = -np.clip(am._rnd_array(q_values, scale), -7, 7)
+    return am._point_list(r_i, r_q), scale
+
+
+def random_points(seed, low, high):
+    generator = random.Random(seed)
+    return [(generator.randint(low, high), generator.randint(low, high))
+            for _ in range(am.POINTS)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", type=pathlib.Path)
@@ -101,15 +119,40 @@ def main():
         write_hex(out / f"job{number}_lanes.hex", lane_words(lanes), 16)
         jobs.append((1, exponent))
 
-    # Correlation job of random points over the whole wiped range
-    print("writing correlation job 3: random points in -84..84", flush=True)
-    generator = random.Random(args.seed + 2)
-    points = [(generator.randint(-84, 84), generator.randint(-84, 84))
-              for _ in range(am.POINTS)]
+    # Correlation jobs of random points over the wiped range and over the
+    # whole 8-bit range, whose first pass shifts by 4
+    for number, low, high in [(3, -84, 84), (4, -128, 127)]:
+        print(f"writing correlation job {number}: random points in {low}..{high}", flush=True)
+        points = random_points(args.seed + number, low, high)
+        lanes, exponent = transform_points(points, spectrum)
+        write_hex(out / f"job{number}_load.hex", load_words(points), 32)
+        write_hex(out / f"job{number}_lanes.hex", lane_words(lanes), 16)
+        jobs.append((1, exponent))
+
+    # Replica job of random points (spectrum scale 2), then a correlation with it
+    points = random_points(args.seed + 5, -2, 2)
+    spectrum, scale = spectrum_of(points)
+    print(f"writing replica job 5: random points in -2..2, spectrum scale {scale}", flush=True)
+    write_hex(out / "job5_load.hex", load_words(points), 32)
+    write_hex(out / "job5_spectrum.hex",
+              [value for _, _, value in am.spectrum_words(spectrum)], 64)
+    jobs.append((0, 0))
+    print("writing correlation job 6: random points in -84..84", flush=True)
+    points = random_points(args.seed + 6, -84, 84)
     lanes, exponent = transform_points(points, spectrum)
-    write_hex(out / "job3_load.hex", load_words(points), 32)
-    write_hex(out / "job3_lanes.hex", lane_words(lanes), 16)
+    write_hex(out / "job6_load.hex", load_words(points), 32)
+    write_hex(out / "job6_lanes.hex", lane_words(lanes), 16)
     jobs.append((1, exponent))
+
+    # Replica job of an impulse (spectrum scale 1)
+    points = [(0, 0)] * am.POINTS
+    points[0] = (127, -128)
+    spectrum, scale = spectrum_of(points)
+    print(f"writing replica job 7: an impulse, spectrum scale {scale}", flush=True)
+    write_hex(out / "job7_load.hex", load_words(points), 32)
+    write_hex(out / "job7_spectrum.hex",
+              [value for _, _, value in am.spectrum_words(spectrum)], 64)
+    jobs.append((0, 0))
 
     write_hex(out / "jobs.hex", [len(jobs)] + [(mode << 8) | exponent for mode, exponent in jobs], 3)
     print(f"{len(jobs)} jobs written to {out}", flush=True)
