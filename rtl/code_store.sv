@@ -16,9 +16,11 @@ module code_store (
   logic         write_enable;
   logic [7:0]   address;
 
-  // Collect the chunks of one word
+  // Collect the chunks of one word; a core reset clears a partly written word
   always_ff @(posedge clk) begin
-    if (code_write)
+    if (rst)
+      staging <= 256'd0;
+    else if (code_write)
       staging[32 * code_address[2:0] +: 32] <= code_data;
   end
 

@@ -119,6 +119,28 @@ module replica_tb;
     end
     $display("code store loaded");
 
+    // A core reset clears a partly written staging word: write satellite 1 word 0 across a reset
+    for (int n = 0; n < 8; n++) begin
+      if (n == 4) begin
+        @(posedge clk);
+        rst <= 1'b1;
+        @(posedge clk);
+        rst <= 1'b0;
+      end
+      @(posedge clk);
+      code_write <= 1'b1;
+      code_address <= 11'(128 + n);
+      code_data <= ~chunks[128 + n];
+      @(posedge clk);
+      code_write <= 1'b0;
+      repeat (2) @(posedge clk);
+    end
+    if (store.store.macro.mem[16] !== {~chunks[135], ~chunks[134], ~chunks[133], ~chunks[132], 128'd0}) begin
+      $error("staging word not cleared by the reset: %h", store.store.macro.mem[16]);
+      errors++;
+    end
+    $display("staging reset checked");
+
     foreach (satellites[i])
       run_satellite(satellites[i]);
 
