@@ -36,6 +36,8 @@ module noise_floor (
   logic [6:0]  bin_exponent;
 
   // Pace the bin's sum through the stages
+  // A bin whose powers are all 0 is left out of the floor, because its key
+  // of 0 would mark every candidate detected.
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_valid <= 1'b0;
@@ -50,7 +52,7 @@ module noise_floor (
       lower_done <= sum_valid & sum_last;
       total_done <= lower_done;
       zeros_done <= total_done;
-      bin_done <= zeros_done;
+      bin_done <= zeros_done & (zeros != 5'd31);
     end
   end
 
@@ -106,12 +108,8 @@ module noise_floor (
   assign bin_exponent = {exponent, 1'b0} + 7'd28 - {2'd0, zeros};
 
   always_ff @(posedge clk) begin
-    if (zeros_done) begin
-      if (zeros == 5'd31)
-        bin_key <= 22'd0;
-      else
-        bin_key <= {bin_exponent, mantissa};
-    end
+    if (zeros_done)
+      bin_key <= {bin_exponent, mantissa};
   end
 
   // Keep the smallest floor key of the satellite

@@ -241,7 +241,11 @@ def case_sparse(rng):
         plant(i_values, q_values, phase, {0: (amplitude, 3)})
         bins.append(Bin(3, 1, h, i_values, q_values, random_gaps(rng, True)))
     second = Satellite(8, 14, 1, 43, bins, "random")
-    return [first, second]
+
+    # Silent bins only: the floor keeps its start value
+    third = Satellite(13, 4, 1, 44, [Bin(0, 2, h, zeros, zeros, random_gaps(rng, True))
+                                     for h in (1, -1)], "always")
+    return [first, second, third]
 
 
 def case_high_exponent(rng):
