@@ -305,6 +305,15 @@ module fft_group_tb;
   int           lane_count;
   int           lane_errors;
 
+  // Job end checking state: fft_done follows the last lane output or the
+  // last spectrum write by one cycle
+  int           done_errors = 0;
+  logic         last_lane_before = 1'b0;
+  logic         last_spectrum_write_before = 1'b0;
+
+  // Unknown-value checking state
+  int           unknown_errors = 0;
+
   // Bank schedule checking state
   int           schedule_errors = 0;
   logic         bank_read_before = 1'b0;
@@ -381,6 +390,39 @@ module fft_group_tb;
       end
       bank_read_before <= fft_read_gather && fft_read_valid;
       bank_write_before <= fft_write_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (fft_done && !(last_lane_before || last_spectrum_write_before)) begin
+        if (done_errors < 5) begin
+          $display("  fft_done at cycle %0d does not follow the last lane or spectrum word", cycle);
+        end
+        done_errors++;
+      end
+      if (!fft_done && (last_lane_before || last_spectrum_write_before)) begin
+        if (done_errors < 5) begin
+          $display("  no fft_done at cycle %0d after the last lane or spectrum word", cycle);
+        end
+        done_errors++;
+      end
+      last_lane_before <= lane_valid && lane_index == 12'd4095;
+      last_spectrum_write_before <= fft_spectrum_write && fft_spectrum_enable[1] && fft_spectrum_address == 8'd255;
+    end
+  end
+
+  // Check that the group's control outputs and macro controls are known out of reset
+  always @(posedge clk) begin
+    if (!rst) begin
+      if ($isunknown({lane_valid, fft_done, table_ready, lane_exponent, fft_bank_enable, fft_bank_write,
+                      fft_table_enable, fft_table_write, fft_spectrum_enable, fft_spectrum_write})
+          || (lane_valid && $isunknown({lane_index, lane_data}))) begin
+        if (unknown_errors < 5) begin
+          $display("  unknown control value at cycle %0d", cycle);
+        end
+        unknown_errors++;
+      end
     end
   end
 
@@ -607,6 +649,8 @@ module fft_group_tb;
     run_job(1, " after the reset");
 
     report("bank schedule", schedule_errors);
+    report("known control values", unknown_errors);
+    report("job end timing", done_errors);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
