@@ -203,7 +203,9 @@ module bank_crossbar (
     end
   end
 
-  // Track the largest component written since the last clear
+  // Track the largest component written since the last clear. An OR of the
+  // magnitudes has the bit length of their maximum, which is all the pass
+  // shift needs.
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       written_magnitude[8 * i +: 8] = bank_write_data[8 * i + 7] ? 8'(-bank_write_data[8 * i +: 8])

@@ -71,6 +71,7 @@ module butterfly (
         sticky = |value[18:0];
       end
       default: begin
+        // s = 4, the largest shift of an 8-bit maximum
         window = {{2{value[27]}}, value[27:20]};
         sticky = |value[19:0];
       end

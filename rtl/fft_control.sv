@@ -39,10 +39,12 @@ module fft_control (
   output logic [8:0]  spectrum_write_address
 );
 
-  // Offsets in cycles from the first read request of a pass. The butterfly
-  // pipeline takes the gather buffer at 12, rounds at 20 and hands its
-  // result to the write collector at 22, so a group of eight is complete at
-  // 30 and its words are written at 31, 33, 35 and 37 on the odd cycles.
+  // Offsets on the pass counter. The read request of count c reaches the
+  // bank pins at c + 2, the butterfly at c + 12 and the write collector at
+  // c + 22, so group g is complete at 8g + 30 and its words reach the pins
+  // at 8g + 31 to 8g + 37, on the odd cycles between the even reads. The
+  // last write of a pass is at 4125 and the running maximum is final at
+  // 4126, which is count 2 of the next pass.
   localparam int PASS_CYCLES = 4124;
   localparam int SCALE_CYCLE = 2;
   localparam int SPECTRUM_READ_DELAY = 15;

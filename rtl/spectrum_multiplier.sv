@@ -27,6 +27,7 @@ module spectrum_multiplier (
 );
 
   logic [3:0]               select [3];
+  logic [2:0]               select_valid;
   logic [31:0]              factor;
   logic [255:0]             read_word;
 
@@ -91,10 +92,19 @@ module spectrum_multiplier (
     select[2] <= select[1];
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 3'd0;
+    end else begin
+      select_valid <= {select_valid[1:0], spectrum_read_valid};
+    end
+  end
+
   assign read_word = spectrum_read_data[select[2][3]];
 
+  // Clear the factor outside the multiplying pass, so that the multipliers rest
   always_ff @(posedge clk) begin
-    factor <= read_word[32 * select[2][2:0] +: 32];
+    factor <= select_valid[2] ? read_word[32 * select[2][2:0] +: 32] : 32'd0;
   end
 
   // Multiply each result point by its spectrum point
