@@ -10,24 +10,38 @@ module twiddle_generator (
 );
 
   localparam logic signed [22:0] START_X = 23'sd1273502;
-  localparam logic [4:0] LAST_ITERATION = 5'd19;
+  localparam logic [4:0] ITERATIONS = 5'd20;
+  localparam logic [10:0] LAST_ENTRY = 11'd2047;
 
-  typedef enum logic [1:0] {
-    STEP_SHIFT,
-    STEP_ROTATE,
-    STEP_STORE,
-    STEP_IDLE
-  } step_t;
+  // Two rotations circulate through a shift stage and an add stage, so that
+  // each takes two cycles an iteration while both stages work every cycle.
+  logic               started_all;
+  logic [10:0]        next_index;
 
-  step_t              step;
-  logic [10:0]        index;
-  logic [4:0]         iteration;
-  logic signed [22:0] x;
-  logic signed [22:0] y;
-  logic signed [24:0] z;
-  logic signed [22:0] shifted_x;
-  logic signed [22:0] shifted_y;
-  logic [23:0]        angle;
+  logic               rotated_busy;
+  logic [10:0]        rotated_index;
+  logic [4:0]         rotated_iteration;
+  logic signed [22:0] rotated_x;
+  logic signed [22:0] rotated_y;
+  logic signed [24:0] rotated_z;
+
+  logic               prepared_busy;
+  logic [10:0]        prepared_index;
+  logic [4:0]         prepared_iteration;
+  logic signed [22:0] prepared_x;
+  logic signed [22:0] prepared_y;
+  logic signed [24:0] prepared_z;
+  logic signed [22:0] prepared_shifted_x;
+  logic signed [22:0] prepared_shifted_y;
+  logic [23:0]        prepared_angle;
+
+  logic               rotated_done;
+  logic               begin_entry;
+  logic [10:0]        input_index;
+  logic [4:0]         input_iteration;
+  logic signed [22:0] input_x;
+  logic signed [22:0] input_y;
+  logic signed [24:0] input_z;
   logic signed [18:0] rounded_x;
   logic signed [18:0] rounded_y;
 
@@ -57,57 +71,66 @@ module twiddle_generator (
     endcase
   endfunction
 
-  assign rounded_x = 19'((x + 23'sd8) >>> 4);
-  assign rounded_y = 19'((y + 23'sd8) >>> 4);
+  // Store a finished rotation and start the next entry in its place
+  assign rotated_done = rotated_busy && (rotated_iteration == ITERATIONS);
+  assign begin_entry = (!rotated_busy || rotated_done) && !started_all;
+  assign input_index = begin_entry ? next_index : rotated_index;
+  assign input_iteration = begin_entry ? 5'd0 : rotated_iteration;
+  assign input_x = begin_entry ? START_X : rotated_x;
+  assign input_y = begin_entry ? 23'sd0 : rotated_y;
+  assign input_z = begin_entry ? 25'({next_index, 12'd0}) : rotated_z;
+  assign rounded_x = 19'((rotated_x + 23'sd8) >>> 4);
+  assign rounded_y = 19'((rotated_y + 23'sd8) >>> 4);
 
-  // Rotate by one angle in two cycles: shift, then add
   always_ff @(posedge clk) begin
     if (rst) begin
-      step <= STEP_SHIFT;
-      index <= 11'd0;
-      iteration <= 5'd0;
-      x <= START_X;
-      y <= 23'sd0;
-      z <= 25'sd0;
+      started_all <= 1'b0;
+      next_index <= 11'd0;
       entry_valid <= 1'b0;
       finished <= 1'b0;
+      prepared_busy <= 1'b0;
+      rotated_busy <= 1'b0;
     end else begin
-      entry_valid <= 1'b0;
-      case (step)
-        STEP_SHIFT: begin
-          shifted_x <= x >>> iteration;
-          shifted_y <= y >>> iteration;
-          angle <= arctangent(iteration);
-          step <= STEP_ROTATE;
-        end
-        STEP_ROTATE: begin
-          if (!z[24]) begin
-            x <= x - shifted_y;
-            y <= y + shifted_x;
-            z <= z - 25'(angle);
-          end else begin
-            x <= x + shifted_y;
-            y <= y - shifted_x;
-            z <= z + 25'(angle);
-          end
-          iteration <= iteration + 5'd1;
-          step <= (iteration == LAST_ITERATION) ? STEP_STORE : STEP_SHIFT;
-        end
-        STEP_STORE: begin
-          entry_valid <= 1'b1;
-          entry_index <= index;
-          entry_data <= {1'b0, rounded_x, rounded_y};
-          index <= index + 11'd1;
-          iteration <= 5'd0;
-          x <= START_X;
-          y <= 23'sd0;
-          z <= 25'({index + 11'd1, 12'd0});
-          step <= (index == 11'd2047) ? STEP_IDLE : STEP_SHIFT;
-        end
-        default: begin
-          finished <= 1'b1;
-        end
-      endcase
+      if (begin_entry) begin
+        next_index <= next_index + 11'd1;
+        started_all <= (next_index == LAST_ENTRY);
+      end
+      entry_valid <= rotated_done;
+      finished <= started_all && !prepared_busy && !rotated_busy;
+      prepared_busy <= begin_entry || (rotated_busy && !rotated_done);
+      rotated_busy <= prepared_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_index <= rotated_index;
+    entry_data <= {1'b0, rounded_x, rounded_y};
+  end
+
+  // Shift the coordinates by the iteration number
+  always_ff @(posedge clk) begin
+    prepared_index <= input_index;
+    prepared_iteration <= input_iteration;
+    prepared_x <= input_x;
+    prepared_y <= input_y;
+    prepared_z <= input_z;
+    prepared_shifted_x <= input_x >>> input_iteration;
+    prepared_shifted_y <= input_y >>> input_iteration;
+    prepared_angle <= arctangent(input_iteration);
+  end
+
+  // Rotate toward zero angle
+  always_ff @(posedge clk) begin
+    rotated_index <= prepared_index;
+    rotated_iteration <= prepared_iteration + 5'd1;
+    if (!prepared_z[24]) begin
+      rotated_x <= prepared_x - prepared_shifted_y;
+      rotated_y <= prepared_y + prepared_shifted_x;
+      rotated_z <= prepared_z - 25'(prepared_angle);
+    end else begin
+      rotated_x <= prepared_x + prepared_shifted_y;
+      rotated_y <= prepared_y - prepared_shifted_x;
+      rotated_z <= prepared_z + 25'(prepared_angle);
     end
   end
 
