@@ -11,17 +11,29 @@ module code_store (
   output logic [255:0] read_data
 );
 
+  logic         write_valid;
+  logic [10:0]  write_address;
   logic [255:0] staging;
   logic         chip_enable;
   logic         write_enable;
   logic [7:0]   address;
 
-  // Collect the chunks of one word; a core reset clears a partly written word
+  // Register the chunk write to keep the register decode off the staging enables
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_valid <= 1'b0;
+    else
+      write_valid <= code_write;
+    write_address <= code_address;
+  end
+
+  // Collect the chunks of one word; a core reset clears a partly written word.
+  // The chunk data is the bridge's held write data, which stays stable until the acknowledge returns, so it is taken a cycle after the access.
   always_ff @(posedge clk) begin
     if (rst)
       staging <= 256'd0;
-    else if (code_write)
-      staging[32 * code_address[2:0] +: 32] <= code_data;
+    else if (write_valid)
+      staging[32 * write_address[2:0] +: 32] <= code_data;
   end
 
   // Write the staged word after its last chunk, else serve reads
@@ -30,14 +42,14 @@ module code_store (
       chip_enable <= 1'b0;
       write_enable <= 1'b0;
     end else begin
-      chip_enable <= (code_write & (code_address[2:0] == 3'd7)) | read_enable;
-      write_enable <= code_write & (code_address[2:0] == 3'd7);
+      chip_enable <= (write_valid & (write_address[2:0] == 3'd7)) | read_enable;
+      write_enable <= write_valid & (write_address[2:0] == 3'd7);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (code_write)
-      address <= code_address[10:3];
+    if (write_valid)
+      address <= write_address[10:3];
     else
       address <= read_address;
   end

@@ -184,7 +184,7 @@ module replica_gen (
     end
     replica_word <= slice_word;
     for (int j = 0; j < 8; j++)
-      replica_negative[j] <= chip_bits[slice_offset[j]] ^ slice_parity[j];
+      replica_negative[j] <= (slice_offset[j][1] ? chip_bits[2] : chip_bits[slice_offset[j][0]]) ^ slice_parity[j];
   end
 
   // Drive I = +64 or -64 and Q = 0

@@ -50,7 +50,7 @@ module search_control (
   logic        detection_finished;
   logic        bin_finished;
   logic        counting;
-  logic [31:0] cycle_count;
+  logic [19:0] cycle_count;
 
   // A bin ends when both its transform and its detection have reported
   assign bin_finished = (transform_finished | fft_done) & (detection_finished | det_bin_done);
@@ -187,7 +187,8 @@ module search_control (
     end
   end
 
-  // Count from the first load cycle of a bin and hypothesis to its detection end, both included
+  // Count from the first load cycle of a bin and hypothesis to its detection end, both included.
+  // Twenty bits hold 16 times the 64,000-cycle limit and keep the incrementer within one stage.
   always_ff @(posedge clk) begin
     if (rst) begin
       counting <= 1'b0;
@@ -199,13 +200,13 @@ module search_control (
         counting <= 1'b0;
 
       if (det_bin_done && counting)
-        bin_cycles <= cycle_count;
+        bin_cycles <= {12'd0, cycle_count};
     end
 
     if (fold_begin)
-      cycle_count <= 32'd1;
+      cycle_count <= 20'd1;
     else if (counting)
-      cycle_count <= cycle_count + 32'd1;
+      cycle_count <= cycle_count + 20'd1;
   end
 
 endmodule

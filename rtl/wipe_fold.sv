@@ -35,6 +35,8 @@ module wipe_fold (
     endcase
   endfunction
 
+  logic [7:0]                bin_held;
+  logic                      hypothesis_held;
   logic                      rotate_swap;
   logic                      negate_i;
   logic                      negate_q;
@@ -48,35 +50,38 @@ module wipe_fold (
   logic signed [3:0]         added_i [8];
   logic signed [3:0]         added_q [8];
 
-  logic                      folded_valid;
-  logic [10:0]               folded_word;
-  logic signed [3:0]         folded_i [8];
-  logic signed [3:0]         folded_q [8];
-  logic [5:0]                folded_angle [8];
-
   logic [2:0]                magnitude_near [8];
   logic [2:0]                magnitude_far [8];
   logic signed [3:0]         table_cos [8];
   logic signed [3:0]         table_sin [8];
 
-  logic                      carrier_valid;
-  logic [10:0]               carrier_word;
-  logic signed [3:0]         carrier_i [8];
-  logic signed [3:0]         carrier_q [8];
+  logic                      folded_valid;
+  logic [10:0]               folded_word;
+  logic signed [3:0]         folded_i [8];
+  logic signed [3:0]         folded_q [8];
   logic signed [3:0]         carrier_cos [8];
   logic signed [3:0]         carrier_sin [8];
 
+  logic                      product_valid;
+  logic [10:0]               product_word;
   logic signed [7:0]         product_i_cos [8];
   logic signed [7:0]         product_q_sin [8];
   logic signed [7:0]         product_q_cos [8];
   logic signed [7:0]         product_i_sin [8];
+
   logic signed [7:0]         wiped_i [8];
   logic signed [7:0]         wiped_q [8];
 
+  // Hold a local copy of the bin and hypothesis, which are stable for a whole load phase, to keep the long wire from the sequencer out of the phase adders
+  always_ff @(posedge clk) begin
+    bin_held <= bin;
+    hypothesis_held <= hypothesis;
+  end
+
   // Rotate the second period by (-j)**(b mod 4) and apply the hypothesis sign
-  assign rotate_swap = bin[0];
-  assign negate_i = bin[1] ^ hypothesis;
-  assign negate_q = bin[1] ^ bin[0] ^ hypothesis;
+  assign rotate_swap = bin_held[0];
+  assign negate_i = bin_held[1] ^ hypothesis_held;
+  assign negate_q = bin_held[1] ^ bin_held[0] ^ hypothesis_held;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -90,7 +95,7 @@ module wipe_fold (
   end
 
   // Run one carrier phase accumulator per lane, starting at b * j
-  assign bin_extended = 16'(signed'(bin));
+  assign bin_extended = 16'(signed'(bin_held));
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
@@ -101,7 +106,21 @@ module wipe_fold (
     end
   end
 
-  // Fold the periods and keep the table index of the phase
+  // Look up the carrier by quarter-turn symmetry
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      magnitude_near[j] = quarter_magnitude({1'b0, lane_phase[j][13:10]});
+      magnitude_far[j] = quarter_magnitude(5'd16 - {1'b0, lane_phase[j][13:10]});
+      table_cos[j] = lane_phase[j][14] ? 4'(magnitude_far[j]) : 4'(magnitude_near[j]);
+      table_sin[j] = lane_phase[j][14] ? 4'(magnitude_near[j]) : 4'(magnitude_far[j]);
+      if (lane_phase[j][15] ^ lane_phase[j][14])
+        table_cos[j] = -table_cos[j];
+      if (lane_phase[j][15])
+        table_sin[j] = -table_sin[j];
+    end
+  end
+
+  // Fold the periods and register the carrier
   always_ff @(posedge clk) begin
     if (rst)
       folded_valid <= 1'b0;
@@ -111,45 +130,23 @@ module wipe_fold (
     for (int j = 0; j < 8; j++) begin
       folded_i[j] <= negate_i ? 4'(low_i[j]) - added_i[j] : 4'(low_i[j]) + added_i[j];
       folded_q[j] <= negate_q ? 4'(low_q[j]) - added_q[j] : 4'(low_q[j]) + added_q[j];
-      folded_angle[j] <= lane_phase[j][15:10];
-    end
-  end
-
-  // Look up the carrier by quarter-turn symmetry
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      magnitude_near[j] = quarter_magnitude({1'b0, folded_angle[j][3:0]});
-      magnitude_far[j] = quarter_magnitude(5'd16 - {1'b0, folded_angle[j][3:0]});
-      table_cos[j] = folded_angle[j][4] ? 4'(magnitude_far[j]) : 4'(magnitude_near[j]);
-      table_sin[j] = folded_angle[j][4] ? 4'(magnitude_near[j]) : 4'(magnitude_far[j]);
-      if (folded_angle[j][5] ^ folded_angle[j][4])
-        table_cos[j] = -table_cos[j];
-      if (folded_angle[j][5])
-        table_sin[j] = -table_sin[j];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      carrier_valid <= 1'b0;
-    else
-      carrier_valid <= folded_valid;
-    carrier_word <= folded_word;
-    for (int j = 0; j < 8; j++) begin
-      carrier_i[j] <= folded_i[j];
-      carrier_q[j] <= folded_q[j];
       carrier_cos[j] <= table_cos[j];
       carrier_sin[j] <= table_sin[j];
     end
   end
 
-  // Multiply by exp(-j * phi)
-  always_comb begin
+  // Multiply by exp(-j * phi): products first, then their sums
+  always_ff @(posedge clk) begin
+    if (rst)
+      product_valid <= 1'b0;
+    else
+      product_valid <= folded_valid;
+    product_word <= folded_word;
     for (int j = 0; j < 8; j++) begin
-      product_i_cos[j] = carrier_i[j] * carrier_cos[j];
-      product_q_sin[j] = carrier_q[j] * carrier_sin[j];
-      product_q_cos[j] = carrier_q[j] * carrier_cos[j];
-      product_i_sin[j] = carrier_i[j] * carrier_sin[j];
+      product_i_cos[j] <= folded_i[j] * carrier_cos[j];
+      product_q_sin[j] <= folded_q[j] * carrier_sin[j];
+      product_q_cos[j] <= folded_q[j] * carrier_cos[j];
+      product_i_sin[j] <= folded_i[j] * carrier_sin[j];
     end
   end
 
@@ -160,10 +157,10 @@ module wipe_fold (
       fold_done <= 1'b0;
     end else begin
       fold_begin <= folded_valid & (folded_word == 11'd0);
-      fold_valid <= carrier_valid;
+      fold_valid <= product_valid;
       fold_done <= fold_valid & (fold_word == 11'd2047);
     end
-    fold_word <= carrier_word;
+    fold_word <= product_word;
     for (int j = 0; j < 8; j++) begin
       wiped_i[j] <= product_i_cos[j] + product_q_sin[j];
       wiped_q[j] <= product_q_cos[j] - product_i_sin[j];
