@@ -25,10 +25,10 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 
-# Keep outlines, cells and pins, drop the power mesh
+# Show cell outlines, macro obstructions and port pins, without the power mesh
+shown = ("OUTLINE ", "M4.OBS ", "M4.PIN ", "M5.PIN ")
 for layer in view.each_layer():
-    name = layer.source
-    layer.visible = ("OUTLINE" in name or "M1 " in name or "M4" in name or "M5" in name or "PIN" in name) and "M8" not in name
+    layer.visible = layer.source.startswith(shown)
 view.zoom_fit()
 view.save_image(os.environ["IMAGE"], 900, 700)
 print(f"picture: wrote {os.environ['IMAGE']}")
