@@ -14,16 +14,29 @@ foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
 
-# Read the slow corner
-# The stages up to placement time setup at SS alone; hold at FF comes with the clock tree.
-foreach flavor $flavors {
-    read_liberty $libdir/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_220123.lib
-    foreach kind {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $libdir/asap7sc7p5t_${kind}_${flavor}VT_SS_nldm_*.lib.gz]
-    }
+# Read the corners
+# Placement times setup at SS alone. From the clock tree on, a stage sets corners to {slow fast} before
+# sourcing this file, and hold is repaired at FF.
+if {![info exists corners]} {
+    set corners {slow}
 }
-foreach macro $macros {
-    read_liberty $libdir/$macro.lib
+set corner_tag {slow SS fast FF}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set tag [dict get $corner_tag $corner]
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach flavor $flavors {
+        read_liberty {*}$corner_option $libdir/asap7sc7p5t_SEQ_${flavor}VT_${tag}_nldm_220123.lib
+        foreach kind {AO INVBUF OA SIMPLE} {
+            read_liberty {*}$corner_option [glob $libdir/asap7sc7p5t_${kind}_${flavor}VT_${tag}_nldm_*.lib.gz]
+        }
+    }
+    # The macros have one typical view, which serves both corners under its 10% derate.
+    foreach macro $macros {
+        read_liberty {*}$corner_option $libdir/$macro.lib
+    }
 }
 
 # Cells barred from the layout

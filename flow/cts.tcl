@@ -1,0 +1,87 @@
+# Clock tree and timing repair
+
+set corners {slow fast}
+source $::env(ROOT)/flow/setup.tcl
+set out $::env(STAGE_DIR)
+
+read_db $::env(INPUT)
+read_sdc $::env(ROOT)/constraints/func.sdc
+load_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M5-M7
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the tree
+# The tree builder would put the 14 macros on a tree of their own. They are hung on the register tree after
+# it is built instead.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set term [$inst findITerm clk]
+    dict set macro_clocks [$inst getName] [$term getNet]
+    $term disconnect
+}
+
+# Build the trees
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 25
+
+# Hang each SRAM clock pin one level above its pin registers
+# The wrapper's read data register sits beside the pins. Its leaf buffer's input arrives one buffer delay,
+# about 40 ps, before the registers, which gives the macro inputs their 50 ps of hold.
+dict for {name net} $macro_clocks {
+    set prefix [string range $name 0 [string last . $name]]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string equal -length [string length $prefix] $prefix [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        dict incr leaves [[$clock_pin getNet] getName]
+    }
+    if {![dict size $leaves]} {
+        error "cts: no pin registers found for $name"
+    }
+    set leaf_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+    set tap $leaf_net
+    foreach term [$leaf_net getITerms] {
+        if {[$term isOutputSignal]} {
+            set input [[$term getInst] findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                set tap [$input getNet]
+            }
+        }
+    }
+    [[$block findInst $name] findITerm clk] connect $tap
+    puts "cts: $name clocked from [$tap getName]"
+}
+
+# Time with the built tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/constraints/func.sdc
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 30 -format end -digits 1
+report_checks -path_delay min -digits 1 -fields {fanout cap slew}
+
+# Repair setup and hold at both corners
+repair_timing -setup -hold -hold_margin 5 -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -digits 1 -fields {fanout cap slew}
+report_design_area
+
+write_db $out/cts.odb
+write_def $out/cts.def
