@@ -13,7 +13,7 @@ export ROOT
 # Vt flavors of synthesis; the first gives flops and clock cells
 SYNTH_FLAVORS := RVT LVT
 
-.PHONY: all synth floorplan place picture check-floorplan equivalence early bench signoff-ci ci clean FORCE
+.PHONY: all synth floorplan place cts global-route route gds picture check-floorplan equivalence early bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -52,6 +52,50 @@ $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
 	@grep -E "^(worst slack|tns)" $(BUILD)/place/place.log
 
 place: $(BUILD)/place/place.odb
+
+# Clock tree and repair at both corners
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb FORCE
+	@$(STAMP) $@ $< flow/cts.tcl flow/setup.tcl constraints/func.sdc
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	STAGE_DIR=$(BUILD)/cts INPUT=$(BUILD)/place/place.odb \
+	    $(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -30 $(BUILD)/cts/cts.log; exit 1)
+	@python3 scripts/log_check.py $(BUILD)/cts/cts.log
+	@grep -E "^(worst slack|tns)" $(BUILD)/cts/cts.log | tail -3
+
+cts: $(BUILD)/cts/cts.odb
+
+# Global routing
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb FORCE
+	@$(STAMP) $@ $< flow/global_route.tcl flow/setup.tcl constraints/func.sdc
+
+$(BUILD)/grt/global_route.odb: $(BUILD)/grt/inputs.sha
+	STAGE_DIR=$(BUILD)/grt INPUT=$(BUILD)/cts/cts.odb \
+	    $(LAYOUT) flow/global_route.tcl > $(BUILD)/grt/grt.log 2>&1 || (tail -30 $(BUILD)/grt/grt.log; exit 1)
+	@python3 scripts/log_check.py $(BUILD)/grt/grt.log
+	@grep -E "^(worst slack|tns)" $(BUILD)/grt/grt.log | tail -4
+
+global-route: $(BUILD)/grt/global_route.odb
+
+# Detailed routing, fill and final views
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/global_route.odb FORCE
+	@$(STAMP) $@ $< flow/detail_route.tcl flow/setup.tcl constraints/func.sdc
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
+	STAGE_DIR=$(BUILD)/route INPUT=$(BUILD)/grt/global_route.odb \
+	    $(LAYOUT) flow/detail_route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -30 $(BUILD)/route/route.log; exit 1)
+	@python3 scripts/log_check.py $(BUILD)/route/route.log
+	@grep -E "^(worst slack|tns)" $(BUILD)/route/route.log | tail -3
+
+route: $(BUILD)/route/route.odb
+
+# GDS and the files of sign-off
+$(BUILD)/final/nannygai_acq.gds: $(BUILD)/route/route.odb flow/gds.py
+	mkdir -p $(BUILD)/final
+	cp $(BUILD)/route/nannygai_acq.def $(BUILD)/route/nannygai_acq.v $(BUILD)/final/
+	DEF=$(BUILD)/final/nannygai_acq.def GDS=$@ $(PYTHON_KLAYOUT) flow/gds.py
+
+gds: $(BUILD)/final/nannygai_acq.gds
 
 # Layout picture
 $(BUILD)/place/place.png: $(BUILD)/place/place.odb

@@ -24,7 +24,10 @@ FIELD_GAP = 8.0
 TWIDDLE_CHANNEL = 14.0
 SPECTRUM_GAP = 12.0
 HALO = 2.0
+# Macro origins sit on the M5 track pitch in x and on both the row height and the M4 pitch in y (2.16 um),
+# so that every macro pin lies on a routing track.
 PLACEMENT_GRID = 0.048
+MACRO_Y_GRID = 2.16
 
 
 def lef_sizes(paths):
@@ -168,8 +171,8 @@ def main():
         out.write(f"set floorplan_macro_area {macro_area:.2f}\n")
         out.write("set floorplan_macros {\n")
         for role, index, x, y, orientation in places:
-            x = snap_down(x, x0, PLACEMENT_GRID)
-            y = snap_down(y, y0, ROW_HEIGHT)
+            x = snap_down(x, 0.0, PLACEMENT_GRID)
+            y = snap_down(y, 0.0, MACRO_Y_GRID)
             out.write(f"    {{{role} {index} {x:.3f} {y:.3f} {orientation}}}\n")
         out.write("}\n")
         out.write("set floorplan_band {" + " ".join(f"{v:.3f}" for v in band) + "}\n")
