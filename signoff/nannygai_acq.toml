@@ -1,6 +1,6 @@
 # Nannygai-ACQ revision A0
 
-include = "signoff/nannygai_acq.limits.toml"
+include = ["signoff/nannygai_acq.limits.toml", "signoff/nannygai_acq.power.toml"]
 design = "design.json"
 patience = 4
 
