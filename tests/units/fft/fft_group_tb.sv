@@ -575,14 +575,21 @@ module fft_group_tb;
     int     fill_cycles;
 
     $readmemh($sformatf("%s/job1_load.hex", vectors), load_words);
+    $readmemh($sformatf("%s/job1_lanes.hex", vectors), lanes_expected);
+    lane_count = 0;
+    lane_errors = 0;
+    lanes_open = 1'b1;
     load_phase(load_first);
     start_job(1'b1);
     wait_cycles(56000);
     if (!lane_valid) begin
       $display("  the reset does not fall in the lane pass");
+      lane_errors++;
     end
     @(negedge clk);
     rst = 1'b1;
+    lanes_open = 1'b0;
+    report($sformatf("%0d lanes before a reset in a job", lane_count), lane_errors);
     wait_cycles(3);
     @(negedge clk);
     rst = 1'b0;
@@ -643,6 +650,7 @@ module fft_group_tb;
       run_job(job, "");
     end
 
+    run_job(0, " before the reset");
     reset_during_job();
     check_table("twiddle table after the reset");
     run_job(0, " after the reset");
