@@ -430,18 +430,25 @@ module fft_group_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // Drive one load phase: a begin pulse, then one word a cycle
-  task automatic load_phase(output longint first_cycle);
+  // Drive one load phase: a begin pulse, then one word a cycle, or in
+  // descending order with an idle cycle after every third word
+  task automatic load_phase(output longint first_cycle, input logic scrambled = 1'b0);
     @(negedge clk);
     load_begin = 1'b1;
     @(negedge clk);
     load_begin = 1'b0;
     first_cycle = cycle;
-    for (int w = 0; w < 2048; w++) begin
+    for (int i = 0; i < 2048; i++) begin
+      int w;
+      w = scrambled ? 2047 - i : i;
       load_valid = 1'b1;
       load_word = 11'(w);
       load_data = load_words[w];
       @(negedge clk);
+      if (scrambled && i % 3 == 2) begin
+        load_valid = 1'b0;
+        @(negedge clk);
+      end
     end
     load_valid = 1'b0;
     load_word = 'x;
@@ -508,6 +515,9 @@ module fft_group_tb;
     mode = jobs[job + 1][8];
     exponent = jobs[job + 1][7:0];
     kind = mode ? "correlation" : "replica";
+    if (jobs[job + 1][9]) begin
+      kind = {kind, ", load in descending order with gaps"};
+    end
     name = $sformatf("job %0d%s (%s)", job, label, kind);
     $display("%s: loading", name);
     $readmemh($sformatf("%s/job%0d_load.hex", vectors, job), load_words);
@@ -546,12 +556,14 @@ module fft_group_tb;
       lane_count = 0;
       lane_errors = 0;
       lanes_open = 1'b1;
-      load_phase(load_first);
+      load_phase(load_first, jobs[job + 1][9]);
       start_job(1'b1);
       wait_done(name, job_cycles, timed_out);
       $display("%s: done %0d cycles after fft_start, %0d after the first load word", name,
                job_cycles + 1, cycle - load_first);
-      $display("FIGURE fft_group_cycles_per_bin %0d", cycle - load_first);
+      if (!jobs[job + 1][9]) begin
+        $display("FIGURE fft_group_cycles_per_bin %0d", cycle - load_first);
+      end
       @(posedge clk);
       lanes_open = 1'b0;
       if (lane_count != 4096) begin

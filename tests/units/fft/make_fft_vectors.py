@@ -119,6 +119,9 @@ def main():
         write_hex(out / f"job{number}_lanes.hex", lane_words(lanes), 16)
         jobs.append((1, exponent))
 
+    # The bench loads job 2 in descending word order with gaps
+    jobs[2] = (jobs[2][0] | 2, jobs[2][1])
+
     # Correlation jobs of random points over the wiped range and over the
     # whole 8-bit range, whose first pass shifts by 4
     for number, low, high in [(3, -84, 84), (4, -128, 127)]:
@@ -154,6 +157,8 @@ def main():
               [value for _, _, value in am.spectrum_words(spectrum)], 64)
     jobs.append((0, 0))
 
+    # Job list: the count, then per job bit 8 for a correlation, bit 9 for a
+    # scrambled load order and the block exponent in bits 7:0
     write_hex(out / "jobs.hex", [len(jobs)] + [(mode << 8) | exponent for mode, exponent in jobs], 3)
     print(f"{len(jobs)} jobs written to {out}", flush=True)
     return 0
