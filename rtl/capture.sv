@@ -36,7 +36,7 @@ module capture (
   logic        chip_enable_high;
   logic        write_enable;
   logic [10:0] address;
-  logic [38:0] write_data;
+  logic [31:0] write_data;
   logic [38:0] read_data_low;
   logic [38:0] read_data_high;
 
@@ -125,11 +125,11 @@ module capture (
   always_ff @(posedge clk) begin
     if (store_word) begin
       address <= {strobe_count[9:0], 1'b0};
-      write_data <= {7'd0, word_data[31:0]};
+      write_data <= word_data[31:0];
       high_half <= word_data[63:32];
     end else if (high_pending) begin
       address <= {strobe_count[9:0], 1'b1};
-      write_data <= {7'd0, high_half};
+      write_data <= high_half;
     end else begin
       address <= read_address;
     end
@@ -140,7 +140,7 @@ module capture (
     .chip_enable  (chip_enable_low),
     .write_enable (write_enable),
     .address      (address),
-    .write_data   (write_data),
+    .write_data   ({7'd0, write_data}),
     .read_data    (read_data_low)
   );
 
@@ -149,7 +149,7 @@ module capture (
     .chip_enable  (chip_enable_high),
     .write_enable (write_enable),
     .address      (address),
-    .write_data   (write_data),
+    .write_data   ({7'd0, write_data}),
     .read_data    (read_data_high)
   );
 

@@ -12,7 +12,7 @@ module control_registers (
   input  logic        capture_busy,
   input  logic        search_busy,
   input  logic [47:0] capture_tag,
-  input  logic [31:0] bin_cycles,
+  input  logic [19:0] bin_cycles,
   output logic        trigger,
   output logic [15:0] sat_enable,
   output logic [7:0]  bin_first,
@@ -86,7 +86,7 @@ module control_registers (
       ADDRESS_CODE_ADDR:  read_value = {21'd0, code_address};
       ADDRESS_TAG_LOW:    read_value = capture_tag[31:0];
       ADDRESS_TAG_HIGH:   read_value = {16'd0, capture_tag[47:32]};
-      ADDRESS_BIN_CYCLES: read_value = bin_cycles;
+      ADDRESS_BIN_CYCLES: read_value = {12'd0, bin_cycles};
       default:            read_value = 32'd0;
     endcase
   end

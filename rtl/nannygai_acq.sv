@@ -57,7 +57,7 @@ module nannygai_acq #(
   logic         code_write;
   logic [10:0]  code_address;
   logic [31:0]  code_data;
-  logic [31:0]  bin_cycles;
+  logic [19:0]  bin_cycles;
 
   // Capture and search
   logic         capture_busy;

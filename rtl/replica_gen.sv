@@ -15,8 +15,8 @@ module replica_gen (
   output logic         replica_done
 );
 
-  // Chip position advance for 8 samples, 8 * 1023, in units of 1/4096 chip
-  localparam logic [23:0] POSITION_STEP = 24'd8184;
+  // Chip position advance for 8 samples, 1023 in units of 1/512 chip
+  localparam logic [20:0] POSITION_STEP = 21'd1023;
 
   logic [3:0]        satellite_held;
   logic              loading;
@@ -31,7 +31,7 @@ module replica_gen (
   logic [257:0]      window_extended;
 
   logic              position_valid;
-  logic [23:0]       position;
+  logic [20:0]       position;
   logic [10:0]       position_word;
   logic              advance;
 
@@ -124,7 +124,7 @@ module replica_gen (
     end
 
     if (window_ready) begin
-      position <= 24'd0;
+      position <= 21'd0;
       position_word <= 11'd0;
     end else if (position_valid) begin
       position <= position + POSITION_STEP;
@@ -133,12 +133,12 @@ module replica_gen (
   end
 
   // Advance the window when the first sample of a word enters a new code word
-  assign advance = position_valid & (position[23:20] != window_index);
+  assign advance = position_valid & (position[20:17] != window_index);
 
   // Split each lane into a chip offset from the word's first chip and a half-chip parity
   always_comb begin
     for (int j = 0; j < 8; j++)
-      lane_position[j] = {2'b00, position[11:0]} + 14'(1023 * j);
+      lane_position[j] = {2'b00, position[8:0], 3'b000} + 14'(1023 * j);
   end
 
   always_ff @(posedge clk) begin
@@ -147,7 +147,7 @@ module replica_gen (
     else
       chip_valid <= position_valid;
     chip_word <= position_word;
-    chip_index <= position[19:12];
+    chip_index <= position[16:9];
     for (int j = 0; j < 8; j++) begin
       chip_offset[j] <= lane_position[j][13:12];
       chip_parity[j] <= lane_position[j][11];
@@ -184,7 +184,7 @@ module replica_gen (
     end
     replica_word <= slice_word;
     for (int j = 0; j < 8; j++)
-      replica_negative[j] <= (slice_offset[j][1] ? chip_bits[2] : chip_bits[slice_offset[j][0]]) ^ slice_parity[j];
+      replica_negative[j] <= (slice_offset[j][1] ? chip_bits[2] : (slice_offset[j][0] ? chip_bits[1] : chip_bits[0])) ^ slice_parity[j];
   end
 
   // Drive I = +64 or -64 and Q = 0

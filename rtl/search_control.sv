@@ -27,7 +27,7 @@ module search_control (
   output logic [3:0]  det_threshold,
   input  logic        det_bin_done,
   input  logic        results_done,
-  output logic [31:0] bin_cycles
+  output logic [19:0] bin_cycles
 );
 
   typedef enum logic [2:0] {
@@ -192,7 +192,7 @@ module search_control (
   always_ff @(posedge clk) begin
     if (rst) begin
       counting <= 1'b0;
-      bin_cycles <= 32'd0;
+      bin_cycles <= 20'd0;
     end else begin
       if (fold_begin)
         counting <= 1'b1;
@@ -200,7 +200,7 @@ module search_control (
         counting <= 1'b0;
 
       if (det_bin_done && counting)
-        bin_cycles <= {12'd0, cycle_count};
+        bin_cycles <= cycle_count;
     end
 
     if (fold_begin)

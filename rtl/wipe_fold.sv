@@ -40,8 +40,8 @@ module wipe_fold (
   logic                      rotate_swap;
   logic                      negate_i;
   logic                      negate_q;
-  logic signed [15:0]        bin_extended;
-  logic [7:0][15:0]          lane_phase;
+  logic signed [12:0]        phase_step;
+  logic [7:0][12:0]          lane_phase;
 
   logic signed [2:0]         low_i [8];
   logic signed [2:0]         low_q [8];
@@ -94,28 +94,29 @@ module wipe_fold (
     end
   end
 
-  // Run one carrier phase accumulator per lane, starting at b * j
-  assign bin_extended = 16'(signed'(bin_held));
+  // Run one carrier phase accumulator per lane, starting at b * j and stepping by 8b.
+  // The three low phase bits never change and never carry, so only bits 15:3 are kept.
+  assign phase_step = 13'(signed'(bin_held));
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
       if (read_valid)
-        lane_phase[j] <= lane_phase[j] + 16'(bin_extended <<< 3);
+        lane_phase[j] <= lane_phase[j] + phase_step;
       else
-        lane_phase[j] <= 16'(bin_extended * j);
+        lane_phase[j] <= 13'((16'(signed'(bin_held)) * 16'(j)) >> 3);
     end
   end
 
   // Look up the carrier by quarter-turn symmetry
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      magnitude_near[j] = quarter_magnitude({1'b0, lane_phase[j][13:10]});
-      magnitude_far[j] = quarter_magnitude(5'd16 - {1'b0, lane_phase[j][13:10]});
-      table_cos[j] = lane_phase[j][14] ? 4'(magnitude_far[j]) : 4'(magnitude_near[j]);
-      table_sin[j] = lane_phase[j][14] ? 4'(magnitude_near[j]) : 4'(magnitude_far[j]);
-      if (lane_phase[j][15] ^ lane_phase[j][14])
+      magnitude_near[j] = quarter_magnitude({1'b0, lane_phase[j][10:7]});
+      magnitude_far[j] = quarter_magnitude(5'd16 - {1'b0, lane_phase[j][10:7]});
+      table_cos[j] = lane_phase[j][11] ? 4'(magnitude_far[j]) : 4'(magnitude_near[j]);
+      table_sin[j] = lane_phase[j][11] ? 4'(magnitude_near[j]) : 4'(magnitude_far[j]);
+      if (lane_phase[j][12] ^ lane_phase[j][11])
         table_cos[j] = -table_cos[j];
-      if (lane_phase[j][15])
+      if (lane_phase[j][12])
         table_sin[j] = -table_sin[j];
     end
   end

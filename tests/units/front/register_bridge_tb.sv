@@ -85,7 +85,7 @@ module register_bridge_tb;
     .capture_busy      (1'b0),
     .search_busy       (search_busy),
     .capture_tag       (48'h1234_89AB_CDEF),
-    .bin_cycles        (32'd59_970),
+    .bin_cycles        (20'd59_970),
     .trigger           (trigger),
     .sat_enable        (sat_enable),
     .bin_first         (bin_first),
