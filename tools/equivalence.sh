@@ -36,8 +36,9 @@ gatesyn ref --top nannygai_acq $lib_args --remove-port scan_out -o "$real/in/ref
 
 echo "equivalence: candidate from $netlist"
 python3 scripts/equivalence_netlist.py "$netlist" "$real/in/net.v"
-if [ -d build/synth/stages ]; then
-    cp -r build/synth/stages "$real/in/stages"
+stages=$(dirname "$netlist")/../synth/stages
+if [ -d "$stages" ]; then
+    cp -r "$stages" "$real/in/stages"
 fi
 
 {
@@ -54,7 +55,9 @@ fi
         first=0
     done
     echo "]"
-    echo "mode: replace"
+    echo "mode: reset"
+    echo "reset: {rst_core_n: 0, rst_reg_n: 0}"
+    echo "reset_cycles: 8"
     echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: ['clk_core', 'clk_reg']"
