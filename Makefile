@@ -24,7 +24,7 @@ $(BUILD)/synth/inputs.sha: FORCE
 
 $(BUILD)/synth/nannygai_acq.v: $(BUILD)/synth/inputs.sha
 	@echo "synthesis: $(words $(RTL)) RTL files"
-	$(SYNTHESIZE) $(ROOT) $(ROOT)/$(BUILD)/synth "$(SYNTH_FLAVORS)" $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	$(SYNTHESIZE) $(ROOT) $(abspath $(BUILD)/synth) "$(SYNTH_FLAVORS)" $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
 	@grep -E "^(cells|area|registers|worst|total)" $(BUILD)/synth/synth.log || true
 
 synth: $(BUILD)/synth/nannygai_acq.v
@@ -99,7 +99,7 @@ gds: $(BUILD)/final/nannygai_acq.gds
 
 # Layout picture
 $(BUILD)/place/place.png: $(BUILD)/place/place.odb
-	DEF=$(BUILD)/place/place.def IMAGE=$(ROOT)/$@ $(PYTHON_KLAYOUT) flow/picture.py
+	DEF=$(BUILD)/place/place.def IMAGE=$(abspath $@) $(PYTHON_KLAYOUT) flow/picture.py
 
 picture: $(BUILD)/place/place.png
 
