@@ -74,6 +74,22 @@ module bank_crossbar (
     endcase
   endfunction
 
+  function automatic logic [2:0] source_column(input logic [1:0] order, input logic [4:0] d);
+    case (order)
+      ORDER_WIDE: return d[2:0];
+      ORDER_FOUR: return {d[4], d[1:0]};
+      default:    return d[4:2];
+    endcase
+  endfunction
+
+  function automatic logic [1:0] source_point(input logic [1:0] order, input logic [4:0] d);
+    case (order)
+      ORDER_WIDE: return d[4:3];
+      ORDER_FOUR: return d[3:2];
+      default:    return d[1:0];
+    endcase
+  endfunction
+
   // Register the bank requests at the macro pins
   assign request_word = load_valid ? load_word : write_valid ? write_word : read_word;
 
@@ -186,11 +202,12 @@ module bank_crossbar (
     collector <= {result_points, collector[7:1]};
   end
 
+  // Each group position reads its column and point through the inverse of
+  // group_position, so that no element is written by an index computed at
+  // run time.
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      for (int j = 0; j < 4; j++) begin
-        result_group[group_position(pass_order, 3'(b), 2'(j))] = collector[b][16 * j +: 16];
-      end
+    for (int d = 0; d < 32; d++) begin
+      result_group[d] = collector[source_column(pass_order, 5'(d))][16 * source_point(pass_order, 5'(d)) +: 16];
     end
   end
 
