@@ -55,13 +55,17 @@ place: $(BUILD)/place/place.odb
 
 # Clock tree and repair at both corners
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/setup.tcl constraints/func.sdc
+	@$(STAMP) $@ $< flow/cts.tcl flow/shift_hold.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	STAGE_DIR=$(BUILD)/cts INPUT=$(BUILD)/place/place.odb \
 	    $(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -30 $(BUILD)/cts/cts.log; exit 1)
 	@python3 scripts/log_check.py $(BUILD)/cts/cts.log
 	@grep -E "^(worst slack|tns)" $(BUILD)/cts/cts.log | tail -3
+	INPUT=$(BUILD)/cts/cts_func.odb OUTPUT=$(BUILD)/cts/cts.odb \
+	    $(LAYOUT) flow/shift_hold.tcl > $(BUILD)/cts/shift_hold.log 2>&1 || (tail -30 $(BUILD)/cts/shift_hold.log; exit 1)
+	@python3 scripts/log_check.py $(BUILD)/cts/shift_hold.log
+	@grep -E "^(worst slack|tns)" $(BUILD)/cts/shift_hold.log | tail -3
 
 cts: $(BUILD)/cts/cts.odb
 

@@ -48,10 +48,17 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan data
 # The chains are idle in functional mode, but their ends still get budgets so that no path is left open.
-set_input_delay {*}$core_outside -max 200 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 200 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Chains 0 to 14 hold clk_core flops and chain 15 the clk_reg flops.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_outside -max 200 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 200 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$reg_outside -max 200 [get_ports {scan_in[15]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$reg_outside -max 200 [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 
 # Scan inputs of the flops
 # scan_en is held at 0 in this mode, so the scan flop's multiplexer never selects SI and no value crosses a

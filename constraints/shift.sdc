@@ -27,19 +27,19 @@ set_timing_derate -cell_delay -late 1.10 [get_cells -hierarchical -filter "ref_n
 
 # Scan ports and functional inputs, tester timing
 set core_outside [at_mean_arrival clk_core]
-set core_inputs [get_ports {scan_in[*] sample_strobe sample_data[*] time_count[*] result_ready rst_core_n}]
+set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] sample_strobe sample_data[*] time_count[*] result_ready rst_core_n}]
 set_input_delay {*}$core_outside -max 2000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set core_outputs [get_ports {scan_out[*] fwd_strobe fwd_data[*] result_valid result_data[*]}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] fwd_strobe fwd_data[*] result_valid result_data[*]}]
 set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 set reg_outside [at_mean_arrival clk_reg]
-set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] rst_reg_n}]
+set reg_inputs [get_ports {scan_in[15] reg_req reg_write reg_addr[*] reg_wdata[*] rst_reg_n}]
 set_input_delay {*}$reg_outside -max 2000 $reg_inputs
 set_input_delay {*}$reg_outside -min 0 $reg_inputs
-set_output_delay {*}$reg_outside -max 2000 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_outside -max 2000 [get_ports {scan_out[15] reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15] reg_ack reg_rdata[*]}]
 
 # Crossings between the clocks
 # Shift moves data only along chains of one clock; functional crossings keep a bound of one period.

@@ -83,5 +83,4 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -digits 1 -fields {fanout cap slew}
 report_design_area
 
-write_db $out/cts.odb
-write_def $out/cts.def
+write_db $out/cts_func.odb

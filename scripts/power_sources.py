@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Bump feed points on the M9 straps
-# Writes the [power] sources of sign-off: one VDD and one VSS point every 50 um in each direction, VDD at
-# 25 + 50i um and VSS half a pitch further in x and y, each moved onto the nearest M9 strap of its net.
+# Writes the [power] sources of sign-off: one VDD and one VSS bump every 50 um in each direction, VDD at
+# 25 + 50i um and VSS half a pitch further in x and y, each feeding the M9 straps of its net under its pad.
 import re
 import sys
 
@@ -33,15 +33,23 @@ for name, found in stripes.items():
 
 width = max(x for x, _, _ in stripes["VDD"] + stripes["VSS"]) + 10
 height = max(y2 for _, _, y2 in stripes["VDD"] + stripes["VSS"])
+# Feed each bump through the straps of its net under a 16 um pad, at 2 um steps along each strap
+PAD = 16.0
+STEP = 2.0
 points = {"VDD": [], "VSS": []}
 for name, offset in (("VDD", PITCH / 2), ("VSS", PITCH)):
     y = offset
     while y < height:
         x = offset
         while x < width:
-            strap = min(stripes[name], key=lambda stripe: abs(stripe[0] - x))
-            if abs(strap[0] - x) <= 6.25 and strap[1] <= y <= strap[2]:
-                points[name].append((round(strap[0], 3), round(y, 3)))
+            for strap in stripes[name]:
+                if abs(strap[0] - x) > PAD / 2:
+                    continue
+                step = -PAD / 2
+                while step <= PAD / 2:
+                    if strap[1] <= y + step <= strap[2]:
+                        points[name].append((round(strap[0], 3), round(y + step, 3)))
+                    step += STEP
             x += PITCH
         y += PITCH
 

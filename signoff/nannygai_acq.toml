@@ -4,10 +4,13 @@ include = ["signoff/nannygai_acq.limits.toml", "signoff/nannygai_acq.power.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/nannygai_acq.v"
-def = "build/final/nannygai_acq.def"
-gds = "build/final/nannygai_acq.gds"
+synth = "$build/synth/nannygai_acq.v"
+def = "$build/final/nannygai_acq.def"
+gds = "$build/final/nannygai_acq.gds"
 
 [[mode]]
 name = "func"
@@ -61,3 +64,17 @@ scheme = "qualified"
 from = ["u_register_bridge.core_read_data"]
 to = ["u_register_bridge.reg_rdata"]
 reason = "held while the acknowledge level is up; clk_reg loads it only after the synchronized acknowledge rises"
+
+# Scan ports in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# Tester timing of every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

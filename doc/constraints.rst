@@ -1,0 +1,80 @@
+Constraints
+===========
+
+The block is timed in two modes, each with its own SDC in ``constraints/``:
+functional (``func.sdc``) and scan shift (``shift.sdc``). Times are in ps and
+loads in fF, the units of the ASAP7 libraries. Both files source the sign-off
+command's helper, which turns ``at_mean_arrival`` into a reference pin once
+the clock tree is built, so that port budgets count from the mean clock
+arrival at the registers.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - uncertainty (setup, hold)
+   * - clk_core
+     - 976.5625 ps
+     - 10 ns
+     - 30 ps, 8 ps
+   * - clk_reg
+     - 7,812.5 ps
+     - 10 ns
+     - 30 ps, 8 ps
+
+Cells and nets carry 5% derates early and late. The SRAM macros have a
+typical view only and carry 10%.
+
+Port budgets
+------------
+
+The functional budgets are the specification's (interface specification,
+Ports; integration notes, Timing budgets). The scan ports get 200 ps in
+functional mode, where they only keep the chains' ends constrained. In shift
+mode every port gets 2 ns of tester time against its own clock. Chains 0 to
+14 and their scan ports belong to clk_core, and chain 15 to clk_reg.
+
+Exceptions
+----------
+
+Each exception below stands in the SDC with its reason above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - mode
+     - reason and proof
+   * - ``set_case_analysis`` on scan_en and test_mode
+     - both
+     - The chip ties both low in functional use and drives both high while
+       shifting.
+   * - ``set_false_path -to`` every scan flop's SI pin
+     - func
+     - Proof: each scan flop is an SDFHx1, whose next state is
+       ``SE ? SI : D`` by its Liberty function. SE is the scan_en port, held
+       at 0 by the case analysis of this mode, so SI never reaches a flop's
+       state and no path that ends at SI can be sensitized. The library's SI
+       checks carry no condition on SE, which is why they are cut by hand.
+       Shift mode times these paths in full, and the flow repairs their hold
+       in a session of its own.
+   * - ``set_max_delay -ignore_clock_latency`` of one core period and
+       ``set_false_path -hold`` between clk_core and clk_reg
+     - both
+     - The register port's request and acknowledge levels cross through
+       two-flop synchronizers, and address, write data and read data are held
+       while their level is up, so they are sampled at least two cycles after
+       they settle. The bound keeps every crossing wire within one core
+       period.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from rst_core_n and
+       rst_reg_n
+     - func
+     - Each reset port reaches only the first stage of its synchronizer.
+
+The sign-off command lists the clock-domain crossings with their schemes in
+``signoff/nannygai_acq.toml``.
