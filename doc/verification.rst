@@ -1,0 +1,285 @@
+Verification
+============
+
+The top-level testbench, ``tb/nannygai_acq_tb.sv``, drives Nannygai-ACQ only
+at its ports and checks it against the interface specification and the
+result words of the bit-exact model in ``tests/cases``. It instantiates the
+block once, as ``dut``, with its default parameters. One helper module,
+``tb/forward_checker.sv``, checks the forward path. The bench reads the case
+files with ``$readmemh`` from the repository root and writes no file.
+
+Each run is chosen with ``+test=NAME`` and ends with ``BENCH PASS`` as its
+last line, or with ``BENCH FAIL`` and a non-zero exit. Every failed check
+prints one ``FAIL`` line with the check, the simulation time, and the expected
+and observed values. A run stops after 20 failed checks, and a watchdog ends
+any phase that overruns its cycle budget.
+
+How the bench drives the block
+------------------------------
+
+``clk_core`` runs at the period given by ``+period_ns`` (976.5625 ps by
+default) and ``clk_reg`` at 7.8125 ns, started 0.3 ns later. Every input
+changes on the falling edge of its clock, and every output is read on the
+falling edge, so each rising edge samples settled values. Both resets are low
+from time 0 and are released after four clk_reg cycles.
+
+``time_count`` counts every clk_core cycle from a random 48-bit start. A
+capture is started by a CONTROL write with TRIGGER set while no strobe is
+sent. The first strobe after the acknowledge therefore starts the capture,
+and its ``time_count`` is the tag that the bench inserts into the header
+words of ``expected.hex`` before it compares them. Strobe words are at least
+two cycles apart.
+
+The register port is driven by one process that performs the four-phase
+handshake for every access. Between accesses it drives random values on
+``reg_addr``, ``reg_wdata`` and ``reg_write`` while ``reg_req`` is low.
+
+Checks in every run
+-------------------
+
+These monitors start once the power-on resets have acted and stay on for the
+whole run, across every reset that the runs apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - monitor
+     - what it checks
+   * - forward path
+     - ``fwd_data`` equals ``sample_data`` of three edges earlier on every
+       cycle, also while the core is in reset. ``fwd_strobe`` equals
+       ``sample_strobe`` of three edges earlier, and is 0 when the core was in
+       reset at any of the three edges.
+   * - result stream
+     - Each word transferred with ``result_valid`` and ``result_ready`` high
+       equals the next expected word. A word that is not due (extra or stale)
+       fails. While ``result_valid`` is high and ``result_ready`` low,
+       ``result_valid`` and ``result_data`` hold. ``result_valid`` is 0 at
+       every edge at which the core is in reset.
+   * - register handshake
+     - ``reg_ack`` rises only with ``reg_req`` high and falls only with
+       ``reg_req`` low, so it is never cut short. ``reg_rdata`` is stable
+       while ``reg_ack`` is high. ``reg_ack`` and ``reg_rdata`` are 0 at every
+       edge at which the register domain is in reset.
+
+The in-reset edges follow the interface specification: a domain is in reset
+at edge k when its reset port was low at edge k-2.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the run does
+     - what it checks
+   * - ``+test=workload``
+     - Waits for TABLE_READY, loads the code of satellite 5, configures the
+       ``workload`` case (bins -1 and 0), triggers and streams 2,048 words one
+       every two cycles, and collects 18 result words.
+     - Result words equal ``expected.hex``. CAPTURE_BUSY, SEARCH_BUSY, the
+       tag registers and CODE_ADDR after each satellite's code. Prints
+       ``FIGURE cycles_per_bin N`` from BIN_CYCLES after the search, and
+       fails unless N lies between 59,392 (load and 14 passes) and 64,000.
+   * - ``+test=registers``
+     - Reads every register after reset, the first read in the first clk_reg
+       cycle out of reset. Writes walking ones, all ones, zeros and random
+       values to each RW register, writes the read-only and write-only
+       registers, counts CODE_ADDR across its wrap, and writes and reads all
+       245 undefined addresses. Then resets the register domain alone at 37
+       offsets across a CODE_DATA write, and once in mid-traffic with a
+       capture armed.
+     - Reset values, field widths, write-only reads of 0, ignored writes,
+       aliasing of undefined addresses. Across a register reset: the write is
+       performed at most once (CODE_ADDR counts by 0 or 1), never when the
+       reset acted before the request was sampled, always when the
+       acknowledge came first. A request held across the reset is not
+       accepted before ``reg_req`` is seen low. Core registers and the armed
+       capture survive the reset.
+   * - ``+test=forward``
+     - Sends random strobes with gaps of 2 to 6 cycles and random data on
+       every cycle, while idle, during a capture and during a search. Resets
+       the core alone 12 times in mid-traffic, 4 times with strobes at the
+       edges around the end of the reset, and once for 300 cycles.
+     - The forward path on every cycle. At least four strobes sampled at the
+       first edge out of reset are forwarded. STATUS shows the search aborted
+       by the resets.
+   * - ``+test=backpressure``
+     - Searches the ``multi`` case (satellites 0 and 15). ``result_ready`` is
+       held low for 20,000 cycles once the first word is valid, then random
+       in stretches of up to 400 cycles. During the search it writes
+       SAT_ENABLE, BIN_RANGE and THRESHOLD, writes CODE_ADDR and eight
+       CODE_DATA words aimed at satellite 15, and resets the register domain
+       in mid-handshake. A second search then runs with SAT_ENABLE 0.
+     - Result words equal ``expected.hex``, so nothing is lost in the stall
+       and the running search keeps its copied settings and its code. The
+       written settings read back at once, CODE_ADDR does not count, and the
+       register reset leaves STATUS, settings and tag unchanged. The search
+       of no satellite ends within 1,000 cycles with no result word.
+   * - ``+test=seams``, ``+test=sidepeak``, ``+test=ties``, ``+test=noise``
+     - Runs each case from reset to results, with strobe gaps of 2 to 3, 2 to
+       4, 2 and 3 to 5 cycles.
+     - Result words equal the case's ``expected.hex``. With
+       ``+revision=b0`` the ties run compares ``expected_b0.hex`` instead
+       (this fails on A0, because the tie rule differs).
+   * - ``+test=trigger_busy``
+     - Searches the ``seams`` case. Writes TRIGGER at capture word 600 and
+       three times during the search, with random strobes running through the
+       search. A search with SAT_ENABLE 0 follows.
+     - STATUS stays CAPTURE_BUSY or SEARCH_BUSY alone, the tag registers keep
+       the first tag, and the result words equal ``expected.hex``. A trigger
+       after the search starts a new capture with a new tag.
+   * - ``+test=core_reset_handshake``
+     - Resets the core alone for 3 to 9 cycles at offsets from -64 to +136
+       core cycles (step 3) around a read of BIN_RANGE, a write of BIN_RANGE
+       and a CODE_DATA write. The read-back request follows as soon as the
+       reset ends.
+     - A read returns the old value or the reset value, never a mix: the
+       reset value when the reset acted before the request was sampled, the
+       old value when the acknowledge came first. A write is lost (reset
+       value, CODE_ADDR 0) or performed once after the reset (new value,
+       CODE_ADDR 1), with the same two decided cases. Every class of offset
+       is reached.
+   * - ``+test=reset_results``
+     - Loads and triggers the ``seams`` case before TABLE_READY, accepts five
+       result words, holds ``result_ready`` low with the sixth pending and
+       resets the core alone. Then loads, triggers and searches the same case
+       again right after the reset, while the twiddle table refills.
+     - ``result_valid`` drops, no stale word appears, every register reads its
+       reset value after the reset, and the second search's words equal
+       ``expected.hex``.
+
+Options
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - effect
+   * - ``+test=NAME``
+     - the run, ``workload`` if absent
+   * - ``+period_ns=P``
+     - clk_core period in ns
+   * - ``+reg_period_ns=P``
+     - clk_reg period in ns, 7.8125 if absent
+   * - ``+seed=N``
+     - seed of the bench's random choices
+   * - ``+revision=b0``
+     - ties run against ``expected_b0.hex``
+   * - ``+case=NAME``
+     - case of the ``trigger_busy`` and ``reset_results`` runs, ``seams`` if
+       absent
+   * - ``+sweep_step=N``
+     - offset step of the core reset sweep, 3 if absent
+
+How to run the bench
+--------------------
+
+The sign-off bench check builds the bench with Verilator and runs every
+entry of ``bench.plusargs`` in ``design.json`` from the repository root,
+adding ``+period_ns=0.9765625``. ``make bench`` runs that check. The bench
+entry is:
+
+.. code-block:: json
+
+   "bench": {"top": "nannygai_acq_tb",
+             "files": ["tb/forward_checker.sv", "tb/nannygai_acq_tb.sv"],
+             "plusargs": ["+test=workload", "+test=registers", "+test=forward",
+                          "+test=backpressure", "+test=seams", "+test=sidepeak",
+                          "+test=ties", "+test=noise", "+test=trigger_busy",
+                          "+test=core_reset_handshake", "+test=reset_results"]}
+
+To run it yourself, build it with the RAM models that overwrite on a write
+(the kit's own models OR the write data into the old word) and run from the
+repository root:
+
+.. code-block:: sh
+
+   RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+       --top-module nannygai_acq_tb --Mdir build/tb/obj -o bench \
+       tests/units/front/models/*.sv $RTL tb/forward_checker.sv tb/nannygai_acq_tb.sv
+   build/tb/obj/bench +test=registers +period_ns=0.9765625
+
+The build takes about a minute on four threads. The bench also runs
+unchanged in the four-state simulator, where every run passes as well.
+
+Run times
+---------
+
+Measured one after another on one core, with the bench built as the sign-off
+check builds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles
+     - seconds
+   * - workload
+     - 327,600
+     - 2.6
+   * - registers
+     - 73,900
+     - 0.4
+   * - forward
+     - 50,400
+     - 0.4
+   * - backpressure
+     - 398,300
+     - 2.9
+   * - seams
+     - 209,000
+     - 1.6
+   * - sidepeak
+     - 210,100
+     - 1.5
+   * - ties
+     - 208,000
+     - 2.0
+   * - noise
+     - 212,200
+     - 2.3
+   * - trigger_busy
+     - 216,700
+     - 1.9
+   * - core_reset_handshake
+     - 55,900
+     - 0.4
+   * - reset_results
+     - 387,600
+     - 2.9
+   * - all eleven
+     - 2,349,700
+     - 18.8
+
+The bench keeps its waits on a few shared clock events. A wait on its own
+expression at each call site adds a trigger that the simulator evaluates at
+every step, and with a few hundred of them the same runs took four times as
+long.
+
+Assumptions
+-----------
+
+Where the interface specification leaves room, the bench takes these
+readings:
+
+* Register bits outside a field read 0, and a write stores only the field.
+* After a register reset, a request counts as seen low if ``reg_req`` was
+  low at the last edge in reset or later. A request raised in the first
+  cycle out of reset is therefore accepted, and one held high across the
+  whole reset is not.
+* ``fwd_data`` follows ``sample_data`` on every cycle, not only on strobes,
+  and also while the core is in reset.
+* The search of no satellite ends "at once" when SEARCH_BUSY is clear within
+  1,000 cycles of the capture end, against about 154,000 cycles for the
+  shortest search of one satellite.
+
+Not covered
+-----------
+
+The bench runs in functional mode only: ``scan_en``, ``test_mode`` and
+``scan_in`` stay 0 and ``scan_out`` is not checked. The B0 capture-overrun
+flag has no run, because it does not exist in A0.
