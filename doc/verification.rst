@@ -102,7 +102,7 @@ Runs
        every cycle, while idle, during a capture and during a search. Resets
        the core alone 12 times in mid-traffic, 4 times with strobes at the
        edges around the end of the reset, and once for 300 cycles.
-     - The forward path on every cycle. At least four strobes sampled at the
+     - The forward path on every cycle. At least two strobes sampled at the
        first edge out of reset are forwarded. STATUS shows the search aborted
        by the resets.
    * - ``+test=backpressure``

@@ -1134,7 +1134,8 @@ module nannygai_acq_tb;
 
     // Strobe at the edges around the end of a core reset
     // Edge k0+3 is the first edge out of reset, so of the strobes at
-    // k0+1+p and k0+3+p only those from k0+3 on are forwarded.
+    // k0+1+p and k0+3+p only those from k0+3 on are forwarded, and
+    // patterns 0 and 2 each put one strobe on that first edge.
     for (int p = 0; p < 4; p++) begin
       int low_cycles;
       @(posedge clk_core);
@@ -1165,7 +1166,7 @@ module nannygai_acq_tb;
     check_busy(2'b00, "STATUS after core resets");
     $display("forward path: %0d strobes forwarded, %0d dropped by resets, %0d sampled at the first edge out of reset",
              forward_strobes, forward_dropped, forward_first_edge);
-    if (forward_first_edge < 4)
+    if (forward_first_edge < 2)
       fail("forward sweep", $sformatf("only %0d strobes were sampled at the first edge out of reset", forward_first_edge));
     if (forward_dropped == 0)
       fail("forward sweep", "no strobe was sent while the core was in reset");
