@@ -4,7 +4,7 @@ Verification
 The top-level testbench, ``tb/nannygai_acq_tb.sv``, drives Nannygai-ACQ only
 at its ports and checks it against the interface specification and the
 result words of the bit-exact model in ``tests/cases``. It instantiates the
-block once, as ``dut``, with its default parameters. One helper module,
+block once, as ``dut``, with its default parameters. A second module,
 ``tb/forward_checker.sv``, checks the forward path. The bench reads the case
 files with ``$readmemh`` from the repository root and writes no file.
 
@@ -255,7 +255,7 @@ check builds it:
      - 2,349,700
      - 18.8
 
-The bench keeps its waits on a few shared clock events. A wait on its own
+The bench keeps its waits on a few common clock events. A wait on its own
 expression at each call site adds a trigger that the simulator evaluates at
 every step, and with a few hundred of them the same runs took four times as
 long.
