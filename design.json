@@ -64,6 +64,7 @@
   "bench": {
     "top": "nannygai_acq_tb",
     "files": [
+      "tb/forward_checker.sv",
       "tb/nannygai_acq_tb.sv"
     ],
     "inc": [],
@@ -72,7 +73,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=forward",
+      "+test=backpressure",
+      "+test=seams",
+      "+test=sidepeak",
+      "+test=ties",
+      "+test=noise",
+      "+test=trigger_busy",
+      "+test=core_reset_handshake",
+      "+test=reset_results"
     ],
     "timescale": "1ns/1ps"
   },
