@@ -28,12 +28,19 @@ module code_store (
   end
 
   // Collect the chunks of one word; a core reset clears a partly written word.
-  // The chunk data is the bridge's held write data, which stays stable until the acknowledge returns, so it is taken a cycle after the access.
+  // The chunk data is the bridge's held write data, which stays stable until
+  // the acknowledge returns, so it is taken a cycle after the access. Each
+  // chunk has its own constant slice: a slice at a run-time offset reads back
+  // wrongly from the netlist form that the mutation flow simulates.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       staging <= 256'd0;
-    else if (write_valid)
-      staging[32 * write_address[2:0] +: 32] <= code_data;
+    end else begin
+      for (int chunk = 0; chunk < 8; chunk++) begin
+        if (write_valid && write_address[2:0] == 3'(chunk))
+          staging[32 * chunk +: 32] <= code_data;
+      end
+    end
   end
 
   // Write the staged word after its last chunk, else serve reads
