@@ -48,9 +48,12 @@ read_slang -top nannygai_acq {*}$sources
 link_design nannygai_acq
 
 # Constraints of the functional mode
+# Synthesis keeps 80 ps of clk_core in reserve for placed wires, which its estimate leaves out; without it,
+# ripple adders that just met the estimate missed placed timing by up to 60 ps.
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+set_clock_uncertainty -setup 110 [get_clocks clk_core]
 
-synthesize -effort medium -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # Write the netlist and reports
 write_netlist $out/nannygai_acq.v
