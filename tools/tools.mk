@@ -7,5 +7,5 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads 4 -exit
 # Equivalence of a netlist with the RTL
 EQUIVALENCE = tools/equivalence.sh
-# Four-state simulation
-SIMULATE = poppy sim
+# Four-state simulation of a layout netlist after reset
+FOUR_STATE = tools/four_state.sh
