@@ -13,7 +13,8 @@ export ROOT
 # Vt flavors of synthesis; the first gives flops and clock cells
 SYNTH_FLAVORS := RVT LVT
 
-.PHONY: all synth floorplan place cts global-route route gds picture check-floorplan equivalence early bench ci clean FORCE
+.PHONY: all synth floorplan place cts global-route route gds picture check-floorplan equivalence early bench ci \
+	scan-shift four-state power-sources signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -109,19 +110,34 @@ picture: $(BUILD)/place/place.png
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/place/place.odb
-	$(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1 || (cat $(BUILD)/place/check_floorplan.log; exit 1)
+	CHECK_DIR=$(abspath $(BUILD)/place) $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1 || (cat $(BUILD)/place/check_floorplan.log; exit 1)
 	@grep -E "^check" $(BUILD)/place/check_floorplan.log
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/place/place.odb
 	$(EQUIVALENCE) $(BUILD)/place/place.v $(BUILD)/equivalence $(RTL)
 
+# Own checks of the routed design
+scan-shift: $(BUILD)/final/nannygai_acq.gds
+	scripts/scan_shift.sh $(BUILD)/final/nannygai_acq.v $(BUILD)/place/scan_chains.txt $(BUILD)/scan
+
+four-state: $(BUILD)/final/nannygai_acq.gds
+	$(FOUR_STATE) $(BUILD)/final/nannygai_acq.v $(BUILD)/four_state
+
+# Bump feed points of the routed grid (a committed, generated file)
+power-sources: $(BUILD)/final/nannygai_acq.gds
+	python3 scripts/power_sources.py $(BUILD)/final/nannygai_acq.def signoff/nannygai_acq.power.toml
+
+# Full sign-off and the own checks, from a clean checkout
+signoff: power-sources check-floorplan scan-shift four-state
+	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/full
+
 # Sign-off checks of CI
 bench:
-	signoff run signoff/nannygai_acq.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/nannygai_acq.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench
 
 early: $(BUILD)/place/place.odb
-	signoff run signoff/nannygai_acq.toml --early $(BUILD)/place/place.def --out $(BUILD)/signoff/early
+	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) --early $(BUILD)/place/place.def --out $(BUILD)/signoff/early
 
 ci: bench place check-floorplan equivalence early
 
