@@ -1,16 +1,16 @@
 #!/bin/sh
 # Equivalence of a layout netlist with the RTL
-# Usage: tools/equivalence.sh NETLIST OUTPUT_FOLDER RTL_FILES...
-# The checker refuses paths through links and inputs in its own folder, so it runs in the real output folder
-# with its inputs one folder below.
+# Usage: tools/equivalence.sh SYNTH_NETLIST LAYOUT_NETLIST OUTPUT_FOLDER RTL_FILES...
+# Two proofs: the RTL against the synthesized netlist, with synthesis's stages as hints, then the synthesized
+# netlist against the layout netlist, register by register. The checker refuses paths through links and
+# inputs in its own folder, so each proof runs in a real folder with its inputs one folder below.
 set -e
-netlist=$1
-out=$2
-shift 2
+synth=$1
+layout=$2
+out=$3
+shift 3
 mkdir -p "$out"
 real=$(realpath "$out")
-rm -rf "$real/in"
-mkdir -p "$real/in"
 
 libdir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=""
@@ -24,62 +24,92 @@ for macro in fakeram7_2048x39 fakeram_256x128 fakeram7_256x256; do
     libs="$libs $libdir/$macro.lib"
 done
 lib_args=""
+lib_list=""
 for lib in $libs; do
     lib_args="$lib_args --lib $lib"
+    lib_list="$lib_list${lib_list:+, }'$lib'"
 done
 
-echo "equivalence: reference from $# RTL files"
-gatesyn ref --top nannygai_acq $lib_args --remove-port scan_out -o "$real/in/ref.v" "$@" > "$real/ref.log" 2>&1 || {
-    tail -20 "$real/ref.log"
-    exit 1
+# Write one job file
+job() {
+    folder=$1
+    hints=$2
+    {
+        echo "input_paths:"
+        echo "  - ['in/golden.v', 'in/golden.v.boxes']"
+        echo "  - ['in/candidate.v', 'in/golden.v.boxes']"
+        echo "verilog_design1_top: 'nannygai_acq'"
+        echo "verilog_design2_top: 'nannygai_acq'"
+        echo "liberty_files: [$lib_list]"
+        echo "golden_x: free"
+        echo "coarse_cells: true"
+        echo "clock: ['clk_core', 'clk_reg']"
+        echo "control_rule: off"
+        echo "clock_gates: as_enables"
+        echo "constants: {scan_en: 0, test_mode: 0}"
+        echo "budget_wall_s: 1800"
+        echo "threads: 4"
+        echo "report_json: report.json"
+        echo "log_file: eqcheck.log"
+        if [ -n "$hints" ]; then
+            echo "hints: ['in/stages']"
+        fi
+    } > "$folder/job.yaml"
 }
 
-echo "equivalence: candidate from $netlist"
-python3 scripts/equivalence_netlist.py "$netlist" "$real/in/net.v"
-stages=$(dirname "$netlist")/../synth/stages
-if [ -d "$stages" ]; then
-    cp -r "$stages" "$real/in/stages"
-fi
+# Run one proof
+prove() {
+    folder=$1
+    echo "equivalence: proving in $folder"
+    status=0
+    (cd "$folder" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+    grep -E "Verdict|PASS|EQUIVALENT" "$folder/run.log" | tail -3
+    return $status
+}
 
-{
-    echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-    echo "  - ['in/net.v', 'in/ref.v.boxes']"
-    echo "verilog_design1_top: 'nannygai_acq'"
-    echo "verilog_design2_top: 'nannygai_acq'"
-    printf "liberty_files: ["
-    first=1
-    for lib in $libs; do
-        [ $first = 1 ] || printf ", "
-        printf "'%s'" "$lib"
-        first=0
-    done
-    echo "]"
-    echo "mode: reset"
-    echo "reset: {rst_core_n: 0, rst_reg_n: 0}"
-    echo "reset_cycles: 8"
-    echo "golden_x: free"
-    echo "coarse_cells: true"
-    echo "clock: ['clk_core', 'clk_reg']"
-    echo "control_rule: off"
-    echo "clock_gates: as_enables"
-    echo "constants: {scan_en: 0, test_mode: 0}"
-    echo "budget_wall_s: 1800"
-    echo "threads: 4"
-    echo "report_json: report.json"
-    echo "log_file: eqcheck.log"
-    if [ -d "$real/in/stages" ]; then
-        echo "hints: ['in/stages']"
+# Proof 1: RTL against the synthesized netlist
+# The reference reads the clock gate and tie wrappers as their cell views, as synthesis does.
+first=$real/rtl_synth
+rm -rf "$first"
+mkdir -p "$first/in"
+sources=""
+for file in "$@"; do
+    name=$(basename "$file" .sv)
+    if [ -f "flow/cells/$name.v" ]; then
+        sources="$sources flow/cells/$name.v"
+    else
+        sources="$sources $file"
     fi
-} > "$real/job.yaml"
+done
+echo "equivalence: reference from $# RTL files"
+gatesyn ref --top nannygai_acq $lib_args --remove-port scan_out -o "$first/in/golden.v" $sources \
+    > "$first/ref.log" 2>&1 || {
+    tail -20 "$first/ref.log"
+    exit 1
+}
+python3 scripts/equivalence_netlist.py "$synth" "$first/in/candidate.v"
+stages=$(dirname "$synth")/stages
+if [ ! -d "$stages" ]; then
+    echo "equivalence: no synthesis stages in $stages"
+    exit 1
+fi
+cp -r "$stages" "$first/in/stages"
+job "$first" hints
 
-echo "equivalence: proving in $real"
-cd "$real"
-status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
-tail -15 run.log
-if [ $status -ne 0 ]; then
-    echo "equivalence: FAIL (exit $status)"
+# Proof 2: synthesized netlist against the layout netlist
+second=$real/synth_layout
+rm -rf "$second"
+mkdir -p "$second/in"
+python3 scripts/equivalence_netlist.py "$synth" "$second/in/golden.v"
+cp "$first/in/golden.v.boxes" "$second/in/golden.v.boxes"
+python3 scripts/equivalence_netlist.py "$layout" "$second/in/candidate.v"
+job "$second" ""
+
+failed=0
+prove "$second" || failed=1
+prove "$first" || failed=1
+if [ $failed -ne 0 ]; then
+    echo "equivalence: FAIL"
     exit 1
 fi
 echo "equivalence: PASS"
