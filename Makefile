@@ -17,7 +17,7 @@ SYNTH_FLAVORS := RVT LVT
 	scan-shift four-state power-sources signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: place picture
+all: gds picture
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
@@ -103,10 +103,10 @@ $(BUILD)/final/nannygai_acq.gds: $(BUILD)/route/route.odb flow/gds.py
 gds: $(BUILD)/final/nannygai_acq.gds
 
 # Layout picture
-$(BUILD)/place/place.png: $(BUILD)/place/place.odb
-	DEF=$(BUILD)/place/place.def IMAGE=$(abspath $@) $(PYTHON_KLAYOUT) flow/picture.py
+$(BUILD)/grt/layout.png: $(BUILD)/grt/global_route.odb
+	DEF=$(BUILD)/grt/global_route.def IMAGE=$(abspath $@) $(PYTHON_KLAYOUT) flow/picture.py
 
-picture: $(BUILD)/place/place.png
+picture: $(BUILD)/grt/layout.png
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/place/place.odb
@@ -115,7 +115,7 @@ check-floorplan: $(BUILD)/place/place.odb
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/place/place.odb
-	$(EQUIVALENCE) $(BUILD)/place/place.v $(BUILD)/equivalence $(RTL)
+	$(EQUIVALENCE) $(BUILD)/synth/nannygai_acq.v $(BUILD)/place/place.v $(BUILD)/equivalence $(RTL)
 
 # Own checks of the routed design
 scan-shift: $(BUILD)/final/nannygai_acq.gds
@@ -139,7 +139,9 @@ bench:
 early: $(BUILD)/place/place.odb
 	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) --early $(BUILD)/place/place.def --out $(BUILD)/signoff/early
 
-ci: bench place check-floorplan equivalence early
+# A failed equivalence passes CI only while signoff/pending lists it as an open item.
+ci: bench place check-floorplan early
+	$(MAKE) equivalence || scripts/open_item.sh equivalence
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/signoff

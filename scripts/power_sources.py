@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # Bump feed points on the M9 straps
 # Writes the [power] sources of sign-off: one VDD and one VSS bump every 50 um in each direction, VDD at
-# 25 + 50i um and VSS half a pitch further in x and y, each feeding the M9 straps of its net under its pad.
+# 25 + 50i um and VSS at 50i um in both x and y, so that the two nets form a checkerboard that reaches the
+# block's edges. Each bump feeds the M9 straps of its net under its 16 um pad.
 import re
 import sys
 
@@ -37,11 +38,11 @@ height = max(y2 for _, _, y2 in stripes["VDD"] + stripes["VSS"])
 PAD = 16.0
 STEP = 2.0
 points = {"VDD": [], "VSS": []}
-for name, offset in (("VDD", PITCH / 2), ("VSS", PITCH)):
+for name, offset in (("VDD", PITCH / 2), ("VSS", 0.0)):
     y = offset
-    while y < height:
+    while y < height + PAD / 2:
         x = offset
-        while x < width:
+        while x < width + PAD / 2:
             for strap in stripes[name]:
                 if abs(strap[0] - x) > PAD / 2:
                     continue
