@@ -14,7 +14,7 @@ export ROOT
 SYNTH_FLAVORS := RVT LVT
 
 .PHONY: all synth floorplan place cts global-route route gds picture check-floorplan equivalence early bench ci \
-	scan-shift four-state power-sources signoff clean FORCE
+	check-final scan-shift four-state power-sources signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds picture
@@ -118,6 +118,11 @@ equivalence: $(BUILD)/place/place.odb
 	$(EQUIVALENCE) $(BUILD)/synth/nannygai_acq.v $(BUILD)/place/place.v $(BUILD)/equivalence $(RTL)
 
 # Own checks of the routed design
+check-final: $(BUILD)/route/route.odb
+	CHECK_DIR=$(abspath $(BUILD)/place) CHECK_DB=$(abspath $(BUILD)/route/route.odb) \
+	    $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/route/check_final.log 2>&1 || (cat $(BUILD)/route/check_final.log; exit 1)
+	@grep -E "^check" $(BUILD)/route/check_final.log
+
 scan-shift: $(BUILD)/final/nannygai_acq.gds
 	scripts/scan_shift.sh $(BUILD)/final/nannygai_acq.v $(BUILD)/place/scan_chains.txt $(BUILD)/scan
 
@@ -129,7 +134,7 @@ power-sources: $(BUILD)/final/nannygai_acq.gds
 	python3 scripts/power_sources.py $(BUILD)/final/nannygai_acq.def signoff/nannygai_acq.power.toml
 
 # Full sign-off and the own checks, from a clean checkout
-signoff: power-sources check-floorplan scan-shift four-state
+signoff: power-sources check-floorplan check-final scan-shift four-state
 	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/full
 
 # Sign-off checks of CI

@@ -3,7 +3,7 @@
 source $::env(ROOT)/flow/setup.tcl
 set stage [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "$::env(ROOT)/build/place"}]
 source [file join [file dirname $stage] floorplan plan.tcl]
-read_db $stage/place.odb
+read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$stage/place.odb"}]
 set block [ord::get_db_block]
 set failures 0
 
@@ -125,14 +125,14 @@ proc clock_root {net} {
 }
 
 proc scan_loads {net} {
-    # Scan inputs on the net, looking through port and repair buffers
+    # Scan inputs on the net, looking through port, repair and hold buffers and inverters
     set found {}
     foreach term [$net getITerms] {
         set inst [$term getInst]
         set pin [[$term getMTerm] getName]
         if {$pin eq "SI"} {
             lappend found $inst
-        } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+        } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             set output [$inst findITerm Y]
             if {[$output getNet] ne "NULL"} {
                 lappend found {*}[scan_loads [$output getNet]]
@@ -151,7 +151,7 @@ proc reaches {net port} {
     }
     foreach term [$net getITerms] {
         set inst [$term getInst]
-        if {[[$term getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+        if {[[$term getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             set output [$inst findITerm Y]
             if {[$output getNet] ne "NULL" && [reaches [$output getNet] $port]} {
                 return 1
@@ -220,7 +220,7 @@ set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set name [$inst getName]
     incr cells
