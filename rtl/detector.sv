@@ -68,8 +68,8 @@ module detector (
   logic [14:0] plus4 [LANES];
   logic [14:0] center_next [LANES];
   logic        center_maximum [LANES];
-  logic        at_least [LANES][LANES];
-  logic        above [LANES];
+  logic [5:0]  at_least;
+  logic        above [LANES - 1];
 
   logic        evaluate;
   logic [11:0] position;
@@ -205,13 +205,18 @@ module detector (
   assign center_index = position - 12'd4;
   assign wrap = seam_feed & seam_count[2];
 
+  // Index of the lane pair i < j among the six pairs
+  function automatic int pair(input int i, input int j);
+    return i * (2 * LANES - i - 1) / 2 + (j - i - 1);
+  endfunction
+
   // Order the lanes' next centers by power
   // Lane 3 needs the strict order too, because it holds the lowest phases
   // while it evaluates the wrapped centers.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES - 1; i++) begin
       for (int j = i + 1; j < LANES; j++)
-        at_least[i][j] <= center_next[i] >= center_next[j];
+        at_least[pair(i, j)] <= center_next[i] >= center_next[j];
       above[i] <= center_next[i] > center_next[LANES - 1];
     end
   end
@@ -230,7 +235,7 @@ module detector (
         if (wrap && j == LANES - 1)
           ahead[i][j] = above[i];
         else
-          ahead[i][j] = at_least[i][j];
+          ahead[i][j] = at_least[pair(i, j)];
         ahead[j][i] = ~ahead[i][j];
       end
     end
