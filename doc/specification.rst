@@ -478,6 +478,12 @@ wire per stage at SS, 0.63 V, 100 C.
   change which peaks survive.
 * Register port: 3.5 ns of 7.8 ns at each side.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b26a237. A later change needs a reason from a
+sign-off report, a review or a failing test, named in its commit.
+
 Revisions
 ---------
 

@@ -1,0 +1,109 @@
+Runs
+====
+
+One row per run that decided something. Slacks are in ps, setup at SS and
+hold at the worst corner and mode, from the flow's own reports unless the run
+is a sign-off run, whose figures are the sign-off command's. Placement is
+timed with ideal clocks, the clock tree and global routing on estimated wires,
+routing and sign-off on extracted wires. The records in this folder give the
+failing paths or report lines, the cause, the fix and the figures before and
+after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - synth-1
+     - f72e932
+     - synthesis
+     - -202 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 37,507 with macros
+     - first_netlist.rst
+   * - place-1
+     - f72e932
+     - placement
+     - -227.5
+     - -481.4
+     - 
+     - 
+     - 
+     - 
+     - first_netlist.rst
+   * - route-1
+     - 15be318
+     - detailed routing, GDS
+     - +25.0
+     - 0
+     - +7.6
+     - 4 gcell edges
+     - 0 (router)
+     - 40,959
+     - first_route.rst
+   * - signoff-1
+     - 15be318
+     - sign-off without the function group
+     - met (func)
+     - 
+     - -48.6 (shift, FF)
+     - 
+     - 2 rule classes
+     - 
+     - first_signoff.rst
+   * - grid-2
+     - ae42db7
+     - sign-off power and IR
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_grid.rst
+   * - grid-3
+     - 5cf22af
+     - sign-off power and IR
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_grid.rst
+   * - place-6
+     - 19247a9
+     - placement
+     - -12.0
+     - -20.3
+     - 
+     - 
+     - 
+     - 40,286
+     - placement_margin.rst
+   * - signoff-2
+     - 5cf22af
+     - full sign-off
+     - +79.5
+     - 0
+     - +3.5
+     - 
+     - 0 (deck, 160 windows)
+     - 10,869 cells
+     - full_signoff.rst
+
+The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
+(grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then
+2.88% (grid-3). ``signoff.csv`` holds the figures of the last full sign-off
+run, written by its ``--record`` option.

@@ -63,9 +63,9 @@ interface is defined in the interface specification.
 POINTS_PER_CYCLE = 4 is the only setting implemented; 2 and 8 stop
 elaboration, so their cell counts were not measured.
 
-RTL freeze is declared at commit 7b0af91, the last RTL change. Later RTL
-changes need a reason from a report, a review or a failing test, named in the
-commit.
+RTL freeze is declared at commit b26a237, the last RTL change, made for the
+sign-off RTL check. Later RTL changes need a reason from a report, a review or
+a failing test, named in the commit.
 
 ## Using the repository
 
