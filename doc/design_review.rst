@@ -5,7 +5,7 @@ The plan was checked before design work by reviewers who had only the
 requirements and the plan, and again after the specification changed the
 architecture. Each row gives a failing case that was shown, the fix, and the
 test or run that must show it closed. "Open" in the last column means that the
-run has not been made yet.
+run has not been made yet; the B0 runs wait for the metal-only revision.
 
 Review of the plan
 ------------------
@@ -27,7 +27,7 @@ Review of the plan
        TABLE_READY. A search waits for it.
      - Bench runs ``workload`` and ``reset_results`` (search right after a
        reset); model test of the table against exact cosine and sine; four-state
-       simulation after reset (open).
+       simulation after reset of the routed netlist (``tools/four_state.sh``).
    * - 2
      - Keeping the listed entry on ties did not give the earliest code phase,
        because arrival order is not phase order (phase 4196 at cycle 100,
@@ -65,7 +65,8 @@ Review of the plan
        candidates and a high result_valid.
      - high
      - Clock gates are enabled while their domain is in reset.
-     - Bench run ``reset_results``; four-state simulation after reset (open).
+     - Bench run ``reset_results``; four-state simulation after reset of the
+       routed netlist.
    * - 7
      - The detector windows broke at the lane seams and the wrap: a main peak
        at 4097 made its side peak at 4095 a false maximum whose +2 neighbor
@@ -100,7 +101,8 @@ Review of the plan
      - medium
      - SRAM clock pins come from a tap one level above their pin registers'
        leaves, about 40 ps early.
-     - Clock tree run: hold buffers and FF hold slack at the macros (open).
+     - Clock tree run and sign-off: functional hold met at FF on every macro
+       input (run record "Full sign-off of the first routed A0").
    * - 12
      - The band between the bank rows had to hold crossbar, butterfly,
        twiddle and multipliers at 50 to 60% density.
@@ -179,7 +181,8 @@ floorplan, so it was reviewed again on the same terms.
        of the satellite was reported detected.
      - medium
      - Bins with F = 0 are left out of the floor minimum.
-     - Model test ``test_zero_floor_bin_is_skipped``; RTL (open).
+     - Model test ``test_zero_floor_bin_is_skipped``; detector unit bench
+       case of a satellite of silent bins.
    * - 20
      - A core reset drops forwarded words, and a core reset is the only way
        to stop a search, so stopping a search costs the tracking channels

@@ -102,8 +102,18 @@ after.
      - 0 (deck, 160 windows)
      - 10,869 cells
      - full_signoff.rst
+   * - signoff-3
+     - b26a237
+     - full sign-off, with --record
+     - +41.3
+     - 0
+     - -4.1 (shift, FF)
+     -
+     - 0 (deck, 160 windows)
+     - 10,893 cells
+     - full_signoff.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then
-2.88% (grid-3). ``signoff.csv`` holds the figures of the last full sign-off
+2.88% (grid-3), and 2.23% in signoff-3. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by its ``--record`` option.

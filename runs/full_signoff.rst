@@ -33,3 +33,48 @@ DRC passed on 160 of 800 windows of the kit's deck, LVS by tracing the GDS's
 metal and vias to the cells' pins (the kit has no LVS deck), and the gate-level
 simulation of all eleven runs passed on both netlists from three random starts
 and from all ones.
+
+Second full run, at the RTL freeze
+----------------------------------
+
+After the detector fix and the bump map change, the layout of commit b26a237
+was signed off again, with ``--record``. Verdict: 27 checks passed and slack
+failed::
+
+    FAIL  slack  35 of 36 items passed
+      fail hold/shift/FF: -0.004094 ns (at least 0),
+      u_butterfly.gen_product[2].product.first_middle[3]$_DFF_P_/QN to
+      u_sample_port.forward_east_data[24]$_DFF_P_/SI; 1 of 29987 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (5cf22af)
+     - second run (b26a237)
+   * - setup slack, SS
+     - +79.5 ps
+     - +41.3 ps
+   * - worst hold slack
+     - +3.5 ps (shift, FF)
+     - -4.1 ps (shift, FF)
+   * - IR drop
+     - 4.55% (VSS)
+     - 2.23%
+   * - rtl check
+     - 81 registers differ
+     - pass
+   * - placed cells
+     - 70,275
+     - 70,706
+   * - power
+     - 109.1 mW
+     - 109.8 mW
+
+The rtl check now passes. The IR drop passes with the checkerboard bumps and
+this layout's clock tree; a run of the power and IR checks alone with the
+checkerboard bumps on the previous layout still read 4.22% on VSS at the same
+clock buffer, so the margin there rests on where the tree puts its buffers.
+The hold miss is a scan stitching hop whose hold was repaired after the tree
+on placement wires and moved by the repair after global routing; it is open
+for a shift-mode hold ECO on the routed database.

@@ -18,36 +18,42 @@ in the east, the detector at the east edge.
 
 ## Targets and results
 
-All figures come from commit 5cf22af (RTL last changed in 7b0af91), built
-with `make gds` into one build folder and judged by the full sign-off run
-recorded in `runs/full_signoff.rst`, unless the row names another run.
+All figures come from commit b26a237 (the RTL freeze), built with `make gds`
+and judged by one full run of the sign-off command (excerpt in
+`runs/signoff_a0.txt`, figures in `runs/signoff.csv`), unless the row names
+another run. The sign-off verdict is SIGNOFF FAIL on one hold endpoint in
+shift mode, which stands open in `signoff/pending`; A0 is not signed off.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 976.5625 ps | met, setup slack SETUP_SLACK | full sign-off |
-| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met, hold slack HOLD_SLACK | full sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 976.5625 ps | met, setup slack +41.3 ps | full sign-off |
+| functional hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met, +12.1 ps at FF | full sign-off |
+| scan shift mode, both clocks | 10 ns | setup met; hold -4.1 ps at one of 29,987 endpoints (open) | full sign-off |
 | register port clock, asynchronous | 7.8125 ns | met | full sign-off |
-| scan shift mode, both clocks | 10 ns | met, setup and hold | full sign-off |
-| port budgets (west 440, east 390 and 490, south 3.5 ns) | as the specification | met (sdc, constrained, slack) | full sign-off |
-| sample forwarding | 3 cycles, constant | 3 cycles, checked on every strobe | bench run forward |
+| port budgets (west 440, east 390 and 490, south 3.5 ns) | as the specification | met (sdc, constrained, slack); port skew 30 ps | full sign-off |
+| clock tree | 300 ps insertion, 30 ps skew planned | 293 ps mean latency, 65 ps skew; clocks check passes | full sign-off |
+| sample forwarding | 3 cycles, constant | 3 cycles on every strobe | bench run forward |
 | cycles per bin and hypothesis | 64,000 | 59,792 | bench run workload |
-| outline | 1.3:1, long side east-west | 309.74 x 238.14 um core, 1.301 | floorplan check |
+| outline | 1.3:1, long side east-west | 310.28 x 238.68 um core | floorplan check |
 | starting utilization | 53% | 53.0% | floorplan check |
-| routing layers | signals M1 to M7, power M8 and M9 | met | full sign-off (routing) |
-| static IR drop at the bumps, per rail | 3% | IR_FIGURE | IR_RUN |
-| SLVT cells | 35% at most | SLVT_FIGURE | floorplan check |
-| spare groups | 3% of cell area, every cell within 30 um, scan flops in each | 3.55%, 29.7 um, 4 scan flops in each of 90 groups | floorplan check |
-| cells | about 50,000 at POINTS_PER_CYCLE = 4 | 53,931 synthesized, 13,990 registers | synthesis |
+| routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations | full sign-off |
+| static IR drop at the bumps, per rail | 3% | 2.23% (15.6 mV) at 109.8 mW | full sign-off |
+| DRC and LVS | no class beyond a stock block's | pass | full sign-off |
+| SLVT cells | 35% at most | 5.1% | routed design check |
+| spare groups | 3% of cell area, every cell within 30 um, scan flops in each | 3.28%, 29.6 um, 4 scan flops in each of 90 groups | routed design check |
+| cells | about 50,000 at POINTS_PER_CYCLE = 4 | 54,636 synthesized, 70,706 placed with buffers, taps and spares | full sign-off |
 | line and branch coverage | 90% | met | full sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants run |
-| scan chains | 16, one clock each, balanced | 15 of 927 or 928 on clk_core, 1 of 80 on clk_reg; shift simulation clean | scan shift script |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | full sign-off |
+| scan chains | 16, one clock each, balanced | 15 of 927 or 928 flops on clk_core, 1 of 80 on clk_reg; shift simulation clean | scan shift script |
 | control outputs after reset, four-state | never unknown | none unknown in 2,008 cycles | four-state script |
 
 ## Status
 
-Revision A0 is not signed off yet. It is built from RTL to GDS at full size,
-with every stage scripted, and the full sign-off run passes every check but
-those listed in `signoff/pending`, which also says why each is open.
+Revision A0 is not signed off. It is built from RTL to GDS at full size,
+with every stage scripted, and the full sign-off run passes 27 checks; the
+slack check fails on one shift-mode hold endpoint by 4.1 ps. That miss and
+the inconclusive RTL-to-netlist step of CI's own equivalence run stand in
+`signoff/pending` with their causes.
 
 Closed: the specification, interface, design review record, bit-exact model
 and its tests, the RTL of every unit with all 14 macros, the testbench (eleven
@@ -56,8 +62,9 @@ constraints for both modes, the floorplan, power grid, spare cells, scan
 stitching, clock tree, routing, GDS, and the own checks of the floorplan, scan
 shift and four-state reset behavior.
 
-Open: the items of `signoff/pending`. Revision B0 (the tie rule and the
-overrun flag through spare cells and metal) has not been started; its
+Open: the items of `signoff/pending` (the hold miss needs a shift-mode hold
+ECO on the routed database), and revision B0 (the tie rule and the overrun
+flag through spare cells and metal), which has not been started; its
 interface is defined in the interface specification.
 
 POINTS_PER_CYCLE = 4 is the only setting implemented; 2 and 8 stop
