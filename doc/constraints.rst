@@ -4,7 +4,7 @@ Constraints
 The block is timed in two modes, each with its own SDC in ``constraints/``:
 functional (``func.sdc``) and scan shift (``shift.sdc``). Times are in ps and
 loads in fF, the units of the ASAP7 libraries. Both files source the sign-off
-command's helper, which turns ``at_mean_arrival`` into a reference pin once
+command's SDC procedures, which turn ``at_mean_arrival`` into a reference pin once
 the clock tree is built, so that port budgets count from the mean clock
 arrival at the registers.
 
