@@ -75,8 +75,10 @@ bypasses the reset synchronizers, so the reset ports then act directly.
 Power
 -----
 
-VDD and VSS are the block's supply pins, on M9 straps of 2 um every 12.5 um.
-Feed them from bumps at a 50 um pitch in each direction. The grid is planned
+VDD and VSS are the block's supply pins, on M9 straps of 1.6 um every 12.5
+um. Feed them from bumps at a 50 um pitch in each direction: the block was
+checked with VDD bumps at 25 um plus multiples of 50 um and VSS bumps at
+multiples of 50 um, in both directions, each a 16 um pad. The grid is planned
 for a static drop under 3% of 0.7 V on each rail at the typical corner, with
 3 mW for each fakeram7 macro and 2 mW for each fakeram_256x128; the IR-drop
 budget of the chip above the block adds to this.

@@ -444,11 +444,15 @@ band, the bank channels and the two mouths of the bank field at 50% density
 and the capture channel at 60%; the legalizer then works without them.
 
 Signals use M1 to M7 (routing from M2, with M1 for pin access), and clocks M5
-to M7. Power uses M1 and M2 rails, M5 and M6 straps every 10.8 um, M5 straps
-every 5.4 um over each macro's M4 supply pins, and an M8 and M9 mesh of 2 um
-straps every 12.5 um, fed at bump sites every 50 um. The grid is sized for a
-static drop under 3% on each rail, with 3 mW for each fakeram7 macro and 2 mW
-for each fakeram_256x128.
+to M7. Power uses M1 and M2 rails, then straps that turn direction on every
+layer: M5 (0.12 um) and M6 (0.288 um) every 10.8 um, M7 (0.544 um, under the
+layer's 640 nm width limit) every 10.8 um, and M8 and M9 (1.6 um) every 12.5
+um, with M5 straps every 5.4 um over each macro's M4 supply pins. The M9
+straps are the block's supply pins. VDD bumps are assumed every 50 um at 25 um
+plus multiples of 50 in both directions and VSS bumps at multiples of 50, each
+a 16 um pad over the M9 straps of its net. With 3 mW for each fakeram7 macro
+and 2 mW for each fakeram_256x128, sign-off reads a static drop of 2.2% at the
+typical corner, under the 3% limit.
 
 Spare groups sit on a grid whose pitch is the smaller of 34 um and the pitch
 that gives 3.2% of the cell area in spares, so that every cell lies within 30
