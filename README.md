@@ -67,6 +67,11 @@ ECO on the routed database), and revision B0 (the tie rule and the overrun
 flag through spare cells and metal), which has not been started; its
 interface is defined in the interface specification.
 
+The block is flat, so there is no level below it and no flat timing across a
+hierarchy to report. Clock insertion delay, skew and the skew at the port
+registers are measured by the sign-off command's clocks check, whose figures
+are in the table above.
+
 POINTS_PER_CYCLE = 4 is the only setting implemented; 2 and 8 stop
 elaboration, so their cell counts were not measured.
 
