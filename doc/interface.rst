@@ -206,8 +206,8 @@ high. Words must be at least two cycles apart. ``time_count`` is sampled with
 it.
 
 ``fwd_strobe`` and ``fwd_data`` repeat ``sample_strobe`` and ``sample_data``
-exactly three clk_core edges later, whatever the engine does, and while it is
-in reset only the strobe is cleared. A word sampled at edge e is on
+exactly three clk_core edges later, on every cycle and whatever the engine
+does. While the core is in reset only the strobe is cleared. A word sampled at edge e is on
 ``fwd_data`` after edge e+2 and until edge e+3.
 
 Register port
@@ -223,9 +223,12 @@ The port is a four-phase handshake in the clk_reg domain:
 4. The block lowers ``reg_ack``. You may raise ``reg_req`` again after
    ``reg_ack`` is seen low.
 
-An access takes about 10 clk_reg cycles. Addresses are word addresses.
-Undefined addresses read 0 and ignore writes, and reading a write-only
-register gives 0.
+An access takes a few clk_reg cycles (four in the RTL). Addresses are word
+addresses. Undefined addresses read 0 and ignore writes, reading a write-only
+register gives 0, and writes to read-only registers are ignored. Register
+bits outside a field read 0, and a write stores only the field. After a
+register-domain reset, a request is accepted once ``reg_req`` has been low at
+the last edge in reset or at any later edge.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +301,8 @@ writes to STATUS are ignored, as are all writes to STATUS in A0. When a set
 and a clear meet in one access cycle, the set wins.
 
 ``CAPTURE_BUSY`` is high from the accepted trigger until the last capture
-word is written. ``SEARCH_BUSY`` is high from then until the last result word
-of the search has been accepted. ``BIN_CYCLES`` counts from the first load
+word is written. ``SEARCH_BUSY`` is high from then, also while the search waits
+for TABLE_READY, until the last result word of the search has been accepted. ``BIN_CYCLES`` counts from the first load
 cycle of a bin and hypothesis to the end of its detection, including the seam
 windows.
 
