@@ -68,12 +68,27 @@ report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 30 -format end -digits 1
 report_checks -path_delay min -digits 1 -fields {fanout cap slew}
 
-# Repair setup and hold at both corners
+# Repair setup and hold at both corners, with the tie net held at 0 and as built
+# The timer carries the tie cell's 1 into the insertion comparators. Each value of the tie bit makes other
+# comparator gates live, and B0 ties the net low by metal alone, so both must meet timing here. The second
+# pass neither removes buffers, sizes down nor rebuilds logic: it no longer sees the code-phase compare and
+# took back about 100 ps of the first pass's work there.
+set tie_pin [get_pins u_tie_bit.u_cell/H]
+set_case_analysis 0 $tie_pin
 repair_timing -setup -hold -hold_margin 5 -repair_tns 100
+unset_case_analysis $tie_pin
+repair_timing -setup -hold -hold_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_size_down
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+puts "tie net held at 0:"
+set_case_analysis 0 $tie_pin
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -to [get_pins u_detector.list.*/D] -digits 1
+unset_case_analysis $tie_pin
+puts "tie net as built:"
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1

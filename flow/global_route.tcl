@@ -19,17 +19,31 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
 
-# Repair on the routed estimates
+# Repair on the routed estimates, with the tie net held at 0 and as built
+# The timer carries the tie cell's 1 into the insertion comparators, and B0 ties the net low by metal alone,
+# so both values of the tie bit are repaired. The second pass may not undo the first on the code-phase
+# compare, which it no longer sees.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set tie_pin [get_pins u_tie_bit.u_cell/H]
+set_case_analysis 0 $tie_pin
 repair_timing -setup -hold -hold_margin 5 -repair_tns 100
+unset_case_analysis $tie_pin
+repair_timing -setup -hold -hold_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_size_down
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 
 estimate_parasitics -global_routing
+puts "tie net held at 0:"
+set_case_analysis 0 $tie_pin
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -to [get_pins u_detector.list.*/D] -digits 1
+unset_case_analysis $tie_pin
+puts "tie net as built:"
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1

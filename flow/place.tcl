@@ -33,9 +33,15 @@ if {$tie_cell eq "NULL"} {
 $tie_cell setDoNotTouch 1
 [[$tie_cell findITerm H] getNet] setDoNotTouch 1
 
-# Place globally with timing
+# Place globally with timing, the tie net held at 0
+# The timer carries the tie cell's 1 into the insertion comparators and leaves the code-phase compare
+# untimed, yet B0 ties the net low with no cell left to size. Placement weighs nets by the tie-low case,
+# which makes the most comparator paths live; the clock tree stage repairs both values.
+set tie_pin [get_pins u_tie_bit.u_cell/H]
+set_case_analysis 0 $tie_pin
 set_thread_count 4
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+unset_case_analysis $tie_pin
 
 # Drop the blockages
 # The legalizer reads a partial blockage as a full one, so the blockages guide global placement alone.
@@ -63,8 +69,14 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Report timing at SS with ideal clocks
+# Report timing at SS with ideal clocks, the tie net held at 0 and as built
 estimate_parasitics -placement
+puts "tie net held at 0:"
+set_case_analysis 0 $tie_pin
+report_worst_slack -max -digits 1
+report_checks -path_delay max -to [get_pins u_detector.list.*/D] -digits 1
+unset_case_analysis $tie_pin
+puts "tie net as built:"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
