@@ -205,12 +205,19 @@ def _twiddle_arrays():
 
 # Replica
 
-def replica_points(code_bits):
-    """Return the 16,384 replica points (I, Q) of a satellite code."""
-    return _point_list(*_replica_arrays(tuple(code_bits)))
+# Twist of the h = -1 replica, n/32768 turn in steps of 1/64 turn over the half turn
+TWIST_COS = [math.floor(64 * math.cos(2 * math.pi * q / 64) + 0.5) for q in range(32)]
+TWIST_SIN = [math.floor(64 * math.sin(2 * math.pi * q / 64) + 0.5) for q in range(32)]
+_TWIST_COS = np.array(TWIST_COS, dtype=np.int64)
+_TWIST_SIN = np.array(TWIST_SIN, dtype=np.int64)
 
 
-def _replica_arrays(code_bits):
+def replica_points(code_bits, twisted=False):
+    """Return the 16,384 replica points (I, Q) of a satellite code, twisted for h = -1."""
+    return _point_list(*_replica_arrays(tuple(code_bits), twisted))
+
+
+def _replica_arrays(code_bits, twisted=False):
     claim(len(code_bits) == CODE_BITS, "a satellite code holds 4096 bits")
     bits = np.asarray(code_bits, dtype=np.int64) & 1
     k = np.arange(POINTS, dtype=np.int64)
@@ -218,7 +225,13 @@ def _replica_arrays(code_bits):
     half_chip = (k * 1023) // 2048
     code = 1 - 2 * bits[chip]
     subcarrier = 1 - 2 * (half_chip & 1)
-    return 64 * code * subcarrier, np.zeros(POINTS, dtype=np.int64)
+    sign = code * subcarrier
+    if not twisted:
+        return 64 * sign, np.zeros(POINTS, dtype=np.int64)
+
+    # rotate point k by floor(k / 512) / 64 turn
+    q = k >> 9
+    return sign * _TWIST_COS[q], sign * _TWIST_SIN[q]
 
 
 # Fold and carrier wipe-off
@@ -266,9 +279,11 @@ def _load_arrays(capture, b, h):
     claim(bool(np.all(np.abs(fold_i) <= 6) and np.all(np.abs(fold_q) <= 6)),
           "fold components lie in -6 to +6")
 
-    # wipe the carrier
+    # wipe the carrier, two bins lower for h = -1
+    # The extra n/32768 turn is the twist that makes the h = -1 correlation negacyclic.
+    carrier_bin = b - 2 if h == -1 else b
     n = np.arange(POINTS, dtype=np.int64)
-    q = ((b * n) % 65536) >> 10
+    q = ((carrier_bin * n) % 65536) >> 10
     cosine = _CARRIER_COS[q]
     sine = _CARRIER_SIN[q]
     out_i = fold_i * cosine + fold_q * sine
@@ -413,9 +428,9 @@ def _inverse_transform(i_values, q_values):
 
 # Replica spectrum
 
-@functools.lru_cache(maxsize=32)
-def _replica_spectrum_arrays(code_bits):
-    i_values, q_values, _ = _forward_transform(*_replica_arrays(code_bits))
+@functools.lru_cache(maxsize=64)
+def _replica_spectrum_arrays(code_bits, twisted=False):
+    i_values, q_values, _ = _forward_transform(*_replica_arrays(code_bits, twisted))
     shift = max(0, bitlen(_max_component(i_values, q_values)) - 3)
     r_i = np.clip(_rnd_array(i_values, shift), -7, 7)
     r_q = -np.clip(_rnd_array(q_values, shift), -7, 7)
@@ -424,9 +439,20 @@ def _replica_spectrum_arrays(code_bits):
     return r_i, r_q
 
 
-def replica_spectrum(code_bits):
+@functools.lru_cache(maxsize=64)
+def _replica_exponent(code_bits, twisted=False):
+    i_values, q_values, shifts = _forward_transform(*_replica_arrays(code_bits, twisted))
+    return sum(shifts) + max(0, bitlen(_max_component(i_values, q_values)) - 3)
+
+
+def replica_exponent(code_bits, twisted=False):
+    """Return the replica's block exponent: its pass shifts and its store shift."""
+    return _replica_exponent(tuple(code_bits), twisted)
+
+
+def replica_spectrum(code_bits, twisted=False):
     """Return the 16,384 stored replica spectrum points (RI, RQ)."""
-    return _point_list(*_replica_spectrum_arrays(tuple(code_bits)))
+    return _point_list(*_replica_spectrum_arrays(tuple(code_bits), twisted))
 
 
 def spectrum_words(spectrum):
@@ -444,19 +470,23 @@ def spectrum_words(spectrum):
 
 # Correlation
 
-def _correlate_arrays(capture, spectrum, b, h):
+def _correlate_arrays(capture, spectrum, b, h, replica_exponent=0):
     i_values, q_values = _load_arrays(capture, b, h)
     i_values, q_values, forward = _forward_transform(i_values, q_values,
                                                      spectrum)
     i_values, q_values, inverse = _inverse_transform(i_values, q_values)
-    return i_values, q_values, sum(forward) + sum(inverse)
+    return i_values, q_values, replica_exponent + sum(forward) + sum(inverse)
 
 
-def correlate(capture, spectrum, b, h):
-    """Return (lanes, E): 4,096 tuples of the four lane points, and the block exponent."""
+def correlate(capture, spectrum, b, h, replica_exponent=0):
+    """Return (lanes, E): 4,096 tuples of the four lane points, and the block exponent.
+
+    E starts from the replica's exponent, so that both hypotheses' replicas give
+    powers on one scale."""
     spectrum_arrays = _point_arrays(spectrum)
     i_values, q_values, exponent = _correlate_arrays(_capture_arrays(capture),
-                                                     spectrum_arrays, b, h)
+                                                     spectrum_arrays, b, h,
+                                                     replica_exponent)
     return _lanes_from_arrays(i_values, q_values), exponent
 
 
@@ -527,10 +557,8 @@ class Entry:
     bin: int
     hypothesis: int  # 1 for h = -1
     exponent: int  # power exponent X
-    minus4: int
     minus2: int
     plus2: int
-    plus4: int
     detected: bool = False
 
 
@@ -579,33 +607,33 @@ class Detector:
         if total:
             self.floor_key = min(self.floor_key, bin_floor)
 
-        # find the local maxima of every lane window
-        before = np.roll(powers, 1)
-        after = np.roll(powers, -1)
-        local = (powers > before) & (powers >= after)
+        # find the maxima of the nine-power windows, earliest on a tie
+        local = np.ones(POINTS, dtype=bool)
+        for distance in range(1, 5):
+            local &= powers > np.roll(powers, distance)
+            local &= powers >= np.roll(powers, -distance)
         center = _CENTER_PHASES
-        ranked = np.where(local[center], keys[center] * POINTS + (PHASE_MASK - center), -1)
-        best = ranked.max(axis=0)
-        ties = (ranked >= 0) & ((ranked // POINTS) == (best // POINTS)[None, :])
-        tie_counts = ties.sum(axis=0)
-        for cycle in np.nonzero(tie_counts > 1)[0].tolist():
-            phases = sorted(int(v) for v in center[:, cycle][ties[:, cycle]])
-            self.events.append({"type": "lane_tie", "bin": b, "hypothesis": hypothesis,
-                                "m": cycle + 4, "key": int(best[cycle]) // POINTS,
-                                "phases": phases})
+        found = local[center]
+        for cycle in np.nonzero(found.sum(axis=0) > 1)[0].tolist():
+            phases = center[:, cycle][found[:, cycle]]
+            cycle_keys = keys[phases]
+            for key in set(cycle_keys.tolist()):
+                equal = sorted(int(p) for p in phases[cycle_keys == key])
+                if len(equal) > 1:
+                    self.events.append({"type": "lane_tie", "bin": b,
+                                        "hypothesis": hypothesis, "m": cycle + 4,
+                                        "key": key, "phases": equal})
 
-        # insert the kept candidate of each cycle
-        for cycle in np.nonzero(best >= 0)[0].tolist():
-            key = int(best[cycle]) // POINTS
-            phase = PHASE_MASK - int(best[cycle]) % POINTS
+        # insert every maximum, by cycle and then by lane
+        for cycle, lane in np.argwhere(found.T).tolist():
+            phase = int(center[lane, cycle])
+            key = int(keys[phase])
             if len(self.entries) == LIST_SIZE and key < self.entries[-1].key:
                 continue
             entry = Entry(key=key, power=int(powers[phase]), phase=phase, bin=b,
                           hypothesis=hypothesis, exponent=x,
-                          minus4=int(powers[(phase - 4) % POINTS]),
                           minus2=int(powers[(phase - 2) % POINTS]),
-                          plus2=int(powers[(phase + 2) % POINTS]),
-                          plus4=int(powers[(phase + 4) % POINTS]))
+                          plus2=int(powers[(phase + 2) % POINTS]))
             self._insert(entry, tie_bit, cycle + 4)
 
     def _insert(self, entry, tie_bit, cycle):
@@ -635,26 +663,12 @@ class Detector:
 # Resolver and threshold
 
 def resolve(detector, threshold):
-    """Move side-peak entries, re-sort, merge duplicates and mark detections.
+    """Re-sort, merge duplicates and mark detections.
 
-    Returns the resolved list, which also replaces detector.entries."""
-    checked = []
-    for entry in detector.entries:
-        if entry.plus2 > entry.power and entry.plus2 >= entry.minus2:
-            new = replace(entry, phase=(entry.phase + 2) % POINTS, power=entry.plus2,
-                          minus4=entry.minus2, minus2=entry.power,
-                          plus2=entry.plus4, plus4=0)
-        elif entry.minus2 > entry.power:
-            new = replace(entry, phase=(entry.phase - 2) % POINTS, power=entry.minus2,
-                          minus4=0, minus2=entry.minus4,
-                          plus2=entry.power, plus4=entry.plus2)
-        else:
-            checked.append(entry)
-            continue
-        new.key = power_key(new.power, new.exponent)
-        detector.events.append({"type": "move", "from": entry.phase, "to": new.phase,
-                                "bin": entry.bin, "hypothesis": entry.hypothesis})
-        checked.append(new)
+    Every entry is the strongest power within one chip, so none sits on a BOC
+    side peak of a stronger main peak and no entry moves. Returns the resolved
+    list, which also replaces detector.entries."""
+    checked = list(detector.entries)
 
     # sort by key and merge equal phases
     ordered = sorted(checked, key=lambda e: -e.key)
@@ -747,13 +761,14 @@ def search_details(capture, codes, sat_enable, bin_first, bin_count, threshold,
     for satellite in range(SATELLITES):
         if not (sat_enable >> satellite) & 1:
             continue
-        spectrum = _replica_spectrum_arrays(tuple(codes[satellite]))
         detector = detector_class()
         exponents = []
-        for b in search_bins(bin_first, bin_count):
-            for h in (1, -1):
+        for h in (1, -1):
+            spectrum = _replica_spectrum_arrays(tuple(codes[satellite]), h == -1)
+            offset = _replica_exponent(tuple(codes[satellite]), h == -1)
+            for b in search_bins(bin_first, bin_count):
                 i_values, q_values, exponent = _correlate_arrays(capture_arrays,
-                                                                 spectrum, b, h)
+                                                                 spectrum, b, h, offset)
                 exponents.append((b, h, exponent))
                 detector._run_arrays(i_values, q_values, exponent, b, h, tie_bit)
         listed = [replace(entry) for entry in detector.entries]

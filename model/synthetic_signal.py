@@ -27,12 +27,22 @@ def code_waveform(code_bits):
 
 @dataclass
 class Component:
+    """A code copy whose code period starts at sample delay (mod 16,384).
+
+    The secondary chips of the three code periods that the capture touches
+    are chips, or (+1, +1, sign) when chips is not given. A chip changes only
+    where a code period starts, as in the broadcast signal."""
     code_bits: list
     delay: int
     bin: int
     sign: int
     amplitude: float
     carrier_phase: float = 0.0
+    chips: tuple = None
+
+
+def secondary_chips(component):
+    return component.chips if component.chips is not None else (1, 1, component.sign)
 
 
 def component_samples(component, length=acq_model.CAPTURE_SAMPLES):
@@ -40,7 +50,9 @@ def component_samples(component, length=acq_model.CAPTURE_SAMPLES):
     wave = code_waveform(component.code_bits)[(n - component.delay) % PERIOD]
     angle = 2 * math.pi * ((component.bin * n) % CARRIER_SCALE) / CARRIER_SCALE
     carrier = np.exp(1j * (angle + component.carrier_phase))
-    secondary = np.where(n < PERIOD, 1, component.sign)
+    start = component.delay % PERIOD
+    period = np.where(n < start, 0, np.where(n < start + PERIOD, 1, 2))
+    secondary = np.asarray(secondary_chips(component), dtype=np.int64)[period]
     return component.amplitude * wave * secondary * carrier
 
 

@@ -34,7 +34,7 @@ def test_violations_raise():
 
 def test_extreme_inputs_hold_claims():
     code = ss.synthetic_code(4242)
-    spectrum = am.replica_spectrum(code)
+    spectra = {twisted: am.replica_spectrum(code, twisted) for twisted in (False, True)}
     replica = ss.code_waveform(code).tolist()
     captures = {
         "constant +3": [(3, 3)] * am.CAPTURE_SAMPLES,
@@ -47,7 +47,10 @@ def test_extreme_inputs_hold_claims():
         exponents = []
         for b in (0, 1, 2, 3, -1, 100):
             for h in (1, -1):
-                lanes, exponent = am.correlate(capture, spectrum, b, h)
+                twisted = h == -1
+                lanes, exponent = am.correlate(capture, spectra[twisted], b, h,
+                                               am.replica_exponent(code, twisted))
+                assert exponent < 64, exponent
                 exponents.append(exponent)
                 assert all(-128 <= v <= 127 for row in lanes for point in row for v in point)
         print(f"  {label}: 12 correlations within every range claim, block exponents "

@@ -29,37 +29,53 @@ class ReferenceDetector:
             lead = total.bit_length() - 1
             mantissa = total >> (lead - 14) if lead >= 14 else total << (14 - lead)
             self.floor = min(self.floor, ((exponent + lead) << 15) | mantissa)
-        windows = [powers[lane] + powers[(lane + 1) % 4][:8] for lane in range(4)]
-        for m in range(4, 4100):
-            candidates = []
+        windows = [powers[(lane - 1) % 4][-4:] + powers[lane] + powers[(lane + 1) % 4][:8]
+                   for lane in range(4)]
+        pending = [None] * 4
+        for m in range(4, 4100 + 4):
+            # serve the oldest pending maximum, the lowest lane first among equals
+            waiting = [(-item["age"], lane) for lane, item in enumerate(pending) if item]
+            if waiting:
+                _, lane = min(waiting)
+                self.insert(pending[lane], tie_bit)
+                pending[lane] = None
+            for item in pending:
+                if item:
+                    item["age"] += 1
+            if m >= 4100:
+                continue
+
+            # offer each lane's window maximum
             for lane in range(4):
                 window = windows[lane]
-                if window[m] > window[m - 1] and window[m] >= window[m + 1]:
-                    phase = (4096 * lane + m) % 16384
-                    candidates.append((reference_key(window[m], exponent), -phase, lane))
-            if not candidates:
-                continue
-            key, negative_phase, lane = max(candidates)
-            window = windows[lane]
-            entry = dict(key=key, phase=-negative_phase, power=window[m], bin=b,
-                         hypothesis=int(h == -1), exponent=exponent,
-                         minus4=window[m - 4], minus2=window[m - 2],
-                         plus2=window[m + 2], plus4=window[m + 4])
-            for index, listed in enumerate(self.entries):
-                if (key, tie_bit, 16383 - entry["phase"]) > \
-                        (listed["key"], 0, 16383 - listed["phase"]):
-                    self.entries.insert(index, entry)
-                    break
-            else:
-                self.entries.append(entry)
-            del self.entries[8:]
+                center = window[m + 4]
+                if not all(center > window[m + 4 - d] and center >= window[m + 4 + d]
+                           for d in range(1, 5)):
+                    continue
+                assert pending[lane] is None, "a pending maximum was overwritten"
+                phase = (4096 * lane + m) % 16384
+                pending[lane] = dict(age=0, entry=dict(
+                    key=reference_key(center, exponent), phase=phase, power=center, bin=b,
+                    hypothesis=int(h == -1), exponent=exponent,
+                    minus2=window[m + 2], plus2=window[m + 6]))
+        assert not any(pending)
+
+    def insert(self, item, tie_bit):
+        entry = item["entry"]
+        for index, listed in enumerate(self.entries):
+            if (entry["key"], tie_bit, 16383 - entry["phase"]) > \
+                    (listed["key"], 0, 16383 - listed["phase"]):
+                self.entries.insert(index, entry)
+                break
+        else:
+            self.entries.append(entry)
+        del self.entries[8:]
 
 
 def entry_fields(entry):
     return dict(key=entry.key, phase=entry.phase, power=entry.power, bin=entry.bin,
                 hypothesis=entry.hypothesis, exponent=entry.exponent,
-                minus4=entry.minus4, minus2=entry.minus2, plus2=entry.plus2,
-                plus4=entry.plus4)
+                minus2=entry.minus2, plus2=entry.plus2)
 
 
 def random_lanes(generator, limit, periodic=False):
@@ -117,57 +133,70 @@ def test_seam_windows():
     reference = ReferenceDetector()
     reference.run_bin(lanes, 10, 0, 1, 1)
     assert [entry_fields(e) for e in model.entries] == reference.entries
-    # expect 8192 to lose cycle m = 4096 to phase 0 in lane 3
+
+    # expect 2, 4095 and 16382 inside stronger windows, and 0 beside 8192 in cycle m = 4096
     phases = [e.phase for e in model.entries]
-    assert sorted(phases) == [0, 2, 4095, 4097, 16382], phases
+    assert sorted(phases) == [0, 4097, 8192], phases
     by_phase = {e.phase: e for e in model.entries}
-    assert by_phase[0].minus2 == 25 and by_phase[0].plus2 == 16 and by_phase[0].minus4 == 0
-    assert by_phase[16382].plus2 == 81 and by_phase[16382].plus4 == 16
-    assert by_phase[4095].plus2 == 64 and by_phase[4097].minus2 == 49
-    print(f"  seam and wrap peaks listed in order {phases}, 8192 lost to 0 in cycle 4096")
+    assert by_phase[0].minus2 == 25 and by_phase[0].plus2 == 16
+    assert by_phase[4097].minus2 == 49 and by_phase[4097].plus2 == 0
+    assert by_phase[8192].minus2 == 0 and by_phase[8192].power == 36
+    print(f"  seam and wrap peaks listed in order {phases}")
 
 
-def make_entry(phase, power, minus4, minus2, plus2, plus4, exponent=20, b=0, hypothesis=0):
+def test_same_cycle_maxima_all_listed():
+    lanes = [tuple((0, 0) for _ in range(4)) for _ in range(LANE_LENGTH)]
+    rows = {100: [(20, 0), (12, 0), (3, 0), (2, 0)],
+            105: [(2, 0), (11, 0), (13, 0), (4, 0)],
+            110: [(19, 0), (10, 0), (14, 0), (9, 0)]}
+    for m, row in rows.items():
+        lanes[m] = tuple(row)
+    model = am.Detector()
+    model.run_bin(lanes, 10, 0, 1, 1)
+    reference = ReferenceDetector()
+    reference.run_bin(lanes, 10, 0, 1, 1)
+    assert [entry_fields(e) for e in model.entries] == reference.entries
+    listed = sorted(e.phase for e in model.entries)
+    assert len(listed) == 8 and {100, 4196, 110, 8302, 12398} <= set(listed), listed
+    print(f"  four lanes peaking in one cycle are all offered; listed {listed}")
+
+
+def make_entry(phase, power, minus2, plus2, exponent=20, b=0, hypothesis=0):
     return am.Entry(key=am.power_key(power, exponent), power=power, phase=phase, bin=b,
-                    hypothesis=hypothesis, exponent=exponent, minus4=minus4,
-                    minus2=minus2, plus2=plus2, plus4=plus4)
+                    hypothesis=hypothesis, exponent=exponent, minus2=minus2, plus2=plus2)
 
 
 def test_resolver_rules():
     detector = am.Detector()
     detector.entries = [
-        make_entry(100, 1000, 10, 50, 40, 5),
-        make_entry(200, 250, 30, 1000, 20, 7),
-        make_entry(0, 300, 11, 900, 900, 13),
-        make_entry(1, 100, 9, 200, 50, 3),
-        make_entry(198, 1000, 6, 8, 250, 30, b=1, hypothesis=1),
-        make_entry(500, 60, 1, 2, 60, 70),
-        make_entry(700, 61, 1, 61, 60, 70),
+        make_entry(100, 1000, 50, 40),
+        make_entry(200, 250, 30, 20),
+        make_entry(0, 400, 200, 100),
+        make_entry(16383, 100, 9, 50),
+        make_entry(100, 1000, 8, 250, b=1, hypothesis=1),
+        make_entry(500, 60, 2, 60),
+        make_entry(700, 61, 61, 60),
     ]
     detector.floor_key = am.floor_key(20 * am.POINTS, 20)
     resolved = am.resolve(detector, 4)
-    summary = [(e.phase, e.power, e.minus4, e.minus2, e.plus2, e.plus4, e.bin)
-               for e in resolved]
+    summary = [(e.phase, e.power, e.minus2, e.plus2, e.bin) for e in resolved]
     assert summary == [
-        (100, 1000, 10, 50, 40, 5, 0),
-        (198, 1000, 0, 30, 250, 20, 0),
-        (2, 900, 900, 300, 13, 0, 0),
-        (16383, 200, 0, 9, 100, 50, 0),
-        (700, 61, 1, 61, 60, 70, 0),
-        (500, 60, 1, 2, 60, 70, 0),
+        (100, 1000, 50, 40, 0),
+        (0, 400, 200, 100, 0),
+        (200, 250, 30, 20, 0),
+        (16383, 100, 9, 50, 0),
+        (700, 61, 61, 60, 0),
+        (500, 60, 2, 60, 0),
     ], summary
-    assert [e.key for e in resolved] == [am.power_key(e.power, 20) for e in resolved]
-    assert [e.detected for e in resolved] == [True, True, True, False, False, False]
-    moves = [(e["from"], e["to"]) for e in detector.events if e["type"] == "move"]
+    assert [e.detected for e in resolved] == [True, True, False, False, False, False]
     merges = [(e["phase"], e["bin"]) for e in detector.events if e["type"] == "merge"]
-    assert moves == [(200, 198), (0, 2), (1, 16383)], moves
-    assert merges == [(198, 1)], merges
-    print(f"  moves {moves}, merge {merges}, wrap to 16383, ties keep list order")
+    assert merges == [(100, 1)], merges
+    print(f"  re-sorted by key, merge {merges}, equal keys keep list order")
 
 
 def test_result_words():
     detector = am.Detector()
-    entry = make_entry(6000, 5000, 1, 100, 200, 3, exponent=24, b=-1, hypothesis=1)
+    entry = make_entry(6000, 5000, 100, 200, exponent=24, b=-1, hypothesis=1)
     detector.entries = [entry]
     floor = am.floor_key(10 * am.POINTS, 24)
     words = am.result_words(5, detector, floor, 0x123456789ABC, 4)

@@ -173,7 +173,7 @@ def reference_load(capture, b, h):
     for n in range(N):
         f = complex(*capture[n]) + h * rotation * complex(*capture[n + N])
         f_i, f_q = int(f.real), int(f.imag)
-        q = ((b * n) % 65536) >> 10
+        q = (((b - 2 if h == -1 else b) * n) % 65536) >> 10
         points.append((f_i * cosine[q] + f_q * sine[q], f_q * cosine[q] - f_i * sine[q]))
     return points
 
@@ -213,3 +213,15 @@ def test_replica_against_reference():
     assert (first >> 4) & 0xF == stored[0][0] & 0xF and first & 0xF == stored[0][1] & 0xF
     print(f"  replica points and stored spectrum match, store shift {shift}, "
           f"largest component {largest}")
+
+    # twist the replica by n/32768 turn for h = -1
+    twisted = am.replica_points(code, twisted=True)
+    for k in (0, 511, 512, 8191, 8192, 12345, 16383):
+        angle = 2 * math.pi * (k >> 9) / 64
+        sign = expected[k][0] // 64
+        assert twisted[k] == (sign * math.floor(64 * math.cos(angle) + 0.5),
+                              sign * math.floor(64 * math.sin(angle) + 0.5)), k
+    error = max(abs(complex(*twisted[k]) - 64 * (expected[k][0] // 64)
+                    * np.exp(1j * math.pi * k / N)) for k in range(N))
+    assert error < 2 * math.pi + 1, error
+    print(f"  twisted replica within {error:.1f} of 64 exp(j pi n / 16384) times the code")

@@ -8,10 +8,8 @@ module candidate_list (
   input  logic        tie_bit,
   input  logic        peak_valid,
   input  logic [14:0] peak_power,
-  input  logic [14:0] peak_minus4,
   input  logic [14:0] peak_minus2,
   input  logic [14:0] peak_plus2,
-  input  logic [14:0] peak_plus4,
   input  logic [13:0] peak_phase,
   input  logic [7:0]  peak_bin,
   input  logic        peak_hypothesis,
@@ -20,17 +18,15 @@ module candidate_list (
   output logic [21:0] tail_key,
   output logic [13:0] tail_phase,
   output logic [14:0] tail_power,
-  output logic [14:0] tail_minus4,
   output logic [14:0] tail_minus2,
   output logic [14:0] tail_plus2,
-  output logic [14:0] tail_plus4,
   output logic [7:0]  tail_bin,
   output logic        tail_hypothesis,
   output logic [5:0]  tail_exponent
 );
 
   localparam int ENTRIES = 8;
-  localparam int PAYLOAD_BITS = 90;
+  localparam int PAYLOAD_BITS = 60;
 
   logic [21:0]             peak_key;
   logic                    candidate_valid;
@@ -74,7 +70,7 @@ module candidate_list (
   always_ff @(posedge clk) begin
     candidate_key <= peak_key;
     candidate_phase_inverted <= ~peak_phase;
-    candidate_payload <= {peak_power, peak_minus4, peak_minus2, peak_plus2, peak_plus4,
+    candidate_payload <= {peak_power, peak_minus2, peak_plus2,
                           peak_bin, peak_hypothesis, peak_exponent};
   end
 
@@ -137,7 +133,7 @@ module candidate_list (
   assign tail_valid = entry_valid[ENTRIES - 1];
   assign tail_key = entry_key[ENTRIES - 1];
   assign tail_phase = ~entry_phase_inverted[ENTRIES - 1];
-  assign {tail_power, tail_minus4, tail_minus2, tail_plus2, tail_plus4,
+  assign {tail_power, tail_minus2, tail_plus2,
           tail_bin, tail_hypothesis, tail_exponent} = entry_payload[ENTRIES - 1];
 
 endmodule

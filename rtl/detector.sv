@@ -21,10 +21,8 @@ module detector (
   output logic [21:0] tail_key,
   output logic [13:0] tail_phase,
   output logic [14:0] tail_power,
-  output logic [14:0] tail_minus4,
   output logic [14:0] tail_minus2,
   output logic [14:0] tail_plus2,
-  output logic [14:0] tail_plus4,
   output logic [7:0]  tail_bin,
   output logic        tail_hypothesis,
   output logic [5:0]  tail_exponent,
@@ -32,7 +30,7 @@ module detector (
 );
 
   localparam int LANES = 4;
-  localparam logic [3:0] SEAM_LAST = 4'd9;
+  localparam logic [3:0] SEAM_LAST = 4'd13;
 
   logic        input_valid;
   logic [11:0] input_index;
@@ -61,37 +59,35 @@ module detector (
   logic        first_shift;
 
   logic [14:0] head [LANES];
-  logic [14:0] minus4 [LANES];
   logic [14:0] minus2 [LANES];
   logic [14:0] center [LANES];
   logic [14:0] plus2 [LANES];
-  logic [14:0] plus4 [LANES];
-  logic [14:0] center_next [LANES];
   logic        center_maximum [LANES];
-  logic [5:0]  at_least;
-  logic        above [LANES - 1];
 
   logic        evaluate;
   logic [11:0] position;
   logic [11:0] center_index;
   logic        wrap;
   logic        maximum [LANES];
+
+  logic        pending_valid [LANES];
+  logic [2:0]  pending_age [LANES];
+  logic [13:0] pending_phase [LANES];
+  logic [14:0] pending_power [LANES];
+  logic [14:0] pending_minus2 [LANES];
+  logic [14:0] pending_plus2 [LANES];
   logic        ahead [LANES][LANES];
   logic        win [LANES];
   logic        kept_valid;
-  logic [1:0]  kept_lane;
+  logic [13:0] kept_phase;
   logic [14:0] kept_power;
-  logic [14:0] kept_minus4;
   logic [14:0] kept_minus2;
   logic [14:0] kept_plus2;
-  logic [14:0] kept_plus4;
 
   logic        peak_valid;
   logic [14:0] peak_power;
-  logic [14:0] peak_minus4;
   logic [14:0] peak_minus2;
   logic [14:0] peak_plus2;
-  logic [14:0] peak_plus4;
   logic [13:0] peak_phase;
   logic [7:0]  peak_bin;
   logic        peak_hypothesis;
@@ -155,7 +151,8 @@ module detector (
   assign power_last = (power_index == 12'd4095);
 
   // Run the seam windows after the last lane word
-  // Eight counts feed the seam positions, and two more let the last seam window pass the insertion loop.
+  // Eight counts feed the seam positions. Up to four maxima are then still pending, and six more counts
+  // let the last of them pass the insertion loop.
   always_ff @(posedge clk) begin
     if (rst) begin
       seam_active <= 1'b0;
@@ -189,12 +186,9 @@ module detector (
       .power          (power[q]),
       .next_head      (head[(q + 1) % LANES]),
       .head           (head[q]),
-      .minus4         (minus4[q]),
       .minus2         (minus2[q]),
       .center         (center[q]),
       .plus2          (plus2[q]),
-      .plus4          (plus4[q]),
-      .center_next    (center_next[q]),
       .center_maximum (center_maximum[q])
     );
   end
@@ -205,72 +199,79 @@ module detector (
   assign center_index = position - 12'd4;
   assign wrap = seam_feed & seam_count[2];
 
-  // Index of the lane pair i < j among the six pairs
-  function automatic int pair(input int i, input int j);
-    return i * (2 * LANES - i - 1) / 2 + (j - i - 1);
-  endfunction
-
-  // Order the lanes' next centers by power
-  // Lane 3 needs the strict order too, because it holds the lowest phases
-  // while it evaluates the wrapped centers.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES - 1; i++) begin
-      for (int j = i + 1; j < LANES; j++)
-        at_least[pair(i, j)] <= center_next[i] >= center_next[j];
-      above[i] <= center_next[i] > center_next[LANES - 1];
-    end
-  end
-
-  // Qualify the local maxima
+  // Qualify the window maxima
   always_comb begin
     for (int q = 0; q < LANES; q++)
       maximum[q] = evaluate & center_maximum[q];
   end
 
-  // Put each lane ahead of another on power, then on code phase
+  // Hold each lane's maximum until the insertion loop takes it
+  // Maxima of one lane lie at least five positions apart, and the oldest is served first, so a pending
+  // maximum always leaves within four cycles, before its lane can find the next one.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < LANES; q++) begin
+      if (rst) begin
+        pending_valid[q] <= 1'b0;
+      end else if (maximum[q]) begin
+        pending_valid[q] <= 1'b1;
+      end else if (win[q]) begin
+        pending_valid[q] <= 1'b0;
+      end
+
+      if (maximum[q])
+        pending_age[q] <= 3'd0;
+      else if (pending_age[q] != 3'd7)
+        pending_age[q] <= pending_age[q] + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < LANES; q++) begin
+      if (maximum[q]) begin
+        pending_phase[q] <= {2'(q) + {1'b0, wrap}, center_index};
+        pending_power[q] <= center[q];
+        pending_minus2[q] <= minus2[q];
+        pending_plus2[q] <= plus2[q];
+      end
+    end
+  end
+
+  // Put the older pending maximum ahead, the lower lane on equal age
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       ahead[i][i] = 1'b1;
       for (int j = i + 1; j < LANES; j++) begin
-        if (wrap && j == LANES - 1)
-          ahead[i][j] = above[i];
-        else
-          ahead[i][j] = at_least[pair(i, j)];
+        ahead[i][j] = pending_age[i] >= pending_age[j];
         ahead[j][i] = ~ahead[i][j];
       end
     end
   end
 
-  // Keep the strongest local maximum of the cycle
+  // Offer one pending maximum a cycle
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      win[i] = maximum[i];
+      win[i] = pending_valid[i];
       for (int j = 0; j < LANES; j++)
-        win[i] = win[i] & (~maximum[j] | ahead[i][j]);
+        win[i] = win[i] & (~pending_valid[j] | ahead[i][j]);
     end
   end
 
   always_comb begin
     kept_valid = 1'b0;
-    kept_lane = 2'd0;
+    kept_phase = 14'd0;
     kept_power = 15'd0;
-    kept_minus4 = 15'd0;
     kept_minus2 = 15'd0;
     kept_plus2 = 15'd0;
-    kept_plus4 = 15'd0;
     for (int q = 0; q < LANES; q++) begin
       kept_valid = kept_valid | win[q];
-      kept_lane = kept_lane | ({2{win[q]}} & 2'(q));
-      kept_power = kept_power | ({15{win[q]}} & center[q]);
-      kept_minus4 = kept_minus4 | ({15{win[q]}} & minus4[q]);
-      kept_minus2 = kept_minus2 | ({15{win[q]}} & minus2[q]);
-      kept_plus2 = kept_plus2 | ({15{win[q]}} & plus2[q]);
-      kept_plus4 = kept_plus4 | ({15{win[q]}} & plus4[q]);
+      kept_phase = kept_phase | ({14{win[q]}} & pending_phase[q]);
+      kept_power = kept_power | ({15{win[q]}} & pending_power[q]);
+      kept_minus2 = kept_minus2 | ({15{win[q]}} & pending_minus2[q]);
+      kept_plus2 = kept_plus2 | ({15{win[q]}} & pending_plus2[q]);
     end
   end
 
   // Register the peak, or the entry coming round the ring
-  // The ring leaves n - 4 and n + 4 behind, because nothing reads them after the side-peak move.
   always_ff @(posedge clk) begin
     if (rst)
       peak_valid <= 1'b0;
@@ -279,8 +280,6 @@ module detector (
   end
 
   always_ff @(posedge clk) begin
-    peak_minus4 <= kept_minus4;
-    peak_plus4 <= kept_plus4;
     if (ring_rotate) begin
       peak_power <= ring_power;
       peak_minus2 <= ring_minus2;
@@ -293,7 +292,7 @@ module detector (
       peak_power <= kept_power;
       peak_minus2 <= kept_minus2;
       peak_plus2 <= kept_plus2;
-      peak_phase <= {kept_lane + {1'b0, wrap}, center_index};
+      peak_phase <= kept_phase;
       peak_bin <= det_bin;
       peak_hypothesis <= det_hypothesis;
       peak_exponent <= exponent;
@@ -309,10 +308,8 @@ module detector (
     .tie_bit         (tie_bit),
     .peak_valid      (peak_valid),
     .peak_power      (peak_power),
-    .peak_minus4     (peak_minus4),
     .peak_minus2     (peak_minus2),
     .peak_plus2      (peak_plus2),
-    .peak_plus4      (peak_plus4),
     .peak_phase      (peak_phase),
     .peak_bin        (peak_bin),
     .peak_hypothesis (peak_hypothesis),
@@ -321,10 +318,8 @@ module detector (
     .tail_key        (tail_key),
     .tail_phase      (tail_phase),
     .tail_power      (tail_power),
-    .tail_minus4     (tail_minus4),
     .tail_minus2     (tail_minus2),
     .tail_plus2      (tail_plus2),
-    .tail_plus4      (tail_plus4),
     .tail_bin        (tail_bin),
     .tail_hypothesis (tail_hypothesis),
     .tail_exponent   (tail_exponent)

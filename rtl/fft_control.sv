@@ -71,6 +71,7 @@ module fft_control (
   logic [3:0]  magnitude_length;
   logic [2:0]  shift_value;
   logic [2:0]  scale_value;
+  logic [5:0]  replica_exponent;
 
   logic [12:0] write_count;
   logic [12:0] spectrum_count;
@@ -139,6 +140,7 @@ module fft_control (
       pass_lanes <= 1'b0;
       pass_shift <= 3'd0;
       store_scale <= 3'd0;
+      replica_exponent <= 6'd0;
       lane_exponent <= 6'd0;
       fft_done <= 1'b0;
       max_clear <= 1'b0;
@@ -157,10 +159,13 @@ module fft_control (
           pass_inverse <= 1'b0;
           pass_multiply <= 1'b0;
           pass_lanes <= 1'b0;
-          lane_exponent <= 6'd0;
+          // Start a bin from the replica's exponent, so that the powers of both hypotheses share one scale
+          lane_exponent <= fft_mode ? replica_exponent : 6'd0;
         end
       end else if (job_end) begin
         running <= 1'b0;
+        if (!mode)
+          replica_exponent <= lane_exponent + 6'(store_scale);
       end else if (pass_end) begin
         pass <= next_pass;
         count <= 13'd0;

@@ -8,12 +8,9 @@ module lane_window (
   input  logic [14:0] power,
   input  logic [14:0] next_head,
   output logic [14:0] head,
-  output logic [14:0] minus4,
   output logic [14:0] minus2,
   output logic [14:0] center,
   output logic [14:0] plus2,
-  output logic [14:0] plus4,
-  output logic [14:0] center_next,
   output logic        center_maximum
 );
 
@@ -21,6 +18,7 @@ module lane_window (
   logic [14:0] window_next [8];
   logic [14:0] first [8];
   logic [14:0] feed;
+  logic        center_ahead;
 
   // Feed the next lane's first eight after the lane's own powers
   assign feed = seam ? next_head : power;
@@ -41,12 +39,20 @@ module lane_window (
       window[i] <= window_next[i];
   end
 
-  // Flag a local maximum at the center one cycle ahead
+  // Compare the center with the seven registered neighbors one cycle ahead
+  // The center is a maximum when it exceeds the four earlier powers and is at least the four later ones.
   always_ff @(posedge clk) begin
-    center_maximum <= (window_next[4] > window_next[3]) & (window_next[4] >= window_next[5]);
+    center_ahead <= (window_next[4] > window_next[0])
+                  & (window_next[4] > window_next[1])
+                  & (window_next[4] > window_next[2])
+                  & (window_next[4] > window_next[3])
+                  & (window_next[4] >= window_next[5])
+                  & (window_next[4] >= window_next[6])
+                  & (window_next[4] >= window_next[7]);
   end
 
-  assign center_next = window_next[4];
+  // Add the newest power, n + 4
+  assign center_maximum = center_ahead & (window[4] >= feed);
 
   // Hold the first eight powers and hand them out oldest first
   always_ff @(posedge clk) begin
@@ -60,10 +66,8 @@ module lane_window (
   assign head = first[0];
 
   // Tap the window around the center n = p - 4
-  assign minus4 = window[0];
   assign minus2 = window[2];
   assign center = window[4];
   assign plus2 = window[6];
-  assign plus4 = feed;
 
 endmodule

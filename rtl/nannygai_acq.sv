@@ -65,6 +65,7 @@ module nannygai_acq #(
   logic [47:0]  capture_tag;
   logic         search_busy;
   logic         replica_start;
+  logic         replica_twist;
   logic         fold_start;
   logic         load_from_fold;
   logic         capture_read_valid;
@@ -170,10 +171,8 @@ module nannygai_acq #(
   logic [21:0]  tail_key;
   logic [13:0]  tail_phase;
   logic [14:0]  tail_power;
-  logic [14:0]  tail_minus4;
   logic [14:0]  tail_minus2;
   logic [14:0]  tail_plus2;
-  logic [14:0]  tail_plus4;
   logic [7:0]   tail_bin;
   logic         tail_hypothesis;
   logic [5:0]   tail_exponent;
@@ -309,6 +308,7 @@ module nannygai_acq #(
     .rst               (rst_core),
     .start             (replica_start),
     .satellite         (det_satellite),
+    .twist             (replica_twist),
     .code_read_enable  (code_read_enable),
     .code_read_address (code_read_address),
     .code_read_data    (code_read_data),
@@ -346,6 +346,7 @@ module nannygai_acq #(
     .threshold           (threshold),
     .search_busy         (search_busy),
     .replica_start       (replica_start),
+    .replica_twist       (replica_twist),
     .replica_done        (replica_done),
     .fold_start          (fold_start),
     .fold_begin          (fold_begin),
@@ -543,10 +544,8 @@ module nannygai_acq #(
     .tail_key            (tail_key),
     .tail_phase          (tail_phase),
     .tail_power          (tail_power),
-    .tail_minus4         (tail_minus4),
     .tail_minus2         (tail_minus2),
     .tail_plus2          (tail_plus2),
-    .tail_plus4          (tail_plus4),
     .tail_bin            (tail_bin),
     .tail_hypothesis     (tail_hypothesis),
     .tail_exponent       (tail_exponent),
@@ -563,10 +562,8 @@ module nannygai_acq #(
     .tail_key      (tail_key),
     .tail_phase    (tail_phase),
     .tail_power    (tail_power),
-    .tail_minus4   (tail_minus4),
     .tail_minus2   (tail_minus2),
     .tail_plus2    (tail_plus2),
-    .tail_plus4    (tail_plus4),
     .ring_rotate   (ring_rotate),
     .ring_power    (ring_power),
     .ring_minus2   (ring_minus2),

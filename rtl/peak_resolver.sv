@@ -1,4 +1,4 @@
-// Side-peak resolver, re-sort, duplicate merge and threshold
+// Candidate ranking, duplicate merge and threshold
 
 module peak_resolver (
   input  logic        clk,
@@ -10,10 +10,8 @@ module peak_resolver (
   input  logic [21:0] tail_key,
   input  logic [13:0] tail_phase,
   input  logic [14:0] tail_power,
-  input  logic [14:0] tail_minus4,
   input  logic [14:0] tail_minus2,
   input  logic [14:0] tail_plus2,
-  input  logic [14:0] tail_plus4,
   output logic        ring_rotate,
   output logic [14:0] ring_power,
   output logic [14:0] ring_minus2,
@@ -35,7 +33,6 @@ module peak_resolver (
 
   typedef enum logic [2:0] {
     IDLE,
-    MOVE,
     SELECT,
     EMIT,
     STOP
@@ -60,8 +57,6 @@ module peak_resolver (
   logic [6:0]  threshold_exponent;
   logic [7:0]  threshold_sum;
 
-  logic        move_up;
-  logic        move_down;
   logic        detected;
   logic        repeated;
   logic        slot_done;
@@ -87,29 +82,13 @@ module peak_resolver (
       slot <= revolution_end ? 4'd0 : slot + 4'd1;
   end
 
-  // Move each entry to a BOC side peak on the first revolution
-  // The powers at n - 4 and n + 4 are not rewritten, because nothing reads them after the move.
-  assign move_up = (state == MOVE) & (tail_plus2 > tail_power) & (tail_plus2 >= tail_minus2);
-  assign move_down = (state == MOVE) & ~move_up & (tail_minus2 > tail_power);
-
-  always_comb begin
-    if (move_up) begin
-      ring_power = tail_plus2;
-      ring_minus2 = tail_power;
-      ring_plus2 = tail_plus4;
-      ring_phase = tail_phase + 14'd2;
-    end else if (move_down) begin
-      ring_power = tail_minus2;
-      ring_minus2 = tail_minus4;
-      ring_plus2 = tail_power;
-      ring_phase = tail_phase - 14'd2;
-    end else begin
-      ring_power = tail_power;
-      ring_minus2 = tail_minus2;
-      ring_plus2 = tail_plus2;
-      ring_phase = tail_phase;
-    end
-  end
+  // Send the entries round the ring unchanged
+  // Every entry is the strongest power within one chip, so none sits on a BOC side peak of a stronger
+  // main peak, and the ring only re-forms the keys.
+  assign ring_power = tail_power;
+  assign ring_minus2 = tail_minus2;
+  assign ring_plus2 = tail_plus2;
+  assign ring_phase = tail_phase;
 
   // Raise the floor exponent by THRESHOLD, saturating at 127
   assign threshold_sum = {1'b0, floor_key[21:15]} + {4'd0, det_threshold};
@@ -161,13 +140,9 @@ module peak_resolver (
       case (state)
         IDLE: begin
           if (det_resolve) begin
-            state <= MOVE;
+            state <= SELECT;
             ring_rotate <= 1'b1;
           end
-        end
-        MOVE: begin
-          if (revolution_end)
-            state <= SELECT;
         end
         SELECT: begin
           if (revolution_end && (!next_found || rank == 3'(ENTRIES - 1)))

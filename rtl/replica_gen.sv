@@ -5,6 +5,7 @@ module replica_gen (
   input  logic         rst,
   input  logic         start,
   input  logic [3:0]   satellite,
+  input  logic         twist,
   output logic         code_read_enable,
   output logic [7:0]   code_read_address,
   input  logic [255:0] code_read_data,
@@ -50,7 +51,38 @@ module replica_gen (
   logic [7:0]        slice_parity;
   logic [2:0]        chip_bits;
 
-  logic [7:0]        replica_negative;
+  logic              twist_held;
+  logic [6:0]        twist_near;
+  logic [6:0]        twist_far;
+  logic signed [7:0] chip_cos;
+  logic signed [7:0] chip_sin;
+  logic signed [7:0] slice_cos;
+  logic signed [7:0] slice_sin;
+  logic signed [7:0] replica_i [8];
+  logic signed [7:0] replica_q [8];
+  logic              negative [8];
+
+  // Twist magnitude floor(64 * cos(2 * pi * m / 64) + 0.5) over the first quarter turn
+  function automatic logic [6:0] twist_magnitude(input logic [4:0] m);
+    case (m)
+      5'd0, 5'd1: return 7'd64;
+      5'd2:       return 7'd63;
+      5'd3:       return 7'd61;
+      5'd4:       return 7'd59;
+      5'd5:       return 7'd56;
+      5'd6:       return 7'd53;
+      5'd7:       return 7'd49;
+      5'd8:       return 7'd45;
+      5'd9:       return 7'd41;
+      5'd10:      return 7'd36;
+      5'd11:      return 7'd30;
+      5'd12:      return 7'd24;
+      5'd13:      return 7'd19;
+      5'd14:      return 7'd12;
+      5'd15:      return 7'd6;
+      default:    return 7'd0;
+    endcase
+  endfunction
 
   // Fetch the first two code words, then one word ahead at each word crossing
   always_ff @(posedge clk) begin
@@ -65,6 +97,7 @@ module replica_gen (
       window_ready <= 1'b0;
 
       if (start) begin
+        twist_held <= twist;
         loading <= 1'b1;
         request_next <= 1'b1;
         code_read_enable <= 1'b1;
@@ -169,8 +202,35 @@ module replica_gen (
     slice_parity <= chip_parity;
   end
 
+  // Look up the twist of h = -1, floor(k / 512) / 64 turn for the samples k of a word
+  // The twist makes the h = -1 correlation negacyclic, to match the twisted capture.
+  always_comb begin
+    twist_near = twist_magnitude({1'b0, chip_word[9:6]});
+    twist_far = twist_magnitude(5'd16 - {1'b0, chip_word[9:6]});
+    if (!twist_held) begin
+      chip_cos = 8'sd64;
+      chip_sin = 8'sd0;
+    end else if (chip_word[10]) begin
+      chip_cos = -signed'({1'b0, twist_far});
+      chip_sin = signed'({1'b0, twist_near});
+    end else begin
+      chip_cos = signed'({1'b0, twist_near});
+      chip_sin = signed'({1'b0, twist_far});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_cos <= chip_cos;
+    slice_sin <= chip_sin;
+  end
+
   // Form the sign of each replica point
   assign chip_bits = slice_bits[{1'b0, slice_index} +: 3];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++)
+      negative[j] = (slice_offset[j][1] ? chip_bits[2] : (slice_offset[j][0] ? chip_bits[1] : chip_bits[0])) ^ slice_parity[j];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -183,14 +243,16 @@ module replica_gen (
       replica_done <= replica_valid & (replica_word == 11'd2047);
     end
     replica_word <= slice_word;
-    for (int j = 0; j < 8; j++)
-      replica_negative[j] <= (slice_offset[j][1] ? chip_bits[2] : (slice_offset[j][0] ? chip_bits[1] : chip_bits[0])) ^ slice_parity[j];
+    for (int j = 0; j < 8; j++) begin
+      replica_i[j] <= negative[j] ? -slice_cos : slice_cos;
+      replica_q[j] <= negative[j] ? -slice_sin : slice_sin;
+    end
   end
 
-  // Drive I = +64 or -64 and Q = 0
+  // Drive I and Q of the eight points
   always_comb begin
     for (int j = 0; j < 8; j++)
-      replica_data[16 * j +: 16] = {replica_negative[j], 7'b100_0000, 8'h00};
+      replica_data[16 * j +: 16] = {replica_i[j], replica_q[j]};
   end
 
 endmodule

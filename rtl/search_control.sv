@@ -11,6 +11,7 @@ module search_control (
   input  logic [3:0]  threshold,
   output logic        search_busy,
   output logic        replica_start,
+  output logic        replica_twist,
   input  logic        replica_done,
   output logic        fold_start,
   input  logic        fold_begin,
@@ -103,6 +104,7 @@ module search_control (
         FIND_SATELLITE: begin
           if (enabled[det_satellite]) begin
             det_bin <= first_bin;
+            det_hypothesis <= 1'b0;
             bins_remaining <= last_bin_offset;
             det_satellite_start <= 1'b1;
             replica_start <= 1'b1;
@@ -124,10 +126,9 @@ module search_control (
           end
         end
 
-        // Start the first bin with h = +1
+        // Start the first bin of the hypothesis
         REPLICA_TRANSFORM: begin
           if (fft_done) begin
-            det_hypothesis <= 1'b0;
             load_from_fold <= 1'b1;
             fold_start <= 1'b1;
             state <= BIN_LOAD;
@@ -144,7 +145,7 @@ module search_control (
           end
         end
 
-        // Move to h = -1, then to the next bin, then resolve
+        // Move to the next bin, then rebuild the replica twisted for h = -1, then resolve
         BIN_TRANSFORM: begin
           if (fft_done)
             transform_finished <= 1'b1;
@@ -152,16 +153,18 @@ module search_control (
             detection_finished <= 1'b1;
 
           if (bin_finished) begin
-            if (!det_hypothesis) begin
-              det_hypothesis <= 1'b1;
-              fold_start <= 1'b1;
-              state <= BIN_LOAD;
-            end else if (bins_remaining != 8'd0) begin
+            if (bins_remaining != 8'd0) begin
               bins_remaining <= bins_remaining - 8'd1;
               det_bin <= det_bin + 8'd1;
-              det_hypothesis <= 1'b0;
               fold_start <= 1'b1;
               state <= BIN_LOAD;
+            end else if (!det_hypothesis) begin
+              det_bin <= first_bin;
+              det_hypothesis <= 1'b1;
+              bins_remaining <= last_bin_offset;
+              replica_start <= 1'b1;
+              load_from_fold <= 1'b0;
+              state <= REPLICA_LOAD;
             end else begin
               det_resolve <= 1'b1;
               state <= RESULTS;
@@ -186,6 +189,9 @@ module search_control (
       endcase
     end
   end
+
+  // Twist the replica of h = -1
+  assign replica_twist = det_hypothesis;
 
   // Count from the first load cycle of a bin and hypothesis to its detection end, both included.
   // Twenty bits hold 16 times the 64,000-cycle limit and keep the incrementer within one stage.

@@ -37,6 +37,7 @@ module wipe_fold (
 
   logic [7:0]                bin_held;
   logic                      hypothesis_held;
+  logic signed [8:0]         carrier_bin;
   logic                      rotate_swap;
   logic                      negate_i;
   logic                      negate_q;
@@ -78,6 +79,16 @@ module wipe_fold (
     hypothesis_held <= hypothesis;
   end
 
+  // Wipe h = -1 two bins lower
+  // The extra n/32768 turn twists the folded capture, so that the h = -1 correlation is negacyclic and a
+  // secondary chip change inside the capture cannot cancel the peak.
+  always_ff @(posedge clk) begin
+    if (hypothesis)
+      carrier_bin <= 9'(signed'(bin)) - 9'sd2;
+    else
+      carrier_bin <= 9'(signed'(bin));
+  end
+
   // Rotate the second period by (-j)**(b mod 4) and apply the hypothesis sign
   assign rotate_swap = bin_held[0];
   assign negate_i = bin_held[1] ^ hypothesis_held;
@@ -94,16 +105,16 @@ module wipe_fold (
     end
   end
 
-  // Run one carrier phase accumulator per lane, starting at b * j and stepping by 8b.
+  // Run one carrier phase accumulator per lane, starting at c * j and stepping by 8c for carrier bin c.
   // The three low phase bits never change and never carry, so only bits 15:3 are kept.
-  assign phase_step = 13'(signed'(bin_held));
+  assign phase_step = 13'(carrier_bin);
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
       if (read_valid)
         lane_phase[j] <= lane_phase[j] + phase_step;
       else
-        lane_phase[j] <= 13'((16'(signed'(bin_held)) * 16'(j)) >> 3);
+        lane_phase[j] <= 13'((16'(carrier_bin) * 16'(j)) >> 3);
     end
   end
 

@@ -67,7 +67,7 @@ class CrossTieDetector(am.Detector):
 
 def cycle_estimate(case):
     bins = len(am.search_bins(case.bin_first, case.bin_count))
-    return len(case.codes) * (REPLICA_CYCLES + 2 * bins * BIN_CYCLES + am.WORDS_PER_SATELLITE)
+    return len(case.codes) * (2 * REPLICA_CYCLES + 2 * bins * BIN_CYCLES + am.WORDS_PER_SATELLITE)
 
 
 def candidate_lines(result):
@@ -92,10 +92,7 @@ def event_lines(result):
     events = result.detector.events
     lines = []
     for event in events:
-        if event["type"] == "move":
-            lines.append(f"  resolver moves phase {event['from']} to {event['to']} "
-                         f"(bin {event['bin']}, h {'-' if event['hypothesis'] else '+'})")
-        elif event["type"] == "merge":
+        if event["type"] == "merge":
             lines.append(f"  resolver merges the duplicate of phase {event['phase']} "
                          f"(bin {event['bin']}, h {'-' if event['hypothesis'] else '+'})")
     lane_ties = [e for e in events if e["type"] == "lane_tie"]
@@ -142,24 +139,51 @@ def write_case(case, words, words_b0, report):
 def workload_case():
     satellite = 5
     codes = {satellite: code(satellite)}
-    capture = ss.make_capture([ss.Component(codes[satellite], 6000, 0, -1, 0.12, 0.4)],
-                              1.0, 501)
+    capture = ss.make_capture([ss.Component(codes[satellite], 6000, 0, 1, 0.12, 0.4,
+                                            (1, -1, 1))], 1.0, 501)
     return Case("workload", "one satellite, bins -1 and 0, signal at phase 6000, bin 0, "
-                "secondary sign -1", capture, codes, -1, 2)
+                "secondary chips +1 -1 +1", capture, codes, -1, 2)
 
 
 def multi_case():
     codes = {0: code(0), 15: code(15)}
     capture = ss.make_capture([ss.Component(codes[0], 1234, 0, 1, 0.12, 1.1),
-                               ss.Component(codes[15], 11111, 0, -1, 0.12, 2.5)],
+                               ss.Component(codes[15], 11111, 0, 1, 0.12, 2.5, (-1, 1, -1))],
                               1.0, 502)
-    return Case("multi", "satellites 0 and 15, bin 0, signals at phase 1234 (sign +1) and "
-                "11111 (sign -1)", capture, codes, 0, 1)
+    return Case("multi", "satellites 0 and 15, bin 0, signals at phase 1234 (chips +1 +1 +1) "
+                "and 11111 (chips -1 +1 -1)", capture, codes, 0, 1)
 
 
-# Delay 0 is left out because it lies one sample from 16383 and half a chip
-# from 2, so the three would form one peak, and it shares cycle m = 4096 with 8192.
-SEAM_DELAYS = {2: 0.30, 4094: 0.26, 4097: 0.33, 8192: 0.36, 16383: 0.23}
+SECONDARY_PHASE = 8192
+
+
+def secondary_case():
+    satellite = 4
+    codes = {satellite: code(satellite)}
+    capture = ss.make_capture([ss.Component(codes[satellite], SECONDARY_PHASE, 0, 1, 0.12, 0.9,
+                                            (1, -1, 1))], 1.0, 507)
+    return Case("secondary", f"one satellite, bins -1 to 1, signal at phase {SECONDARY_PHASE}, "
+                "bin 0, secondary chips +1 -1 +1 (the fold of h = +1 is zero)",
+                capture, codes, -1, 3)
+
+
+# Both copies reach the detector in cycle m = 100, in lanes 0 and 1.
+LANES_PEAKS = {100: 0.20, 4196: 0.17}
+
+
+def lanes_case():
+    satellite = 8
+    codes = {satellite: code(satellite)}
+    components = [ss.Component(codes[satellite], delay, 0, 1, amplitude, 0.5 * index)
+                  for index, (delay, amplitude) in enumerate(LANES_PEAKS.items())]
+    capture = ss.make_capture(components, 1.0, 508)
+    return Case("lanes", "one satellite, bin 0, code copies at delays "
+                f"{sorted(LANES_PEAKS)} that peak in the same cycle", capture, codes, 0, 1)
+
+
+# Every delay lies in a seam window, and no two lie within one chip (four samples),
+# because the detector lists only the strongest power within one chip.
+SEAM_DELAYS = {2: 0.30, 4093: 0.26, 8192: 0.36, 12290: 0.33, 16380: 0.23}
 
 
 def seams_case():
@@ -183,7 +207,7 @@ def sidepeak_case():
         [ss.Component(codes[satellite], SIDEPEAK_STRONG, 0, 1, 0.34, 0.2),
          ss.Component(codes[satellite], SIDEPEAK_WEAK, 0, 1, 0.12, 1.9)], 1.0, 504)
     return Case("sidepeak", f"one satellite, bin 0, strong peak at {SIDEPEAK_STRONG}, weak "
-                f"peak at {SIDEPEAK_WEAK} whose side peak {SIDEPEAK_STRONG - 2} takes its cycle",
+                f"peak at {SIDEPEAK_WEAK} in the cycle of the side peak {SIDEPEAK_STRONG - 2}",
                 capture, codes, 0, 1)
 
 
@@ -223,6 +247,20 @@ def check_multi(results, _):
     return ok, f"rank 0 of each satellite (phase, bin, h bit, detected): {found}"
 
 
+def check_secondary(results, _):
+    best = results[0].detector.entries[0]
+    found = (best.phase, best.bin, best.hypothesis, best.detected)
+    return found == (SECONDARY_PHASE, 0, 1, True), (
+        f"rank 0 (phase, bin, h bit, detected) {found}")
+
+
+def check_lanes(results, _):
+    listed = [e.phase for e in results[0].listed]
+    final = [e.phase for e in results[0].detector.entries]
+    ranks = [final.index(delay) if delay in final else None for delay in LANES_PEAKS]
+    return ranks == [0, 1], f"ranks of delays {sorted(LANES_PEAKS)}: {ranks}; listed {listed}"
+
+
 def check_seams(results, _):
     listed = {e.phase for e in results[0].listed}
     final = {e.phase for e in results[0].detector.entries}
@@ -235,22 +273,14 @@ def check_seams(results, _):
 
 
 def check_sidepeak(results, _):
-    detector = results[0].detector
-    moves = [e for e in detector.events if e["type"] == "move"]
-    merges = [e for e in detector.events if e["type"] == "merge"]
-    survivors = [e for e in detector.entries if e.phase == SIDEPEAK_WEAK]
-    listed_weak = [e for e in results[0].listed if e.phase == SIDEPEAK_WEAK]
-    moved_in = [m for m in moves if m["to"] == SIDEPEAK_WEAK]
-    ok = bool(moved_in and survivors and not listed_weak and merges)
-    if survivors:
-        entry = survivors[0]
-        before = [e for e in results[0].listed if e.phase == moved_in[0]["from"]][0] \
-            if moved_in else None
-        ok = ok and before is not None and \
-            (entry.minus2, entry.plus2) != (before.minus2, before.plus2)
-    return ok, (f"{len(moves)} moves, {len(merges)} merges; entry moved to {SIDEPEAK_WEAK} "
-                f"survives: {bool(survivors)}; weak main peak listed before the resolver: "
-                f"{bool(listed_weak)}")
+    entries = {e.phase: e for e in results[0].detector.entries}
+    sides = [p for p in (SIDEPEAK_STRONG - 2, SIDEPEAK_STRONG + 2) if p in entries]
+    strong = entries.get(SIDEPEAK_STRONG)
+    ok = SIDEPEAK_WEAK in entries and strong is not None and not sides and \
+        strong.minus2 > 0 and strong.plus2 > 0
+    neighbors = (strong.minus2, strong.plus2) if strong else None
+    return ok, (f"weak peak listed: {SIDEPEAK_WEAK in entries}; side peaks listed {sides}; "
+                f"neighbors of the strong peak (n - 2, n + 2) {neighbors}")
 
 
 def check_noise(results, _):
@@ -287,6 +317,8 @@ def find_ties_case():
 CHECKS = {
     "workload": check_workload,
     "multi": check_multi,
+    "secondary": check_secondary,
+    "lanes": check_lanes,
     "seams": check_seams,
     "sidepeak": check_sidepeak,
     "ties": check_ties,
@@ -296,8 +328,8 @@ CHECKS = {
 
 def main():
     start = time.time()
-    builders = [workload_case, multi_case, seams_case, sidepeak_case, find_ties_case,
-                noise_case]
+    builders = [workload_case, multi_case, secondary_case, lanes_case, seams_case,
+                sidepeak_case, find_ties_case, noise_case]
     misses = []
     for builder in builders:
         case = builder()
