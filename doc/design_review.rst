@@ -80,7 +80,8 @@ Review of the plan
        never stored, and the list order went stale.
      - medium
      - Entries store the powers at plus and minus two and four samples. The
-       resolver sorts again after a move and merges equal phases.
+       resolver sorts again after a move and merges equal phases. Finding 31
+       later removed the move, which window maxima made unreachable.
      - Bench run ``sidepeak``.
    * - 9
      - A key normalized to 10 bits without the shift ranked 511 above 520
@@ -164,10 +165,8 @@ floorplan, so it was reviewed again on the same terms.
      - Only one lane maximum is kept per cycle, so a second real peak in
        another lane at the same m is lost to weaker peaks of later cycles.
      - medium
-     - None in A0. The plan reduces the lanes to one insertion per cycle to
-       keep the insertion loop single-cycle; a queue or per-lane lists would
-       change the detector. Listed as a known limitation.
-     - None.
+     - Fixed later by finding 29: every window maximum is held and offered.
+     - Bench run ``lanes``.
    * - 18
      - Copies of one peak in neighboring bins and the other hypothesis fill
        the list, and the resolver's merge then leaves few valid entries
@@ -230,3 +229,78 @@ floorplan, so it was reviewed again on the same terms.
      - high
      - Data rounds half away from zero.
      - Bench run ``noise``; model cases.
+
+Review of the search and the insertion loop
+-------------------------------------------
+
+A third review worked concrete cases through the processing sequence, the
+detector and the revision plan. The fixes changed the specification, the
+model, the RTL and the flow, and the rows at the end were found while the
+fixes were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 6 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - 27
+     - A capture that starts at code phase 8,192 with secondary chips +1, -1,
+       +1 folds to zero under h = +1 and to +2 then -2 times the code under
+       h = -1, so the cyclic correlation cancels at the true phase. The model
+       of the time listed a noise phase at rank 0, not detected.
+     - high
+     - For h = -1 the correlation is negacyclic: the capture is wiped two
+       bins lower and the replica is twisted by ``n/32768`` turn. Every bin
+       runs with h = +1 first, then the replica is rebuilt twisted for h = -1.
+       The peak is now 0.6 dB below that of chips +1, +1, +1 in the model.
+     - Bench runs ``secondary`` and ``workload`` (chips +1 -1 +1); model test
+       ``test_alternating_chips_keep_the_peak``, which fails on the previous
+       model.
+   * - 28
+     - Timing analysis propagates the A0 tie cell's constant, so the paths
+       that decide equal keys by code phase, which B0 makes live, are not
+       timed or repaired in A0, and B0 can no longer change a cell.
+     - high
+     - The flow repairs the insertion loop with the tie net as built and with
+       it held at 0, and an own check times the routed loop both ways.
+     - Own check ``make check-tie`` on the routed design.
+   * - 29
+     - Lanes 0 and 1 peak at phases 100 and 4196 in the same cycle; the lane
+       reduction passed on only the stronger, and the same collision repeats
+       in every bin, so a true peak could be lost to interference.
+     - high
+     - A candidate is the strongest power of its nine-power window, so one
+       lane finds at most one every five cycles. Each lane holds its maximum
+       until the insertion loop takes it, oldest first, and every maximum is
+       offered.
+     - Bench run ``lanes``; model tests ``test_same_cycle_maxima_all_listed``
+       and the cycle reference, which asserts that no pending maximum is
+       overwritten.
+   * - 30
+     - A host code write during a search could meet the replica read on the
+       single-port code store.
+     - medium
+     - Already handled: CODE_DATA written while SEARCH_BUSY is ignored and
+       CODE_ADDR does not count, as the interface states, so no host write
+       reaches the store during a search.
+     - Bench run with code writes during a search (see the verification
+       guide).
+   * - 31
+     - With window maxima a listed entry is never weaker than its powers at
+       ``n+-2``, so the resolver's move to a side peak can no longer happen.
+     - low
+     - The move step and the stored powers at ``n+-4`` are removed. A side
+       peak that noise lifts above its main peak is listed at its own phase,
+       as before.
+     - Bench run ``sidepeak``.
+   * - 32
+     - The plain and the twisted replica are quantized with different store
+       shifts, so h = +1 powers stood 5 dB above h = -1 in the model, and a
+       noise-only search detected eight candidates against the h = -1 floor.
+     - high
+     - A bin's block exponent starts from its replica's exponent.
+     - Bench run ``noise``; model test of the extreme inputs' exponents.

@@ -323,7 +323,10 @@ after the second clk_core edge after the write takes effect starts it. That
 strobe's ``time_count`` becomes the capture tag (TAG_LOW, TAG_HIGH), which is
 valid from the end of the capture. After 2,048 strobe words the search starts
 as soon as TABLE_READY is high. It searches the satellites enabled in
-SAT_ENABLE, over BIN_COUNT bins from BIN_FIRST, and both hypotheses.
+SAT_ENABLE, over BIN_COUNT bins from BIN_FIRST, and both hypotheses. For each
+satellite every bin is searched with h = +1 first, then with h = -1, so a
+satellite takes about ``68,000 + 2 * BIN_COUNT * 60,000`` cycles (BIN_COUNT
+= 0 counts as 1).
 SAT_ENABLE, BIN_RANGE and THRESHOLD are copied when the search starts. Bins
 count modulo 256 as signed 8-bit numbers, so BIN_FIRST = 127 with two bins
 searches bins 127 and -128, and reports them so.

@@ -36,14 +36,16 @@ Processing sequence
       result, conjugates and quantizes it to 4-bit I and Q, and writes it to
       the replica spectrum macros.
    b. For each Doppler bin b from ``BIN_FIRST`` to ``BIN_FIRST + BIN_COUNT -
-      1``, and for each hypothesis h = +1 then h = -1: the load phase folds
-      and wipes the capture into the work banks, the forward transform runs
-      with the spectrum multiplication in its last pass, and the inverse
-      transform runs with its last pass feeding the detector.
-   c. The side-peak resolver corrects the candidate list, the threshold
-      against the noise floor is applied, and 18 result words leave on the
-      result stream. The next satellite starts only when all of them have
-      been accepted.
+      1`` with h = +1: the load phase folds and wipes the capture into the
+      work banks, the forward transform runs with the spectrum multiplication
+      in its last pass, and the inverse transform runs with its last pass
+      feeding the detector.
+   c. Steps a and b are repeated for h = -1, with the replica twisted (see
+      `Hypothesis h = -1`_).
+   d. The resolver re-sorts the candidate list and merges duplicates, the
+      threshold against the noise floor is applied, and 18 result words leave
+      on the result stream. The next satellite starts only when all of them
+      have been accepted.
 
 Number formats
 --------------
@@ -80,7 +82,11 @@ word ``16s + c / 256``. A bit of 0 stands for +1 and a bit of 1 for -1.
 Replica sample k (0 to 16,383) lies in chip ``floor(k*1023/4096)`` and
 half-chip ``floor(k*1023/2048)``. The BOC(1,1) subcarrier is +1 on even
 half-chips and -1 on odd ones. The replica point is ``I = 64 * code *
-subcarrier``, ``Q = 0``.
+subcarrier``, ``Q = 0``. For h = -1 the replica is twisted: with
+``t = k >> 9``, the point is ``code * subcarrier * (TC[t], TS[t])``, where
+``TC[t] = floor(64*cos(2*pi*t/64) + 0.5)`` and ``TS[t] = floor(64*sin(2*pi*t/
+64) + 0.5)`` for t = 0 to 31 (a rotation by ``k/32768`` turn in steps of
+1/64 turn).
 
 Fold and carrier wipe-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -91,11 +97,35 @@ from capture samples ``x[n]`` and ``x[n+16384]``:
 * fold: ``f = x[n] + h * rot(x[n+16384])``, where ``rot`` multiplies by
   ``(-j)**(b mod 4)``, because the second period starts ``b/4`` turns later
   in carrier phase. The components of f lie in -6 to +6.
-* carrier phase: ``phi = (b * n) mod 65536`` and ``q = phi >> 10``.
+* carrier bin: ``c_b = b`` for h = +1 and ``c_b = b - 2`` for h = -1, as a
+  signed number of at least 9 bits (no wrap at -128).
+* carrier phase: ``phi = (c_b * n) mod 65536`` and ``q = phi >> 10``.
 * carrier table: ``c = floor(7*cos(2*pi*q/64) + 0.5)`` and
   ``s = floor(7*sin(2*pi*q/64) + 0.5)``.
 * wipe: ``I = fI*c + fQ*s`` and ``Q = fQ*c - fI*s`` (multiplication by
   ``exp(-j*2*pi*phi/65536)``). Both lie in -84 to +84.
+
+Hypothesis h = -1
+~~~~~~~~~~~~~~~~~
+
+The secondary chip can change where a code period starts, and a capture that
+starts inside a code period spans three of them. With chips +1, -1, +1 from
+code phase 8,192, the h = +1 fold is zero, and the h = -1 fold is twice the
+code before phase 8,192 and minus twice the code after it, so a cyclic
+correlation cancels exactly at the true phase. For h = -1 the correlation is
+therefore made negacyclic: the folded capture and the replica are both
+rotated by ``n/32768`` turn before their transforms, so the wrap of the code
+across the fold changes sign. The extra ``n/32768`` turn of the capture is the
+same as wiping two bins lower (``c_b = b - 2``), with the fold rotation of bin
+b. The output phase of the correlation is rotated by the lag, which the power
+does not see. The replica spectrum macros hold one spectrum, so every bin is
+searched with h = +1 first, and the replica is built once more, twisted,
+before the bins of h = -1.
+
+Each replica's block exponent (its seven pass shifts plus its store shift q)
+differs between the plain and the twisted replica. A bin's block exponent
+therefore starts from its replica's exponent, so that the powers of both
+hypotheses are on one scale for the list and the noise floor.
 
 Work banks
 ~~~~~~~~~~
@@ -142,8 +172,10 @@ Block floating point. Let M be the largest ``|I|`` or ``|Q|`` written by the
 step before a pass (the load phase, or the previous pass, after the spectrum
 multiplication where there is one). The pass shift is ``s = max(0, bitlen(M)
 - 4)``. Every output then fits in 8 bits, because a radix-4 butterfly grows a
-component by at most ``4*sqrt(2)``. The block exponent E of a bin is the sum
-of the 14 pass shifts of its forward and inverse transforms.
+component by at most ``4*sqrt(2)``. The block exponent E of a bin is its
+replica's exponent plus the sum of the 14 pass shifts of its forward and
+inverse transforms. The replica's exponent is the sum of its 7 pass shifts
+plus its store shift q (see `Replica spectrum`_).
 
 Twiddles
 ~~~~~~~~
@@ -209,17 +241,24 @@ at code phases ``4096q + m`` in lane q (q = 0 to 3). It is not written back.
   0), so that it evaluates the centers m = 4 to 4,099. A center at lane
   position m stands for code phase ``(4096q + m) mod 16384``, and every
   phase is evaluated exactly once.
-* A center is a local maximum when ``P(n) > P(n-1)`` and ``P(n) >= P(n+1)``.
-* Of the lanes' local maxima in one cycle, the one with the largest key is
-  kept, and on equal keys the one with the lowest code phase.
-* Insertion. The list holds at most eight entries in descending order. The
-  kept candidate is compared with each listed entry as ``{key, tie, ~phase}``
+* A center is a window maximum when ``P(n) > P(n-d)`` and ``P(n) >= P(n+d)``
+  for d = 1 to 4 (the strongest of its nine-power window, the earliest on a
+  tie). Two maxima of one lane therefore lie at least five positions apart,
+  and a peak and its BOC side peaks at ``n+-2`` give one maximum.
+* Each lane holds its maximum in a pending register. Every cycle the oldest
+  pending maximum, and the lowest lane among those of equal age, goes to the
+  insertion loop. At most four maxima arrive in any five cycles, so a maximum
+  leaves within four cycles, before its lane can find the next one. Every
+  window maximum is offered to the list, in the order of its window position
+  and then its lane.
+* Insertion. The list holds at most eight entries in descending order. Each
+  candidate is compared with each listed entry as ``{key, tie, ~phase}``
   against ``{key, 0, ~phase}`` (22 + 1 + 14 bits). It is inserted ahead of
   the first listed entry that it strictly exceeds, or at the end of a list
   that is not full, and the last entry drops off a full list. The tie bit is
   1 in A0, so a new candidate equal in key to a listed one goes ahead of it.
 * Each entry holds its key, its power P, code phase, bin, hypothesis, X, and
-  the powers at phases ``n-4``, ``n-2``, ``n+2`` and ``n+4``.
+  the powers at phases ``n-2`` and ``n+2`` (its half-chip neighbors).
 * The list is cleared when a satellite starts and is kept across its bins and
   hypotheses.
 * Noise floor. For each bin and hypothesis, ``F`` is the sum of its 16,384
@@ -234,20 +273,12 @@ at code phases ``4096q + m`` in lane q (q = 0 to 3). It is not written back.
 Resolver and threshold
 ~~~~~~~~~~~~~~~~~~~~~~
 
-After the satellite's last bin, each valid entry, in list order, is checked
-for a BOC side peak:
-
-* if ``P(n+2) > P(n)`` and ``P(n+2) >= P(n-2)``, it moves to ``n+2``: power
-  ``P(n+2)``, neighbors ``n-4 -> P(n-2)``, ``n-2 -> P(n)``, ``n+2 -> P(n+4)``,
-  ``n+4 -> 0``.
-* else if ``P(n-2) > P(n)``, it moves to ``n-2``: power ``P(n-2)``,
-  neighbors ``n-4 -> 0``, ``n-2 -> P(n-4)``, ``n+2 -> P(n)``, ``n+4 ->
-  P(n+2)``.
-
-Phases are taken modulo 16,384 and the key is formed again from the new
-power and the entry's X. The list is then sorted by key, descending, keeping
-list order among equal keys, and an entry whose phase equals that of an
-entry ahead of it is removed. Removed entries leave invalid slots at the end.
+No entry can sit on a BOC side peak of a stronger main peak, because a side
+peak lies two positions from its main peak, inside the window. The resolver
+therefore moves no entry. After the satellite's last bin it sorts the list by
+key, descending, keeping list order among equal keys, and removes an entry
+whose phase equals that of an entry ahead of it (the same peak found in
+another bin or hypothesis). Removed entries leave invalid slots at the end.
 
 An entry is detected when its key exceeds the floor key with ``THRESHOLD``
 added to its exponent (saturating at 127).
@@ -273,16 +304,16 @@ most one bank is accessed in any cycle, so no bank schedule can conflict.
      - 28,672
    * - pass turnaround, at most 40 for each of 14 passes
      - 560
-   * - detector seam windows and drain
-     - about 20
+   * - detector seam windows, pending maxima and drain
+     - about 24
    * - total, against the limit of 64,000
-     - about 59,970
+     - about 59,970 (59,796 measured by the bench)
 
 POINTS_PER_CYCLE is a parameter of the top. Only 4 is implemented; 2 and 8
 stop elaboration. The limit scales as ``64000 * 4 / POINTS_PER_CYCLE``.
 
-The replica of each satellite adds 2,048 load cycles, one forward transform
-and a 2,048-cycle store pass, once per satellite.
+Each of the two replicas of a satellite adds 2,048 load cycles, one forward
+transform and a 2,048-cycle store pass, about 34,000 cycles.
 
 Units
 -----
@@ -315,7 +346,7 @@ Units
    * - detector
      - powers, noise floor, lane windows, candidate insertion loop
    * - peak_resolver
-     - BOC side-peak correction, re-sort, duplicate merge, threshold
+     - re-sort, duplicate merge, threshold
    * - result_stream
      - result words and valid/ready handshake
    * - search_control
@@ -485,8 +516,10 @@ wire per stage at SS, 0.63 V, 100 C.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b26a237. A later change needs a reason from a
-sign-off report, a review or a failing test, named in its commit.
+The RTL was frozen at commit b26a237 and reopened for the findings 27 to 32
+of the third design review (negacyclic h = -1, window maxima, the replica
+exponent). It is frozen again at commit f2b33c7. A later change needs a reason
+from a sign-off report, a review or a failing test, named in its commit.
 
 Revisions
 ---------
