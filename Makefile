@@ -94,13 +94,33 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/route.odb
 
+# Hold ECO on the routed design, in both modes
+.PHONY: eco check-tie
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb FORCE
+	@$(STAMP) $@ $< flow/eco_hold.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	STAGE_DIR=$(BUILD)/eco INPUT=$(BUILD)/route/route.odb \
+	    $(LAYOUT) flow/eco_hold.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -30 $(BUILD)/eco/eco.log; exit 1)
+	@python3 scripts/log_check.py $(BUILD)/eco/eco.log
+	@grep -E "^eco (func|shift) (before|after)" $(BUILD)/eco/eco.log
+
+eco: $(BUILD)/eco/eco.odb
+
 # GDS and the files of sign-off
-$(BUILD)/final/nannygai_acq.gds: $(BUILD)/route/route.odb flow/gds.py
+$(BUILD)/final/nannygai_acq.gds: $(BUILD)/eco/eco.odb flow/gds.py
 	mkdir -p $(BUILD)/final
-	cp $(BUILD)/route/nannygai_acq.def $(BUILD)/route/nannygai_acq.v $(BUILD)/final/
+	cp $(BUILD)/eco/nannygai_acq.def $(BUILD)/eco/nannygai_acq.v $(BUILD)/final/
 	DEF=$(BUILD)/final/nannygai_acq.def GDS=$@ $(PYTHON_KLAYOUT) flow/gds.py
 
 gds: $(BUILD)/final/nannygai_acq.gds
+
+# Setup of the candidate list with the tie net as built and held at 0
+check-tie: $(BUILD)/route/route.odb
+	CHECK_DB=$(abspath $(BUILD)/route/route.odb) $(LAYOUT) scripts/tie_timing.tcl > $(BUILD)/route/check_tie.log 2>&1 \
+	    || (grep -E "^check" $(BUILD)/route/check_tie.log || tail -20 $(BUILD)/route/check_tie.log; exit 1)
+	@grep -E "^check" $(BUILD)/route/check_tie.log
 
 # Layout picture
 $(BUILD)/grt/layout.png: $(BUILD)/grt/global_route.odb
