@@ -112,6 +112,16 @@ after.
      - 0 (deck, 160 windows)
      - 10,893 cells
      - full_signoff.rst
+   * - eco-1
+     - b8f7542
+     - hold ECO on the signoff-3 layout, sign-off timing alone
+     - +41.3
+     - 0
+     - +8.8 (shift, FF)
+     -
+     - 0 (router)
+     -
+     - tie_bit_timing.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then
