@@ -117,10 +117,10 @@ $(BUILD)/final/nannygai_acq.gds: $(BUILD)/eco/eco.odb flow/gds.py
 gds: $(BUILD)/final/nannygai_acq.gds
 
 # Setup of the candidate list with the tie net as built and held at 0
-check-tie: $(BUILD)/route/route.odb
-	CHECK_DB=$(abspath $(BUILD)/route/route.odb) $(LAYOUT) scripts/tie_timing.tcl > $(BUILD)/route/check_tie.log 2>&1 \
-	    || (grep -E "^check" $(BUILD)/route/check_tie.log || tail -20 $(BUILD)/route/check_tie.log; exit 1)
-	@grep -E "^check" $(BUILD)/route/check_tie.log
+check-tie: $(BUILD)/eco/eco.odb
+	CHECK_DB=$(abspath $(BUILD)/eco/eco.odb) $(LAYOUT) scripts/tie_timing.tcl > $(BUILD)/eco/check_tie.log 2>&1 \
+	    || (grep -E "^check" $(BUILD)/eco/check_tie.log || tail -20 $(BUILD)/eco/check_tie.log; exit 1)
+	@grep -E "^check" $(BUILD)/eco/check_tie.log
 
 # Layout picture
 $(BUILD)/grt/layout.png: $(BUILD)/grt/global_route.odb
@@ -138,10 +138,10 @@ equivalence: $(BUILD)/place/place.odb
 	$(EQUIVALENCE) $(BUILD)/synth/nannygai_acq.v $(BUILD)/place/place.v $(BUILD)/equivalence $(RTL)
 
 # Own checks of the routed design
-check-final: $(BUILD)/route/route.odb
-	CHECK_DIR=$(abspath $(BUILD)/place) CHECK_DB=$(abspath $(BUILD)/route/route.odb) \
-	    $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/route/check_final.log 2>&1 || (cat $(BUILD)/route/check_final.log; exit 1)
-	@grep -E "^check" $(BUILD)/route/check_final.log
+check-final: $(BUILD)/eco/eco.odb
+	CHECK_DIR=$(abspath $(BUILD)/place) CHECK_DB=$(abspath $(BUILD)/eco/eco.odb) \
+	    $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/eco/check_final.log 2>&1 || (cat $(BUILD)/eco/check_final.log; exit 1)
+	@grep -E "^check" $(BUILD)/eco/check_final.log
 
 scan-shift: $(BUILD)/final/nannygai_acq.gds
 	scripts/scan_shift.sh $(BUILD)/final/nannygai_acq.v $(BUILD)/place/scan_chains.txt $(BUILD)/scan
@@ -154,7 +154,7 @@ power-sources: $(BUILD)/final/nannygai_acq.gds
 	python3 scripts/power_sources.py $(BUILD)/final/nannygai_acq.def signoff/nannygai_acq.power.toml
 
 # Full sign-off and the own checks, from a clean checkout
-signoff: power-sources check-floorplan check-final scan-shift four-state
+signoff: power-sources check-floorplan check-final check-tie scan-shift four-state
 	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/full
 
 # Sign-off checks of CI
