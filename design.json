@@ -81,9 +81,10 @@
       "+test=sidepeak",
       "+test=ties",
       "+test=noise",
-      "+test=trigger_busy",
+      "+test=trigger_busy +case=secondary",
       "+test=core_reset_handshake",
-      "+test=reset_results"
+      "+test=reset_results",
+      "+test=code_write_busy +case=lanes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -188,6 +188,12 @@ module nannygai_acq_tb;
   // Tag of the previous capture
   logic [47:0] previous_tag = 48'h0;
 
+  // Code writes during a search
+  int          code_write_satellite = 0;
+  int          code_write_slot = 0;
+  logic [31:0] code_write_address = 32'h0;
+  longint      capture_end_edge = 0;
+
   // Forward path checker
   bit     forward_check_on = 1'b0;
   int     forward_errors;
@@ -1463,6 +1469,107 @@ module nannygai_acq_tb;
     wait_results({"search of case ", name, " after a core reset"});
   endtask
 
+  // Write code chunks aimed at the running search
+  // Each chunk is the complement of the satellite's code, so a write that
+  // reached the store would change the replica and the result words.
+  task automatic busy_code_writes(input int word, input int first_chunk, input string moment);
+    logic [31:0] address;
+    logic [31:0] status;
+    longint      start_edge;
+    int          index;
+
+    start_edge = core_edges;
+    address = (32'(code_write_satellite) << 7) | (32'(word) << 3) | 32'(first_chunk);
+    reg_write_value(ADDR_CODE_ADDR, address);
+    for (int chunk = first_chunk; chunk < 8; chunk++) begin
+      index = code_write_slot * CODE_WRITES_PER_SATELLITE + word * 8 + chunk;
+      reg_write_value(ADDR_CODE_DATA, ~case_codes[index]);
+    end
+    check_register(ADDR_CODE_ADDR, address, {"CODE_ADDR after CODE_DATA writes ", moment});
+    code_write_address = address;
+
+    // Check that the writes met the search
+    reg_read(ADDR_STATUS, status);
+    if (status[2] !== 1'b1)
+      fail("code writes during a search", $sformatf("STATUS %08h after the writes %s, expected SEARCH_BUSY set", status, moment));
+    $display("code writes %s: CODE_ADDR %03h, chunks %0d to 7, core cycles %0d to %0d after the capture end",
+             moment, address, first_chunk, start_edge - capture_end_edge, core_edges - capture_end_edge);
+  endtask
+
+  // Code store writes at moments across a search, then the same samples again
+  task automatic test_code_write_busy(input string name);
+    logic [31:0] status;
+    logic [31:0] cycles;
+    longint      plus_end_edge;
+
+    power_on_reset();
+    load_case(name, "expected.hex");
+    wait_table_ready();
+    write_codes();
+    configure_case();
+    code_write_slot = 0;
+    for (int s = 15; s >= 0; s--)
+      if (case_sat_enable[s])
+        code_write_satellite = s;
+    expect_results();
+    stall_first_cycles = 4000;
+    start_capture(2, 2);
+
+    // Poll STATUS alone, so that the first writes meet the replica load
+    set_deadline("capture", CAPTURE_WORDS * (gap_max + 1) + 20000);
+    do
+      reg_read(ADDR_STATUS, status);
+    while (status[1] === 1'b1);
+    capture_end_edge = core_edges;
+    if (status[2] !== 1'b1)
+      fail("SEARCH_BUSY", $sformatf("STATUS %08h at the end of the capture, expected SEARCH_BUSY set", status));
+    set_deadline("code writes during the search", search_budget());
+    busy_code_writes(12, 0, "at the capture end");
+    check_register(ADDR_TAG_LOW, expected_tag[31:0], "TAG_LOW after the capture");
+    check_register(ADDR_TAG_HIGH, {16'h0, expected_tag[47:32]}, "TAG_HIGH after the capture");
+    previous_tag = expected_tag;
+
+    // Write chunk 7 alone in the first bin with h = +1
+    while (core_edges < capture_end_edge + 50000)
+      @(posedge clk_core);
+    busy_code_writes(6, 7, "in the first bin with h = +1");
+
+    // Find the end of the h = +1 bins from BIN_CYCLES, which is 0 until the first bin ends
+    do
+      reg_read(ADDR_BIN_CYCLES, cycles);
+    while (cycles == 32'h0);
+    plus_end_edge = core_edges + longint'(case_bins - 1) * longint'(cycles);
+    while (core_edges < plus_end_edge)
+      @(posedge clk_core);
+    busy_code_writes(12, 0, "as the twisted replica is built");
+
+    // Write in the first bin with h = -1
+    while (core_edges < plus_end_edge + 60000)
+      @(posedge clk_core);
+    busy_code_writes(9, 3, "in the first bin with h = -1");
+
+    // Write while the first result word waits for result_ready
+    while (result_valid !== 1'b1)
+      @(posedge clk_core);
+    busy_code_writes(2, 0, "with the first result word held");
+    if (result_index != 0)
+      fail("code writes during a search", $sformatf("%0d result words accepted before the held writes ended", result_index));
+
+    wait_results({"search of case ", name, " with code writes"});
+    check_register(ADDR_CODE_ADDR, code_write_address, "CODE_ADDR after the search");
+
+    // Capture the same samples again with the code store left as it was
+    expect_results();
+    start_capture(2, 3);
+    finish_capture();
+    wait_results({"second search of case ", name});
+
+    // Check that CODE_DATA counts again once idle
+    reg_write_value(ADDR_CODE_ADDR, code_write_address & 32'h7F8);
+    reg_write_value(ADDR_CODE_DATA, case_codes[code_write_slot * CODE_WRITES_PER_SATELLITE]);
+    check_register(ADDR_CODE_ADDR, (code_write_address & 32'h7F8) + 32'h1, "CODE_ADDR after a CODE_DATA write once idle");
+  endtask
+
   // Select and run the test
   initial begin
     int    seed;
@@ -1501,6 +1608,10 @@ module nannygai_acq_tb;
       case_override = "seams";
       void'($value$plusargs("case=%s", case_override));
       test_reset_results(case_override);
+    end else if (test_name == "code_write_busy") begin
+      case_override = "lanes";
+      void'($value$plusargs("case=%s", case_override));
+      test_code_write_busy(case_override);
     end else
       fail("plusargs", $sformatf("unknown test '%s'", test_name));
 
