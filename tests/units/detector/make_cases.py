@@ -140,13 +140,20 @@ def case_seams(rng):
             seam_bin(rng, 12, 5, -1, (2, 4097, 16383, 8191)),
             seam_bin(rng, 11, 6, 1, (4095, 12288, 16380)),
             seam_bin(rng, 11, 6, -1, (4096, 8194, 1))]
-    # Place a side peak at the wrap that moves across it
+    # Put flat and stepped peaks across the wrap, where the window spans lanes 3 and 0
     i_values, q_values = noise(rng, 2)
     plant(i_values, q_values, 16383, {-2: (10, 0), -1: (3, 0), 0: (40, 0), 1: (50, 0),
                                       2: (3, 0), 3: (55, 0), 4: (4, 0), 5: (2, 0)})
     plant(i_values, q_values, 4095, {-2: (3, 0), -1: (2, 0), 0: (41, 0), 1: (4, 0),
                                      2: (50, 0), 3: (60, 0), 4: (1, 0)})
     bins.append(Bin(13, 7, 1, i_values, q_values, random_gaps(rng, True)))
+
+    # Four maxima in each of the last two windows, so four are pending when the seam ends
+    i_values, q_values = noise(rng, 1)
+    for lane in range(LANES):
+        for m, amplitude in ((4094, 70 + lane), (4099, 80 + lane)):
+            plant(i_values, q_values, LANE_LENGTH * lane + m, {0: (amplitude, 0)})
+    bins.append(Bin(13, 8, -1, i_values, q_values, random_gaps(rng, True)))
     return [Satellite(1, 3, 1, 0x123456789ABC, bins, "random")]
 
 
@@ -189,8 +196,8 @@ def case_ties(rng, tie_bit):
     return [Satellite(7, 2, tie_bit, 0xA5A5A5A5A5A5, tie_bins(rng), "random")]
 
 
-def case_moves(rng):
-    # Side peaks listed beside their main peak, and the same main peak in the next bin
+def case_side_peaks(rng):
+    # Side peaks beside their main peak, and the same main peak in the next bin
     bins = []
     for b, amplitude in ((-5, 80), (-4, 79)):
         i_values, q_values = noise(rng, 2)
@@ -198,7 +205,7 @@ def case_moves(rng):
         bins.append(Bin(8, b, 1, i_values, q_values, random_gaps(rng, False)))
     first = Satellite(9, 1, 1, 0x0000DEADBEEF, bins, "random")
 
-    # Main peaks that are not local maxima, and a staircase of side peaks
+    # Peaks with a stronger power two to four positions away, and a staircase
     i_values, q_values = noise(rng, 2)
     plant(i_values, q_values, 2000, {-4: (10, 0), -3: (3, 0), -2: (30, 0), -1: (28, 0),
                                      0: (45, 0), 1: (47, 0), 2: (20, 0), 3: (2, 0)})
@@ -210,7 +217,7 @@ def case_moves(rng):
     second = Satellite(10, 2, 1, 0x00000000BEEF,
                        [Bin(9, 3, -1, i_values, q_values, random_gaps(rng, False))], "random")
 
-    # Equal side peaks, which move the entry up, and flat-topped peaks, also across seams
+    # Equal side peaks above a weaker center, and flat-topped peaks, also across seams
     i_values, q_values = noise(rng, 2)
     plant(i_values, q_values, 3000, {-4: (5, 0), -3: (45, 0), -2: (40, 0), -1: (10, 0),
                                      0: (30, 0), 1: (10, 0), 2: (40, 0), 3: (45, 0),
@@ -271,13 +278,63 @@ def case_stall_reset(rng):
     return satellites
 
 
+def case_window_edges(rng):
+    """Pairs of peaks d = 1 to 5 apart: equal, later stronger, earlier stronger.
+
+    A center must exceed the four earlier powers and be at least the four later
+    ones, so of an equal pair only the earlier is a maximum unless d = 5. The
+    pairs lie inside lane 2, across the seam of lanes 0 and 1 and across the
+    wrap of lane 3."""
+    satellites = []
+    zeros = np.zeros(POINTS, dtype=np.int64)
+    for d in range(1, 6):
+        i_values = zeros.copy()
+        q_values = zeros.copy()
+        for phase, first, second in ((4093, (40, 0), (40, 0)),
+                                     (16381, (30, 0), (30, 1)),
+                                     (9000, (20, 1), (20, 0))):
+            plant(i_values, q_values, phase, {0: first, d: second})
+        bins = [Bin(6 + d, d, 1, i_values, q_values, random_gaps(rng, d % 2 == 0))]
+        satellites.append(Satellite(d, 1, 1, int(rng.integers(1 << 48)), bins, "always"))
+    return satellites
+
+
+def case_pending_order(rng):
+    """Maxima of equal key, so that with tie bit 1 the list shows their arrival order.
+
+    Each new candidate goes ahead of the equal entries already listed, so the
+    list holds the last eight maxima in reverse order of arrival."""
+    zeros = np.zeros(POINTS, dtype=np.int64)
+    satellites = []
+    groups = (
+        # Two lanes per window, and ages staggered against the lane order
+        ((500, (0, 2)), (501, (1, 3)), (600, (3,)), (601, (0, 1)), (602, (2,))),
+        # Every lane at every fifth position, the fastest that maxima can come
+        ((700, (0, 1, 2, 3)), (705, (0, 1, 2, 3)), (710, (0, 1, 2, 3))),
+        # Every lane in the last two windows, across the seams and the wrap
+        ((4094, (0, 1, 2, 3)), (4099, (0, 1, 2, 3))),
+    )
+    for satellite, group in enumerate(groups):
+        i_values = zeros.copy()
+        q_values = zeros.copy()
+        for m, lanes in group:
+            for lane in lanes:
+                plant(i_values, q_values, LANE_LENGTH * lane + m, {0: (33, 7)})
+        bins = [Bin(12, -3, -1, i_values, q_values, random_gaps(rng, satellite > 0))]
+        satellites.append(Satellite(12 + satellite, 0, 1, int(rng.integers(1 << 48)), bins,
+                                    "random"))
+    return satellites
+
+
 CASES = {
     "random": case_random,
     "full_scale": case_full_scale,
     "seams": case_seams,
     "ties_new_ahead": lambda rng: case_ties(rng, 1),
     "ties_listed_kept": lambda rng: case_ties(rng, 0),
-    "moves_merges": case_moves,
+    "side_peaks_merges": case_side_peaks,
+    "window_edges": case_window_edges,
+    "pending_order": case_pending_order,
     "sparse": case_sparse,
     "high_exponent": case_high_exponent,
     "stall_reset": case_stall_reset,
@@ -288,8 +345,7 @@ CASES = {
 
 def entry_line(entry):
     return (f"{entry.key:06x} {entry.phase} {entry.power} {entry.bin & 0xFF} "
-            f"{entry.hypothesis} {entry.exponent} {entry.minus4} {entry.minus2} "
-            f"{entry.plus2} {entry.plus4}")
+            f"{entry.hypothesis} {entry.exponent} {entry.minus2} {entry.plus2}")
 
 
 def write_case(path, satellites):
@@ -335,7 +391,7 @@ def main():
         for event in events:
             counts[event["type"]] = counts.get(event["type"], 0) + 1
         summary = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
-        print(f"case {name}: {summary or 'no ties, moves or merges'}", flush=True)
+        print(f"case {name}: {summary or 'no ties or merges'}", flush=True)
 
 
 if __name__ == "__main__":

@@ -3,8 +3,9 @@
 
 """Generate the cases, build the benches with the simulator and run them.
 
-Three runs on altered expectations must fail, to show that the bench sees a
-wrong result word, a wrong list entry and a wrong tie rule."""
+Four runs on altered expectations must fail, to show that the bench sees a
+wrong result word, a wrong list entry, a wrong tie rule and maxima offered in
+the wrong order."""
 
 import argparse
 import pathlib
@@ -68,6 +69,18 @@ def alter(source, target, pattern, replacement):
     raise SystemExit(f"no line of {source.name} matches {pattern}")
 
 
+def swap(source, target, pattern):
+    """Copy a case file with the first two adjacent lines that match a pattern swapped."""
+    lines = source.read_text().splitlines()
+    for index in range(len(lines) - 1):
+        if re.fullmatch(pattern, lines[index]) and re.fullmatch(pattern, lines[index + 1]) \
+                and lines[index] != lines[index + 1]:
+            lines[index], lines[index + 1] = lines[index + 1], lines[index]
+            target.write_text("\n".join(lines) + "\n")
+            return
+    raise SystemExit(f"no two adjacent lines of {source.name} match {pattern}")
+
+
 def write_key_case(path):
     """Every power at four block exponents, with the model's keys."""
     lines = []
@@ -86,6 +99,8 @@ def main():
     folder = args.build.resolve()
     cases = folder / "cases"
     cases.mkdir(parents=True, exist_ok=True)
+    for stale in cases.glob("*.txt"):
+        stale.unlink()
 
     print("generate cases", flush=True)
     subprocess.run([sys.executable, str(HERE / "make_cases.py"), str(cases), "--seed",
@@ -128,6 +143,13 @@ def main():
         passed, lines = simulate(group, target)
         caught = any(line.startswith("FAIL ") for line in lines)
         record(f"{name} is caught", caught and not passed, lines if not caught else [])
+
+    # Check that a swap of two equal-key entries, which only the arrival order sets, fails
+    target = cases / "altered_order.txt"
+    swap(cases / "pending_order.txt", target, r"[0-9a-f]{6} \d+ .*")
+    passed, lines = simulate(group, target)
+    caught = any(line.startswith("FAIL ") for line in lines)
+    record("altered_order is caught", caught and not passed, lines if not caught else [])
 
     failed = sum(1 for _, passed in results if not passed)
     print(f"{len(results) - failed} passed, {failed} failed")

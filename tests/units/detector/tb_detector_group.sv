@@ -36,10 +36,8 @@ module tb_detector_group;
   logic [21:0] tail_key;
   logic [13:0] tail_phase;
   logic [14:0] tail_power;
-  logic [14:0] tail_minus4;
   logic [14:0] tail_minus2;
   logic [14:0] tail_plus2;
-  logic [14:0] tail_plus4;
   logic [7:0]  tail_bin;
   logic        tail_hypothesis;
   logic [5:0]  tail_exponent;
@@ -77,10 +75,8 @@ module tb_detector_group;
     .tail_key            (tail_key),
     .tail_phase          (tail_phase),
     .tail_power          (tail_power),
-    .tail_minus4         (tail_minus4),
     .tail_minus2         (tail_minus2),
     .tail_plus2          (tail_plus2),
-    .tail_plus4          (tail_plus4),
     .tail_bin            (tail_bin),
     .tail_hypothesis     (tail_hypothesis),
     .tail_exponent       (tail_exponent),
@@ -97,10 +93,8 @@ module tb_detector_group;
     .tail_key      (tail_key),
     .tail_phase    (tail_phase),
     .tail_power    (tail_power),
-    .tail_minus4   (tail_minus4),
     .tail_minus2   (tail_minus2),
     .tail_plus2    (tail_plus2),
-    .tail_plus4    (tail_plus4),
     .ring_rotate   (ring_rotate),
     .ring_power    (ring_power),
     .ring_minus2   (ring_minus2),
@@ -159,7 +153,7 @@ module tb_detector_group;
   logic        snapshot_valid [8];
   logic [21:0] snapshot_key [8];
   logic [13:0] snapshot_phase [8];
-  logic [89:0] snapshot_payload [8];
+  logic [59:0] snapshot_payload [8];
   logic [21:0] snapshot_floor;
   logic        done_due = 1'b0;
   logic        last_valid = 1'b0;
@@ -282,12 +276,10 @@ module tb_detector_group;
     int          entry_bin;
     int          entry_hypothesis;
     int          x;
-    int          minus4;
     int          minus2;
     int          plus2;
-    int          plus4;
     logic [21:0] expected_floor;
-    logic [89:0] payload;
+    logic [59:0] payload;
 
     count = $fscanf(fd, "%d %d %d", exponent, bin_value, hypothesis);
     det_bin = 8'(bin_value);
@@ -343,14 +335,14 @@ module tb_detector_group;
           fail($sformatf("entry %0d valid, expected empty", k));
         continue;
       end
-      count = $fscanf(fd, "%h %d %d %d %d %d %d %d %d %d", key, phase, power, entry_bin,
-                      entry_hypothesis, x, minus4, minus2, plus2, plus4);
-      payload = {15'(power), 15'(minus4), 15'(minus2), 15'(plus2), 15'(plus4), 8'(entry_bin),
-                 1'(entry_hypothesis), 6'(x / 2)};
+      count = $fscanf(fd, "%h %d %d %d %d %d %d %d", key, phase, power, entry_bin,
+                      entry_hypothesis, x, minus2, plus2);
+      payload = {15'(power), 15'(minus2), 15'(plus2), 8'(entry_bin), 1'(entry_hypothesis),
+                 6'(x / 2)};
       if (!snapshot_valid[k])
         fail($sformatf("entry %0d empty, expected key %06x phase %0d", k, key, phase));
       else if (snapshot_key[k] !== key || snapshot_phase[k] !== 14'(phase) || snapshot_payload[k] !== payload)
-        fail($sformatf("entry %0d is key %06x phase %0d payload %023x, expected %06x %0d %023x",
+        fail($sformatf("entry %0d is key %06x phase %0d payload %015x, expected %06x %0d %015x",
                        k, snapshot_key[k], snapshot_phase[k], snapshot_payload[k], key, phase, payload));
     end
     expect_token(fd, "floor");
