@@ -164,6 +164,8 @@ module nannygai_acq_tb;
   bit          ready_level = 1'b1;
   longint      stall_first_cycles = 0;
   logic [63:0] expected_words [0:MAX_RESULT_WORDS-1];
+  logic [63:0] received_words [0:MAX_RESULT_WORDS-1];
+  bit          results_unchecked = 1'b0;
   int          expected_count = 0;
   int          result_index = 0;
   logic [47:0] expected_tag = 48'h0;
@@ -534,6 +536,11 @@ module nannygai_acq_tb;
     if (result_index >= expected_count) begin
       fail("result stream", $sformatf("word %016h transferred when no word was due (stale or extra word, %0d of %0d already received)",
                                       word, result_index, expected_count));
+      return;
+    end
+    received_words[result_index] = word;
+    if (results_unchecked) begin
+      result_index = result_index + 1;
       return;
     end
     expected = expected_words[result_index];
@@ -1469,6 +1476,149 @@ module nannygai_acq_tb;
     wait_results({"search of case ", name, " after a core reset"});
   endtask
 
+  // Replica sign of point k of the loaded satellite in slot
+  function automatic int replica_sign(input int slot, input int k);
+    int chip;
+    int half_chip;
+    int sign;
+    chip = (k * 1023) / 4096;
+    half_chip = (k * 1023) / 2048;
+    sign = case_codes[slot * CODE_WRITES_PER_SATELLITE + chip / 32][chip % 32] ? -1 : 1;
+    return (half_chip % 2 == 1) ? -sign : sign;
+  endfunction
+
+  // Key of a power at power exponent X
+  function automatic logic [21:0] power_key(input logic [14:0] power, input logic [6:0] exponent);
+    int lead;
+    if (power == 15'h0)
+      return 22'h0;
+    lead = 0;
+    for (int i = 0; i < 15; i++)
+      if (power[i])
+        lead = i;
+    return {7'(exponent + 7'(lead) + 7'd14), 15'(power << (14 - lead))};
+  endfunction
+
+  // Check result words of a search whose list the bench works out without the model
+  // Only the first bin with h = +1 can list anything, because both capture
+  // periods are equal and the h = -1 fold of bin 0 is zero.
+  task automatic check_window_words(input int satellite, input int first, input int delays [4]);
+    logic [63:0] header;
+    logic [63:0] floor_word;
+    logic [63:0] candidate [0:7];
+    logic [63:0] neighbor [0:7];
+    logic [21:0] threshold_key;
+    int          exponent_sum;
+    int          detected;
+    int          phase [0:7];
+    bit          found;
+
+    header = received_words[first];
+    floor_word = received_words[first + 1];
+    for (int r = 0; r < 8; r++) begin
+      candidate[r] = received_words[first + 2 + 2 * r];
+      neighbor[r] = received_words[first + 3 + 2 * r];
+      phase[r] = int'(candidate[r][35:22]);
+    end
+
+    // Check the header and the floor word
+    if (header[63:62] !== 2'b01 || header[61:58] !== 4'(satellite) || header[53:48] !== 6'h0 || header[47:0] !== expected_tag)
+      fail("window pairs", $sformatf("header %016h for satellite %0d and tag %012h", header, satellite, expected_tag));
+    if (floor_word[63:62] !== 2'b00 || floor_word[61:58] !== 4'(satellite) || floor_word[57:22] !== 36'h0)
+      fail("window pairs", $sformatf("floor word %016h for satellite %0d", floor_word, satellite));
+    exponent_sum = int'(floor_word[21:15]) + int'(case_threshold[3:0]);
+    threshold_key = {7'((exponent_sum > 127) ? 127 : exponent_sum), floor_word[14:0]};
+
+    // Check each rank against the window and key rules
+    detected = 0;
+    for (int r = 0; r < 8; r++) begin
+      string label;
+      label = $sformatf("rank %0d, words %016h %016h", r, candidate[r], neighbor[r]);
+      if (candidate[r][63:62] !== 2'b10 || candidate[r][61:58] !== 4'(satellite) || candidate[r][57:55] !== 3'(r)
+          || candidate[r][54] !== 1'b1 || candidate[r][52] !== 1'b0 || candidate[r][51:44] !== 8'h0 || candidate[r][43:36] !== 8'h0)
+        fail("window pairs", {label, ": expected a valid entry of bin 0, h = +1"});
+      if (neighbor[r][63:62] !== 2'b11 || neighbor[r][61:58] !== 4'(satellite) || neighbor[r][57:55] !== 3'(r) || neighbor[r][54:52] !== 3'h0)
+        fail("window pairs", {label, ": neighbor word fields"});
+      if (candidate[r][21:0] !== power_key(neighbor[r][14:0], neighbor[r][51:45]))
+        fail("window pairs", $sformatf("%s: key %06h, expected %06h from power and exponent", label, candidate[r][21:0],
+                                       power_key(neighbor[r][14:0], neighbor[r][51:45])));
+      if (!(neighbor[r][14:0] > neighbor[r][44:30] && neighbor[r][14:0] >= neighbor[r][29:15]))
+        fail("window pairs", {label, ": power not above its half-chip neighbors"});
+      if (candidate[r][53] !== (candidate[r][21:0] > threshold_key))
+        fail("window pairs", $sformatf("%s: detected %b against threshold key %06h", label, candidate[r][53], threshold_key));
+      if (r > 0 && candidate[r][21:0] > candidate[r - 1][21:0])
+        fail("window pairs", {label, ": key above the previous rank's"});
+      detected = detected + int'(candidate[r][53]);
+    end
+    if (int'(header[57:54]) != detected)
+      fail("window pairs", $sformatf("header counts %0d detected candidates, the ranks %0d", header[57:54], detected));
+
+    // Check that each stronger copy leads and that no two entries share a window
+    for (int i = 0; i < 4; i++) begin
+      found = 1'b0;
+      for (int r = 0; r < 4; r++)
+        if (phase[r] == (delays[i] + 4) % 16384)
+          found = 1'b1;
+      if (!found)
+        fail("window pairs", $sformatf("phase %0d is not among ranks 0 to 3", (delays[i] + 4) % 16384));
+    end
+    for (int r = 0; r < 8; r++)
+      for (int t = r + 1; t < 8; t++)
+        if ((phase[r] - phase[t] + 16384) % 16384 <= 4 || (phase[t] - phase[r] + 16384) % 16384 <= 4)
+          fail("window pairs", $sformatf("ranks %0d and %0d at phases %0d and %0d lie in one window", r, t, phase[r], phase[t]));
+    $display("window pairs: ranks 0 to 7 at phases %0d %0d %0d %0d %0d %0d %0d %0d, %0d detected",
+             phase[0], phase[1], phase[2], phase[3], phase[4], phase[5], phase[6], phase[7], detected);
+  endtask
+
+  // Weaker code copies four samples before stronger ones, in every lane
+  // Quarter s of each code period holds the copy pair at delays D and D + 4 of
+  // pair s, as I = 2a - b and Q = -3b, so P(D) is about 0.4 P(D + 4) and above
+  // P(D - 4) to P(D + 3). Only D + 4 is a window maximum. Pairs 1 and 3 lie
+  // across the seam of lanes 1 and 2 and across the wrap.
+  task automatic test_window_pairs();
+    int delays [4];
+    int slot;
+    int satellite;
+
+    delays = '{1500, 8190, 10500, 16382};
+    slot = 0;
+    satellite = 0;
+    for (int s = 15; s >= 0; s--)
+      if (case_sat_enable[s])
+        satellite = s;
+
+    // Build both code periods from the satellite's code
+    for (int n = 0; n < 16384; n++) begin
+      int          delay;
+      int          weak_sign;
+      int          strong_sign;
+      logic [1:0]  i_code;
+      logic [1:0]  q_code;
+      delay = delays[n / 4096];
+      weak_sign = replica_sign(slot, (n - delay + 16384) % 16384);
+      strong_sign = replica_sign(slot, (n - delay - 4 + 16384) % 16384);
+      i_code = 2'((2 * weak_sign - strong_sign + 3) / 2);
+      q_code = 2'((-3 * strong_sign + 3) / 2);
+      case_samples[n / 16][4 * (n % 16) +: 4] = {i_code, q_code};
+      case_samples[1024 + n / 16][4 * (n % 16) +: 4] = {i_code, q_code};
+    end
+
+    // Search bin 0 alone
+    case_sat_enable = 16'(1) << satellite;
+    case_bin_range = 32'h0000_0100;
+    case_bins = 1;
+    case_satellites = 1;
+    case_words = WORDS_PER_SATELLITE;
+    configure_case();
+    results_unchecked = 1'b1;
+    expect_results();
+    start_capture(2, 3);
+    finish_capture();
+    wait_results("search of the window pairs");
+    results_unchecked = 1'b0;
+    check_window_words(satellite, 0, delays);
+  endtask
+
   // Write code chunks aimed at the running search
   // Each chunk is the complement of the satellite's code, so a write that
   // reached the store would change the replica and the result words.
@@ -1592,8 +1742,10 @@ module nannygai_acq_tb;
       test_backpressure();
     else if (test_name == "seams")
       test_case("seams", 2, 3);
-    else if (test_name == "sidepeak")
+    else if (test_name == "sidepeak") begin
       test_case("sidepeak", 2, 4);
+      test_window_pairs();
+    end
     else if (test_name == "ties")
       test_case("ties", 2, 2);
     else if (test_name == "noise")
