@@ -123,12 +123,29 @@ Runs
      - Result words equal the case's ``expected.hex``. With
        ``+revision=b0`` the ties run compares ``expected_b0.hex`` instead
        (this fails on A0, because the tie rule differs).
-   * - ``+test=trigger_busy``
-     - Searches the ``seams`` case. Writes TRIGGER at capture word 600 and
-       three times during the search, with random strobes running through the
-       search. A search with SAT_ENABLE 0 follows.
+   * -
+     - After the sidepeak case, the sidepeak run searches bin 0 of a capture
+       that the bench builds from the loaded code. Both code periods are
+       equal, and quarter s of each holds a weaker copy at delay D and a
+       stronger one at D + 4 (I = 2a - b, Q = -3b), with D = 1500, 8190,
+       10500 and 16382, one pair in each lane, across the seam of lanes 1
+       and 2 and across the wrap. P(D) is then above P(D - 4) to P(D + 3)
+       and below P(D + 4).
+     - Checked without the model: ranks 0 to 3 are the four phases D + 4, no
+       two listed phases are four or fewer apart, every entry is of bin 0
+       and h = +1 (the h = -1 fold of equal periods is zero), each key
+       follows from its power and X, each power is above the power at
+       ``n-2`` and at least the power at ``n+2``, keys fall with rank, and the
+       detected bits and the header count follow from the floor word and
+       THRESHOLD.
+   * - ``+test=trigger_busy +case=secondary``
+     - Searches the ``secondary`` case (bins -1 to 1, chips +1 -1 +1 from
+       phase 8192). Writes TRIGGER at capture word 600 and three times during
+       the search, with random strobes running through the search. A search
+       with SAT_ENABLE 0 follows.
      - STATUS stays CAPTURE_BUSY or SEARCH_BUSY alone, the tag registers keep
-       the first tag, and the result words equal ``expected.hex``. A trigger
+       the first tag, and the result words equal ``expected.hex``, so the
+       h = -1 peak survives the sign change inside the capture. A trigger
        after the search starts a new capture with a new tag.
    * - ``+test=core_reset_handshake``
      - Resets the core alone for 3 to 9 cycles at offsets from -64 to +136
@@ -149,6 +166,30 @@ Runs
      - ``result_valid`` drops, no stale word appears, every register reads its
        reset value after the reset, and the second search's words equal
        ``expected.hex``.
+   * - ``+test=code_write_busy +case=lanes``
+     - Searches the ``lanes`` case (one bin, two lanes peaking in one cycle)
+       and, while SEARCH_BUSY is high, writes CODE_ADDR and then CODE_DATA
+       chunks that are the complement of the satellite's code: chunks 0 to 7
+       of word 12 as soon as STATUS shows the capture end (during the replica
+       load), chunk 7 alone of word 6 in the h = +1 bin, chunks 0 to 7 of
+       word 12 as soon as BIN_CYCLES shows the last h = +1 bin done (during
+       the load of the twisted replica), chunks 3 to 7 of word 9 in the
+       h = -1 bin, and chunks 0 to 7 of word 2 while the first result word
+       is held by ``result_ready`` low for 4,000 cycles. Then captures the same
+       samples again without touching the code store, and finally writes
+       CODE_ADDR and one CODE_DATA chunk with the engine idle.
+     - After each group of writes CODE_ADDR reads the value written to it
+       (CODE_DATA did not count it) and STATUS still shows SEARCH_BUSY, so
+       the writes met the search. Both searches' words equal
+       ``expected.hex``, so no chunk 7 reached the store. Once idle,
+       CODE_DATA counts CODE_ADDR up by one again.
+
+Every case in ``tests/cases`` is searched by at least one run: ``workload``
+by the workload run, ``multi`` by backpressure, ``seams`` by the seams and
+reset_results runs, ``secondary`` by trigger_busy, ``lanes`` twice by
+code_write_busy, and ``sidepeak``, ``ties`` and ``noise`` by their own runs.
+The sign-off allows at most twelve runs, so the two newer cases share runs
+that test the register port during a search.
 
 Options
 -------
@@ -170,7 +211,7 @@ Options
      - ties run against ``expected_b0.hex``
    * - ``+case=NAME``
      - case of the ``trigger_busy`` and ``reset_results`` runs, ``seams`` if
-       absent
+       absent, and of the ``code_write_busy`` run, ``lanes`` if absent
    * - ``+sweep_step=N``
      - offset step of the core reset sweep, 3 if absent
 
@@ -188,8 +229,10 @@ entry is:
              "files": ["tb/forward_checker.sv", "tb/nannygai_acq_tb.sv"],
              "plusargs": ["+test=workload", "+test=registers", "+test=forward",
                           "+test=backpressure", "+test=seams", "+test=sidepeak",
-                          "+test=ties", "+test=noise", "+test=trigger_busy",
-                          "+test=core_reset_handshake", "+test=reset_results"]}
+                          "+test=ties", "+test=noise",
+                          "+test=trigger_busy +case=secondary",
+                          "+test=core_reset_handshake", "+test=reset_results",
+                          "+test=code_write_busy +case=lanes"]}
 
 To run it yourself, build it with the RAM models that overwrite on a write
 (the kit's own models OR the write data into the old word) and run from the
@@ -206,11 +249,67 @@ repository root:
 The build takes about a minute on four threads. The bench also runs
 unchanged in the four-state simulator, where every run passes as well.
 
+Detector unit bench
+-------------------
+
+``tests/units/detector`` tests the detector, the peak resolver and the result
+stream together against the bit-exact model, with lane words driven straight
+into the detector and random idle cycles between them in most bins. Run it
+from the repository root:
+
+.. code-block:: sh
+
+   python3 tests/units/detector/run_tests.py --build build/detector
+
+It writes the case files into the build folder with ``make_cases.py``,
+builds the benches with Verilator, prints a line for each case and ends with
+the count of passed and failed checks. After each bin the bench compares
+every list entry (key, code phase, power, the powers at ``n-2`` and ``n+2``,
+bin, hypothesis and exponent) and the floor key with the model, and after
+each satellite its 18 result words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - content
+   * - power_keys
+     - every 15-bit power at four block exponents, through ``power_key``
+   * - random, full_scale, high_exponent
+     - noise with BOC-shaped peaks, full-scale points, exponents up to 49
+   * - seams
+     - peaks at and across every lane seam and the wrap, and four maxima in
+       each of the last two windows, so four are pending when the seam ends
+   * - window_edges
+     - pairs of peaks 1 to 5 positions apart, equal, later stronger by one
+       LSB and earlier stronger by one LSB, inside a lane, across a seam and
+       across the wrap
+   * - pending_order
+     - maxima of one key with tie bit 1, so the list shows their arrival
+       order: two lanes in each window with ages staggered against the lane
+       order, every lane at every fifth position, and every lane in the last
+       two windows
+   * - ties_new_ahead, ties_listed_kept
+     - equal keys across lanes, bins and exponents with tie bit 1 and 0
+   * - side_peaks_merges
+     - BOC side peaks beside their main peak, stronger powers two to four
+       positions away, flat tops, and one peak found in two bins, which the
+       resolver merges
+   * - sparse
+     - single non-zero powers, a key equal to the threshold, and silent bins
+   * - stall_reset
+     - ``result_ready`` held low for long stretches and a reset in
+       mid-stream
+
+Four altered copies of the expected files must fail: one result word bit,
+one list key bit, the tie bit of a satellite, and two adjacent entries of
+equal key swapped in pending_order.
+
 Run times
 ---------
 
 Measured one after another on one core, with the bench built as the sign-off
-check builds it:
+check builds it, while other jobs shared the machine:
 
 .. list-table::
    :header-rows: 1
@@ -219,41 +318,46 @@ check builds it:
      - core cycles
      - seconds
    * - workload
-     - 327,600
-     - 2.6
+     - 360,700
+     - 2.0
    * - registers
      - 73,900
-     - 0.4
+     - 0.2
    * - forward
      - 50,400
-     - 0.4
+     - 0.2
    * - backpressure
-     - 398,300
-     - 2.9
+     - 464,200
+     - 2.1
    * - seams
-     - 209,000
-     - 1.6
-   * - sidepeak
-     - 210,100
-     - 1.5
+     - 242,100
+     - 1.2
+   * - sidepeak, with the window pairs
+     - 434,700
+     - 2.2
    * - ties
-     - 208,000
-     - 2.0
+     - 241,100
+     - 1.4
    * - noise
-     - 212,200
-     - 2.3
-   * - trigger_busy
-     - 216,700
-     - 1.9
+     - 245,200
+     - 1.7
+   * - trigger_busy, secondary case
+     - 488,900
+     - 2.5
    * - core_reset_handshake
      - 55,900
-     - 0.4
+     - 0.2
    * - reset_results
-     - 387,600
-     - 2.9
-   * - all eleven
-     - 2,349,700
-     - 18.8
+     - 453,600
+     - 3.3
+   * - code_write_busy, lanes case
+     - 436,500
+     - 2.3
+   * - all twelve
+     - 3,547,200
+     - 19.4
+
+The sign-off limit is 40 seconds for all runs together.
 
 The bench keeps its waits on a few common clock events. A wait on its own
 expression at each call site adds a trigger that the simulator evaluates at
@@ -274,8 +378,16 @@ readings:
 * ``fwd_data`` follows ``sample_data`` on every cycle, not only on strobes,
   and also while the core is in reset.
 * The search of no satellite ends "at once" when SEARCH_BUSY is clear within
-  1,000 cycles of the capture end, against about 154,000 cycles for the
+  1,000 cycles of the capture end, against about 188,000 cycles for the
   shortest search of one satellite.
+* A search cannot be started again on a capture that is already stored,
+  because TRIGGER always starts a new capture. The code_write_busy run
+  therefore repeats a search by capturing the same samples again, and
+  expects the same words with the new tag.
+* CODE_DATA and CODE_ADDR writes during a search are made only while STATUS
+  shows SEARCH_BUSY before and after them. A write whose core access falls
+  on the edge where SEARCH_BUSY rises or falls is not tested, because that
+  edge cannot be placed from the ports to within one access.
 
 Not covered
 -----------
