@@ -1566,19 +1566,24 @@ module nannygai_acq_tb;
       for (int t = r + 1; t < 8; t++)
         if ((phase[r] - phase[t] + 16384) % 16384 <= 4 || (phase[t] - phase[r] + 16384) % 16384 <= 4)
           fail("window pairs", $sformatf("ranks %0d and %0d at phases %0d and %0d lie in one window", r, t, phase[r], phase[t]));
-    $display("window pairs: ranks 0 to 7 at phases %0d %0d %0d %0d %0d %0d %0d %0d, %0d detected",
+    $display("window pairs, satellite %0d: ranks 0 to 7 at phases %0d %0d %0d %0d %0d %0d %0d %0d, %0d detected", satellite,
              phase[0], phase[1], phase[2], phase[3], phase[4], phase[5], phase[6], phase[7], detected);
   endtask
 
   // Weaker code copies four samples before stronger ones, in every lane
   // Quarter s of each code period holds the copy pair at delays D and D + 4 of
-  // pair s, as I = 2a - b and Q = -3b, so P(D) is about 0.4 P(D + 4) and above
-  // P(D - 4) to P(D + 3). Only D + 4 is a window maximum. Pairs 1 and 3 lie
-  // across the seam of lanes 1 and 2 and across the wrap.
+  // pair s, as I = 2a - b and Q = -3b, so P(D) is about half of P(D + 4) and
+  // above P(D - 4) to P(D + 3). Only D + 4 is a window maximum. Pairs 1 and 3
+  // lie across the seam of lanes 1 and 2 and across the wrap.
   task automatic test_window_pairs();
-    int delays [4];
-    int slot;
-    int satellite;
+    int          delays [4];
+    int          rotated_delays [4];
+    int          slot;
+    int          satellite;
+    int          rotated;
+    int          first_word;
+    int          rotated_word;
+    logic [31:0] rotated_code [0:CODE_WRITES_PER_SATELLITE-1];
 
     delays = '{1500, 8190, 10500, 16382};
     slot = 0;
@@ -1586,6 +1591,9 @@ module nannygai_acq_tb;
     for (int s = 15; s >= 0; s--)
       if (case_sat_enable[s])
         satellite = s;
+    rotated = (satellite + 1) % 16;
+    for (int i = 0; i < 4; i++)
+      rotated_delays[i] = (delays[i] + 4096) % 16384;
 
     // Build both code periods from the satellite's code
     for (int n = 0; n < 16384; n++) begin
@@ -1603,12 +1611,30 @@ module nannygai_acq_tb;
       case_samples[1024 + n / 16][4 * (n % 16) +: 4] = {i_code, q_code};
     end
 
-    // Search bin 0 alone
-    case_sat_enable = 16'(1) << satellite;
+    // Load the code rotated by 1,023 chips into the next satellite
+    // Its replica is the first one shifted by exactly 4,096 points, one lane,
+    // and its spectrum differs only by factors of 1, -j, -1 and j, which the
+    // rounding keeps exact. With both periods equal no h = -1 bin lists
+    // anything, so its words must be the first satellite's with every phase
+    // 4,096 higher.
+    for (int w = 0; w < CODE_WRITES_PER_SATELLITE; w++)
+      rotated_code[w] = 32'h0;
+    for (int c = 0; c < 4092; c++) begin
+      int source;
+      source = (c + 1023) % 4092;
+      rotated_code[c / 32][c % 32] = case_codes[slot * CODE_WRITES_PER_SATELLITE + source / 32][source % 32];
+    end
+    set_deadline("rotated code loading", 30000);
+    reg_write_value(ADDR_CODE_ADDR, 32'(rotated) << 7);
+    for (int w = 0; w < CODE_WRITES_PER_SATELLITE; w++)
+      reg_write_value(ADDR_CODE_DATA, rotated_code[w]);
+
+    // Search bin 0 of both satellites
+    case_sat_enable = (16'(1) << satellite) | (16'(1) << rotated);
     case_bin_range = 32'h0000_0100;
     case_bins = 1;
-    case_satellites = 1;
-    case_words = WORDS_PER_SATELLITE;
+    case_satellites = 2;
+    case_words = 2 * WORDS_PER_SATELLITE;
     configure_case();
     results_unchecked = 1'b1;
     expect_results();
@@ -1616,7 +1642,22 @@ module nannygai_acq_tb;
     finish_capture();
     wait_results("search of the window pairs");
     results_unchecked = 1'b0;
-    check_window_words(satellite, 0, delays);
+
+    // Check each satellite, then the rotated one against the first
+    first_word = (satellite < rotated) ? 0 : WORDS_PER_SATELLITE;
+    rotated_word = WORDS_PER_SATELLITE - first_word;
+    check_window_words(satellite, first_word, delays);
+    check_window_words(rotated, rotated_word, rotated_delays);
+    for (int i = 0; i < WORDS_PER_SATELLITE; i++) begin
+      logic [63:0] expected;
+      expected = received_words[first_word + i];
+      expected[61:58] = 4'(rotated);
+      if (expected[63:62] == 2'b10 && expected[54])
+        expected[35:22] = expected[35:22] + 14'd4096;
+      if (received_words[rotated_word + i] !== expected)
+        fail("window pairs", $sformatf("satellite %0d word %0d is %016h, expected %016h from satellite %0d one lane on",
+                                       rotated, i, received_words[rotated_word + i], expected, satellite));
+    end
   endtask
 
   // Write code chunks aimed at the running search
