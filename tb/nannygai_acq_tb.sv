@@ -1629,9 +1629,9 @@ module nannygai_acq_tb;
     for (int w = 0; w < CODE_WRITES_PER_SATELLITE; w++)
       reg_write_value(ADDR_CODE_DATA, rotated_code[w]);
 
-    // Search bin 0 of both satellites
+    // Search bin 0 of both satellites, with a BIN_COUNT of 0 that counts as 1
     case_sat_enable = (16'(1) << satellite) | (16'(1) << rotated);
-    case_bin_range = 32'h0000_0100;
+    case_bin_range = 32'h0000_0000;
     case_bins = 1;
     case_satellites = 2;
     case_words = 2 * WORDS_PER_SATELLITE;
