@@ -124,20 +124,25 @@ Runs
        ``+revision=b0`` the ties run compares ``expected_b0.hex`` instead
        (this fails on A0, because the tie rule differs).
    * -
-     - After the sidepeak case, the sidepeak run searches bin 0 of a capture
-       that the bench builds from the loaded code. Both code periods are
-       equal, and quarter s of each holds a weaker copy at delay D and a
-       stronger one at D + 4 (I = 2a - b, Q = -3b), with D = 1500, 8190,
-       10500 and 16382, one pair in each lane, across the seam of lanes 1
-       and 2 and across the wrap. P(D) is then above P(D - 4) to P(D + 3)
-       and below P(D + 4).
+     - After the sidepeak case, the sidepeak run searches bin 0 (BIN_COUNT 0,
+       which counts as one bin) of a capture that the bench builds from the
+       loaded code. Both code periods are equal, and quarter s of each holds
+       a weaker copy at delay D and a stronger one at D + 4 (I = 2a - b,
+       Q = -3b), with D = 1500, 8190, 10500 and 16382, one pair in each lane,
+       across the seam of lanes 1 and 2 and across the wrap. P(D) is then
+       above P(D - 4) to P(D + 3) and below P(D + 4). The next satellite is
+       searched too, loaded with the same code rotated by 1,023 chips, whose
+       replica is the first one shifted by exactly 4,096 points.
      - Checked without the model: ranks 0 to 3 are the four phases D + 4, no
        two listed phases are four or fewer apart, every entry is of bin 0
        and h = +1 (the h = -1 fold of equal periods is zero), each key
        follows from its power and X, each power is above the power at
        ``n-2`` and at least the power at ``n+2``, keys fall with rank, and the
        detected bits and the header count follow from the floor word and
-       THRESHOLD.
+       THRESHOLD. The rotated satellite's 18 words equal the first
+       satellite's with every phase 4,096 higher, because the transforms
+       keep the shift exact (the spectra differ only by factors of 1, -j, -1
+       and j).
    * - ``+test=trigger_busy +case=secondary``
      - Searches the ``secondary`` case (bins -1 to 1, chips +1 -1 +1 from
        phase 8192). Writes TRIGGER at capture word 600 and three times during
@@ -319,43 +324,43 @@ check builds it, while other jobs shared the machine:
      - seconds
    * - workload
      - 360,700
-     - 2.0
+     - 1.7
    * - registers
      - 73,900
      - 0.2
    * - forward
      - 50,400
-     - 0.2
+     - 0.4
    * - backpressure
      - 464,200
-     - 2.1
+     - 2.4
    * - seams
      - 242,100
-     - 1.2
+     - 1.1
    * - sidepeak, with the window pairs
-     - 434,700
-     - 2.2
+     - 629,800
+     - 3.0
    * - ties
      - 241,100
-     - 1.4
+     - 1.6
    * - noise
      - 245,200
-     - 1.7
+     - 1.8
    * - trigger_busy, secondary case
      - 488,900
      - 2.5
    * - core_reset_handshake
      - 55,900
-     - 0.2
+     - 0.4
    * - reset_results
      - 453,600
-     - 3.3
+     - 2.3
    * - code_write_busy, lanes case
      - 436,500
-     - 2.3
+     - 3.2
    * - all twelve
-     - 3,547,200
-     - 19.4
+     - 3,742,300
+     - 20.6
 
 The sign-off limit is 40 seconds for all runs together.
 
@@ -395,3 +400,19 @@ Not covered
 The bench runs in functional mode only: ``scan_en``, ``test_mode`` and
 ``scan_in`` stay 0 and ``scan_out`` is not checked. The B0 capture-overrun
 flag has no run, because it does not exist in A0.
+
+No run reaches a pass shift of 4, which needs a component of -128, so the
+butterfly's rounding at that shift is not covered.
+
+Three mutants of the sign-off draw survive every run:
+
+* The sticky bit of the butterfly's output 2, imaginary part, stuck at 1 at
+  pass shift 0. It changes an output only for a negative value that is an
+  exact half. Shift 0 occurs in the first inverse passes of every case, but
+  the bit-exact model gives no such value in any bin of any case.
+* Bit 4 of the low partial product of ``2 re im`` in the twiddle square,
+  stuck at 1. Evaluated for all 4,096 twiddle lookups, it changes no W**2k,
+  so no input at the ports can show it.
+* The noise floor without its reset. Its pipeline flags follow inputs that
+  are reset, so they clear within six cycles, and the floor key is set again
+  at every satellite start, so the ports show no difference.
