@@ -347,7 +347,12 @@ Where requests meet
      - stored at once; the running search keeps the values copied at its
        start, and the next search uses the new ones
    * - CODE_DATA written while SEARCH_BUSY
-     - ignored, and CODE_ADDR does not count
+     - ignored, and CODE_ADDR does not count, so no host write reaches the
+       code store while the replica generator reads it. A write whose access
+       falls in the cycle where SEARCH_BUSY rises or falls may go either way:
+       wait for SEARCH_BUSY to read low before loading codes.
+   * - CODE_DATA written while CAPTURE_BUSY alone
+     - performed; the capture does not use the code store
    * - CODE_ADDR written while SEARCH_BUSY
      - stored
    * - result_ready low at the end of a satellite
