@@ -260,6 +260,24 @@ report_checks -path_delay max -corner slow -through [get_pins [$flop getName]/D]
 report_checks -path_delay min -corner fast -through [get_pins [$flop getName]/D] -digits 1
 report_checks -path_delay max -corner slow -through [get_pins {u_control_registers.access_read_data\[3\]$_DFFE_PP_/D}] -digits 1
 
+# Write the chains with the new flop ahead of the trigger
+set in [open $::env(CHAINS)]
+set chains [open $out/scan_chains.txt w]
+set inserted 0
+foreach line [split [string trimright [read $in] \n] \n] {
+    lassign $line chain clock name
+    if {[string map {\\ {}} $name] eq $trigger} {
+        puts $chains "$chain $clock [$flop getName]"
+        incr inserted
+    }
+    puts $chains $line
+}
+close $in
+close $chains
+if {$inserted != 1} {
+    error "eco_b0: the trigger is not in the scan chains file"
+}
+
 write_db $out/b0.odb
 write_def $out/nannygai_acq.def
 write_verilog $out/nannygai_acq.v
