@@ -1,6 +1,7 @@
 # Nannygai-ACQ build
 
 include tools/tools.mk
+include b0.mk
 
 ROOT := $(CURDIR)
 BUILD := build
