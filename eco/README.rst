@@ -1,0 +1,123 @@
+Revision B0 sources
+===================
+
+Revision B0 is a metal-only respin of the A0 layout. The A0 RTL, bench and
+design file stay as they are, and ``make`` keeps building A0 from them. The
+B0 sources exist only as a copy in the build folder, made from the A0 files
+and one patch, ``eco/b0.patch``.
+
+Making the copy
+---------------
+
+::
+
+    make b0-sources            # build/b0/src and build/b0/design.json
+    make b0-synth              # build/b0/synth/nannygai_acq.v
+    make BUILD=/some/folder b0-synth
+
+``b0-sources`` copies ``rtl/``, ``tb/`` and ``design.json`` into
+``$(BUILD)/b0/src`` and applies the patch there with ``patch -p1`` and no
+fuzz. A patch that does not apply cleanly stops the build and removes the
+copy. ``scripts/b0_sources.py`` then writes ``$(BUILD)/b0/design.json``, the
+copy's design file with every ``rtl/`` and ``tb/`` path pointing into the copy
+and given relative to the repository root (``build/b0/src/rtl/...`` for the
+default build folder, ``../../...`` for a folder outside the checkout). The
+bench's data folder, ``tests/cases``, the model and the specification are
+left where they are, because the bench reads its cases from the root.
+
+``b0-synth`` runs synthesis on the copy's file list exactly as the A0 rule
+does. Synthesis reads each wrapper that has a cell view in ``flow/cells`` as
+that view, so ``rtl/tie_low.sv`` becomes ``flow/cells/tie_low.v``, a
+``TIELOx1_ASAP7_75t_R`` whose pin L drives the tie net.
+
+Both stages are redone when the content of their inputs changes: the copy on
+any file under ``rtl/`` or ``tb/``, ``design.json`` and the patch, synthesis
+on the copy's files, the cell views, the synthesis script and the
+constraints.
+
+The B0 sign-off configuration names the design file as
+``$build/b0/design.json`` and the synthesized netlist as
+``$build/b0/synth/nannygai_acq.v``. Paths in a design file are read from the
+repository root, which is why the rewrite keeps them relative.
+
+What the patch changes
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``rtl/tie_low.sv``
+     - new wrapper ``tie_low`` with output ``low``
+   * - ``rtl/nannygai_acq.sv``
+     - ``u_tie_bit`` is a ``tie_low``, so the tie bit of new candidates is 0
+   * - ``rtl/control_registers.sv``
+     - register ``overrun``, read as STATUS[3]
+   * - ``tb/nannygai_acq_tb.sv``
+     - OVERRUN checks in the ``trigger_busy`` run, and B0 expected words for
+       every case
+   * - ``design.json``
+     - ``rtl/tie_low.sv`` in the file list, ``+revision=b0`` on every run
+
+Tie bit
+~~~~~~~
+
+The candidate list compares ``{key, tie, ~phase}`` of a new candidate against
+``{key, 0, ~phase}`` of each listed entry. With the tie bit at 0 a new
+candidate of equal key goes ahead only with a lower code phase, so the
+earliest code phase wins and an equal phase keeps the listed entry. Only the
+driver of the one net changes; ``rtl/tie_high.sv`` stays in the file list but
+has no instance in B0.
+
+OVERRUN
+~~~~~~~
+
+::
+
+    set   = write_access & (access_address == ADDRESS_CONTROL) & access_write_data[0] & (capture_busy | search_busy)
+    clear = write_access & (access_address == ADDRESS_STATUS) & access_write_data[3]
+
+The flag is cleared by the core reset, set by ``set`` and otherwise cleared by
+``clear``, so a set wins over a clear in the same cycle. STATUS reads
+``{28'd0, overrun, search_busy, capture_busy, table_ready}``. The layout
+builds the same function from spare cells, so the RTL must not be
+restructured.
+
+A set and a clear can only meet in one access cycle if one access writes
+both CONTROL and STATUS. Each register access carries one address, so the
+two conditions exclude each other at the ports and the priority cannot be
+seen from the bench. It is fixed by the order of the two branches.
+
+Bench at revision B0
+~~~~~~~~~~~~~~~~~~~~
+
+With ``+revision=b0`` the bench reads ``expected_b0.hex`` instead of
+``expected.hex`` in every case, because the tie bit changes the list order in
+most cases, not only in ``ties``. The ``trigger_busy`` run also checks, in
+this order: OVERRUN reads 0 after reset and after a trigger while idle, a
+CONTROL write without TRIGGER during a capture leaves it at 0, a trigger
+during the capture sets it, a STATUS write without bit 3 leaves it, one with
+bit 3 clears it, each of three triggers during the search sets it again and
+a STATUS write clears it, the capture of an idle trigger leaves it at 0, and
+a core reset clears it after a trigger while a capture is armed. The runs
+without result words (``registers``, ``forward``, ``core_reset_handshake``)
+carry the plusarg only so that every B0 run names its revision.
+
+Only ``tests/cases/ties`` has an ``expected_b0.hex`` so far. Until the case
+generator writes one for every case with result words, the B0 runs of
+``workload``, ``backpressure``, ``seams``, ``sidepeak``, ``noise``,
+``trigger_busy``, ``reset_results`` and ``code_write_busy`` stop with a
+``case files`` failure that names the missing file.
+
+Changing the patch
+------------------
+
+Make the copy, edit the files under ``$(BUILD)/b0/src``, and write the patch
+again from a fresh copy of the A0 files, one file at a time, with
+``a/`` and ``b/`` labels so that it applies with ``-p1``::
+
+    diff -u --label a/rtl/control_registers.sv --label b/rtl/control_registers.sv OLD NEW
+
+A new file is diffed against ``/dev/null``. Run ``make b0-sources`` afterwards
+to see that it applies.
