@@ -10,7 +10,7 @@ BUILD ?= build
 B0 := $(BUILD)/b0
 B0_INPUTS = design.json $(sort $(shell find rtl tb -type f)) eco/b0.patch
 
-.PHONY: b0-sources b0-synth
+.PHONY: b0-sources b0-synth b0-gds b0-compare b0-scan-shift b0-four-state b0-signoff
 
 # Copy the A0 sources and apply the B0 patch
 $(B0)/inputs.sha: FORCE
@@ -41,5 +41,37 @@ $(B0)/synth/nannygai_acq.v: $(B0)/synth/inputs.sha
 	@grep -E "^(cells|area|registers|worst|total)" $(B0)/synth/synth.log || true
 
 b0-synth: $(B0)/synth/nannygai_acq.v
+
+# Metal-only ECO on the A0 database
+$(B0)/eco/inputs.sha: $(BUILD)/eco/eco.odb FORCE
+	@$(STAMP) $@ $< $(BUILD)/place/scan_chains.txt flow/eco_b0.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
+
+$(B0)/eco/b0.odb: $(B0)/eco/inputs.sha
+	STAGE_DIR=$(B0)/eco INPUT=$(BUILD)/eco/eco.odb CHAINS=$(BUILD)/place/scan_chains.txt \
+	    $(LAYOUT) flow/eco_b0.tcl > $(B0)/eco/eco_b0.log 2>&1 || (tail -30 $(B0)/eco/eco_b0.log; exit 1)
+	@python3 scripts/log_check.py $(B0)/eco/eco_b0.log
+	@grep -E "^eco_b0" $(B0)/eco/eco_b0.log
+
+$(B0)/final/nannygai_acq.gds: $(B0)/eco/b0.odb flow/gds.py
+	mkdir -p $(B0)/final
+	cp $(B0)/eco/nannygai_acq.def $(B0)/eco/nannygai_acq.v $(B0)/final/
+	DEF=$(B0)/final/nannygai_acq.def GDS=$@ $(PYTHON_KLAYOUT) flow/gds.py
+
+b0-gds: $(B0)/final/nannygai_acq.gds
+
+# Layer comparison of B0 against A0, and the own checks of the B0 netlist
+b0-compare: $(B0)/final/nannygai_acq.gds $(BUILD)/final/nannygai_acq.gds
+	$(PYTHON_KLAYOUT) scripts/compare_layers.py $(BUILD)/final/nannygai_acq.gds $(B0)/final/nannygai_acq.gds \
+	    $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(B0)/final/compare_layers.txt
+
+b0-scan-shift: $(B0)/final/nannygai_acq.gds
+	scripts/scan_shift.sh $(B0)/final/nannygai_acq.v $(B0)/eco/scan_chains.txt $(B0)/scan
+
+b0-four-state: $(B0)/final/nannygai_acq.gds
+	$(FOUR_STATE) $(B0)/final/nannygai_acq.v $(B0)/four_state
+
+# Sign-off of B0 with its own configuration
+b0-signoff: b0-synth b0-compare b0-scan-shift b0-four-state
+	signoff run signoff/nannygai_acq_b0.toml -D build=$(BUILD) -j 8 --out $(B0)/signoff/full
 
 .DEFAULT_GOAL := $(b0_default_goal)

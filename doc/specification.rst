@@ -537,3 +537,23 @@ B0 changes two functions with spare cells and metal only:
    lower code phase.
 2. A sticky capture-overrun status flag, set by a trigger while a capture or
    search is busy and cleared by writing one.
+
+The B0 RTL is the A0 RTL with the patch in ``eco/``. The layout change is a
+script on the routed A0 database (``flow/eco_b0.tcl``), which edits only
+connections of cells that A0 placed:
+
+* the inverter that reads the tie bit moves from the kept TIEHI cell's net to
+  the tie-low net of the nearest spare group (4.7 um away), so the insertion
+  loop's timed paths are those that A0 already closed with the tie net held
+  at 0.
+* the overrun flag is one spare scan flop and 17 spare gates of the groups in
+  and beside the control registers. With ``T`` the trigger register's D input
+  (which already holds the core reset low), ``next = ~rst & (T & busy | flag &
+  ~clear)``, where busy is CAPTURE_BUSY or SEARCH_BUSY and clear is a STATUS
+  write with bit 3 set. The STATUS decode reuses the register map's decode of
+  address bits 7 to 2. The read data register's bit 3 takes ``flag`` on a
+  STATUS access. The flop hangs on the trigger register's clock leaf, which no
+  clock gate stops, and enters the trigger's scan chain just ahead of it.
+
+Only the changed nets are routed again, on M1 to M7, so every layer below M1
+stays identical to A0's.

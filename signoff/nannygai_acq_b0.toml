@@ -1,0 +1,19 @@
+# Nannygai-ACQ revision B0
+
+include = ["signoff/nannygai_acq.limits.toml", "signoff/nannygai_acq.power.toml", "signoff/nannygai_acq.common.toml"]
+design = "$build/b0/design.json"
+patience = 4
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/b0/synth/nannygai_acq.v"
+def = "$build/b0/final/nannygai_acq.def"
+gds = "$build/b0/final/nannygai_acq.gds"
+
+# A0's base layers, placement and pins stay as they are
+[frozen]
+start = "$build/final/nannygai_acq.def"
+keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+reason = "B0 is a metal-only respin of A0: spare cells placed in A0 take the tie-bit and overrun-flag changes through M1 and above"
