@@ -104,11 +104,8 @@ a core reset clears it after a trigger while a capture is armed. The runs
 without result words (``registers``, ``forward``, ``core_reset_handshake``)
 carry the plusarg only so that every B0 run names its revision.
 
-Only ``tests/cases/ties`` has an ``expected_b0.hex`` so far. Until the case
-generator writes one for every case with result words, the B0 runs of
-``workload``, ``backpressure``, ``seams``, ``sidepeak``, ``noise``,
-``trigger_busy``, ``reset_results`` and ``code_write_busy`` stop with a
-``case files`` failure that names the missing file.
+Every case folder has its ``expected_b0.hex``, written by the case generator
+with tie bit 0.
 
 Changing the patch
 ------------------
@@ -121,3 +118,23 @@ again from a fresh copy of the A0 files, one file at a time, with
 
 A new file is diffed against ``/dev/null``. Run ``make b0-sources`` afterwards
 to see that it applies.
+
+The layout change
+-----------------
+
+The B0 layout is not built from the B0 RTL. ``flow/eco_b0.tcl`` edits the
+routed A0 database: it moves the tie bit's load to a spare tie-low net and
+wires the overrun flag from spare cells that A0 placed, then routes the
+changed nets again on M1 to M7. The specification's section on revisions
+gives the logic. ::
+
+    make b0-gds          # build/b0/eco, build/b0/final/nannygai_acq.gds
+    make b0-compare      # layer comparison with A0's GDS
+    make b0-signoff      # the own checks and the sign-off run of B0
+
+The sign-off configuration ``signoff/nannygai_acq_b0.toml`` proves the B0
+layout against the synthesized B0 RTL (``b0-synth``) and the B0 RTL, and
+freezes A0's placement, base layers, pins, outline, ports and clock tree.
+``scripts/compare_layers.py`` compares the two GDS files: placed cells, their
+drawings, and the wiring layer by layer. It fails when a layer below M1
+differs.
