@@ -122,8 +122,28 @@ after.
      - 0 (router)
      -
      - tie_bit_timing.rst
+   * - build-3
+     - f2b33c7
+     - hold ECO, GDS
+     - +26.9
+     - 0
+     - +12.8 (func), +10.4 (shift)
+     - 2 gcell edges
+     - 0 (router)
+     - 41,127
+     - search_and_detector.rst
+   * - signoff-4
+     - f2b33c7
+     - full sign-off of build-3, with --record: SIGNOFF PASS
+     - +45.6
+     - 0
+     - +9.1 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,990 cells
+     - search_and_detector.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then
-2.88% (grid-3), and 2.23% in signoff-3. ``signoff.csv`` holds the figures of the last full sign-off
+2.88% (grid-3), 2.23% in signoff-3 and 2.87% in signoff-4. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by its ``--record`` option.
