@@ -5,7 +5,7 @@ asset-tracker GNSS chip. It captures 8 ms of 2-bit complex samples at 4.096
 Msps, and for up to 16 satellites searches 62.5 Hz Doppler bins under both
 secondary-code hypotheses with a 16,384-point block floating-point FFT
 correlation, four points per cycle. It is one flat block on ASAP7 with 14
-SRAM macros and about 54,000 standard cells, clocked at 1.024 GHz. Revision A0
+SRAM macros and about 53,000 standard cells, clocked at 1.024 GHz. Revision A0
 is laid out with spare cells; revision B0 is a metal-only change of it.
 
 ![Layout of A0](doc/layout.png)
@@ -18,66 +18,73 @@ in the east, the detector at the east edge.
 
 ## Targets and results
 
-All figures come from commit b26a237 (the RTL freeze), built with `make gds`
-and judged by one full run of the sign-off command (excerpt in
-`runs/signoff_a0.txt`, figures in `runs/signoff.csv`), unless the row names
-another run. The sign-off verdict is SIGNOFF FAIL on one hold endpoint in
-shift mode, which stands open in `signoff/pending`; A0 is not signed off.
+All A0 figures come from build-3: the RTL of commit f2b33c7 (the RTL freeze)
+and the layout flow as committed in b8f7542, which later commits leave
+unchanged for A0, built with `make gds` and judged by one whole run of the
+sign-off command (signoff-4; excerpt in `runs/signoff_a0.txt`, figures in
+`runs/signoff.csv`), unless the row names another run. The verdict is
+SIGNOFF PASS with 28 checks.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 976.5625 ps | met, setup slack +41.3 ps | full sign-off |
-| functional hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met, +12.1 ps at FF | full sign-off |
-| scan shift mode, both clocks | 10 ns | setup met; hold -4.1 ps at one of 29,987 endpoints (open) | full sign-off |
-| register port clock, asynchronous | 7.8125 ns | met | full sign-off |
-| port budgets (west 440, east 390 and 490, south 3.5 ns) | as the specification | met (sdc, constrained, slack); port skew 30 ps | full sign-off |
-| clock tree | 300 ps insertion, 30 ps skew planned | 293 ps mean latency, 65 ps skew; clocks check passes | full sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 976.5625 ps | met, setup slack +45.6 ps | sign-off |
+| functional hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met, +13.9 ps at FF | sign-off |
+| scan shift mode, both clocks | 10 ns | met, setup +7.17 ns, hold +9.1 ps at FF | sign-off |
+| register port clock, asynchronous | 7.8125 ns | met | sign-off |
+| port budgets (west 440, east 390 and 490, south 3.5 ns) | as the specification | met (sdc, constrained, slack); port skew 31 ps | sign-off |
+| clock tree | 300 ps insertion, 30 ps skew planned | 323 ps latency at SS, 64 ps skew; clocks check passes | sign-off |
 | sample forwarding | 3 cycles, constant | 3 cycles on every strobe | bench run forward |
-| cycles per bin and hypothesis | 64,000 | 59,792 | bench run workload |
-| outline | 1.3:1, long side east-west | 310.28 x 238.68 um core | floorplan check |
+| cycles per bin and hypothesis | 64,000 | 59,796 | bench run workload |
+| outline | 1.3:1, long side east-west | 310.18 x 238.68 um core | floorplan check |
 | starting utilization | 53% | 53.0% | floorplan check |
-| routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations | full sign-off |
-| static IR drop at the bumps, per rail | 3% | 2.23% (15.6 mV) at 109.8 mW | full sign-off |
-| DRC and LVS | no class beyond a stock block's | pass | full sign-off |
-| SLVT cells | 35% at most | 5.1% | routed design check |
-| spare groups | 3% of cell area, every cell within 30 um, scan flops in each | 3.28%, 29.6 um, 4 scan flops in each of 90 groups | routed design check |
-| cells | about 50,000 at POINTS_PER_CYCLE = 4 | 54,636 synthesized, 70,706 placed with buffers, taps and spares | full sign-off |
-| line and branch coverage | 90% | met | full sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | full sign-off |
-| scan chains | 16, one clock each, balanced | 15 of 927 or 928 flops on clk_core, 1 of 80 on clk_reg; shift simulation clean | scan shift script |
+| routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations | sign-off |
+| static IR drop at the bumps, per rail | 3% | 2.87% (20.1 mV) at 109.7 mW | sign-off |
+| DRC and LVS | no class beyond a stock block's | pass | sign-off |
+| SLVT cells | 35% at most | 3.6% | routed design check |
+| spare groups | 3% of cell area, every cell within 30 um, scan flops in each | 3.25%, 29.6 um, 4 scan flops in each of 90 groups | routed design check |
+| cells | about 50,000 at POINTS_PER_CYCLE = 4 | 53,408 synthesized, 70,815 placed with buffers, taps and spares | sign-off |
+| line and branch coverage | 90% | 99.8% and 99.4% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off |
+| scan chains | 16, one clock each, balanced | 15 of 933 or 934 flops on clk_core, 1 of 80 on clk_reg; shift simulation clean | scan shift script |
 | control outputs after reset, four-state | never unknown | none unknown in 2,008 cycles | four-state script |
+| insertion loop with the tie net at 0 (B0's paths) | no negative slack | +111.9 ps at SS (as built +159.3 ps) | tie check |
+
+Revision B0 is the metal-only ECO of this database. Its own sign-off run and
+layer comparison are described in `runs/b0_eco.rst`.
 
 ## Status
 
-Revision A0 is not signed off. It is built from RTL to GDS at full size,
-with every stage scripted, and the full sign-off run passes 27 checks; the
-slack check fails on one shift-mode hold endpoint by 4.1 ps. That miss and
-the inconclusive RTL-to-netlist step of CI's own equivalence run stand in
-`signoff/pending` with their causes.
+Revision A0 is signed off: one whole sign-off run gives SIGNOFF PASS, and
+the own scripts pass (floorplan and scan targets on the placed and the
+routed design, the tie check, scan shift through all 16 chains and the
+four-state reset check).
 
-Closed: the specification, interface, design review record, bit-exact model
-and its tests, the RTL of every unit with all 14 macros, the testbench (eleven
-runs, all passing on the RTL and on both netlists), coverage and mutants,
-constraints for both modes, the floorplan, power grid, spare cells, scan
-stitching, clock tree, routing, GDS, and the own checks of the floorplan, scan
-shift and four-state reset behavior.
+The third design review (findings 27 to 32 in the design review record)
+changed the function before this sign-off: the h = -1 correlation is
+negacyclic, so a secondary chip change inside the capture no longer cancels
+the peak; every window maximum of a lane reaches the candidate list; both
+hypotheses share one power scale; and the flow times and repairs the
+insertion loop with the tie net as built and held at 0, so that B0's paths
+are closed in A0.
 
-Open: the items of `signoff/pending` (the hold miss needs a shift-mode hold
-ECO on the routed database), and revision B0 (the tie rule and the overrun
-flag through spare cells and metal), which has not been started; its
-interface is defined in the interface specification.
+Open: CI's own equivalence run proves the placed netlist equal to the
+synthesized one but stays inconclusive for the RTL against the synthesized
+netlist; it stands in `signoff/pending` (the sign-off command's own rtl and
+equiv checks pass). Weaknesses kept as the plan defines them: copies of one
+peak in neighboring bins and the other hypothesis still fill the list until
+the resolver merges them (design review finding 18). The unit benches of the
+RTL groups (`tests/units`) are run by hand, not in CI.
 
 The block is flat, so there is no level below it and no flat timing across a
 hierarchy to report. Clock insertion delay, skew and the skew at the port
-registers are measured by the sign-off command's clocks check, whose figures
-are in the table above.
+registers are measured by the sign-off command's clocks check.
 
 POINTS_PER_CYCLE = 4 is the only setting implemented; 2 and 8 stop
 elaboration, so their cell counts were not measured.
 
-RTL freeze is declared at commit b26a237, the last RTL change, made for the
-sign-off RTL check. Later RTL changes need a reason from a report, a review or
-a failing test, named in the commit.
+The RTL was frozen at b26a237, reopened for the third review's findings, and
+is frozen again at f2b33c7. Later RTL changes need a reason from a report, a
+review or a failing test, named in the commit.
 
 ## Using the repository
 
