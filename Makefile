@@ -157,6 +157,7 @@ power-sources: $(BUILD)/final/nannygai_acq.gds
 # Full sign-off and the own checks, from a clean checkout
 signoff: power-sources check-floorplan check-final check-tie scan-shift four-state
 	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/full
+	$(MAKE) BUILD=$(BUILD) b0-signoff
 
 # Sign-off checks of CI
 bench:
