@@ -10,7 +10,7 @@ BUILD ?= build
 B0 := $(BUILD)/b0
 B0_INPUTS = design.json $(sort $(shell find rtl tb -type f)) eco/b0.patch
 
-.PHONY: b0-sources b0-synth b0-gds b0-compare b0-scan-shift b0-four-state b0-signoff
+.PHONY: b0-sources b0-synth b0-gds b0-compare b0-scan-shift b0-four-state b0-check-tie b0-signoff
 
 # Copy the A0 sources and apply the B0 patch
 $(B0)/inputs.sha: FORCE
@@ -70,8 +70,14 @@ b0-scan-shift: $(B0)/final/nannygai_acq.gds
 b0-four-state: $(B0)/final/nannygai_acq.gds
 	$(FOUR_STATE) $(B0)/final/nannygai_acq.v $(B0)/four_state
 
+# The insertion loop as B0 builds it, against A0's tie-low figure
+b0-check-tie: $(B0)/eco/b0.odb
+	CHECK_DB=$(abspath $(B0)/eco/b0.odb) $(LAYOUT) scripts/tie_timing.tcl > $(B0)/eco/check_tie.log 2>&1 \
+	    || (grep -E "^check" $(B0)/eco/check_tie.log || tail -20 $(B0)/eco/check_tie.log; exit 1)
+	@grep -E "^check" $(B0)/eco/check_tie.log
+
 # Sign-off of B0 with its own configuration
-b0-signoff: b0-synth b0-compare b0-scan-shift b0-four-state
+b0-signoff: b0-synth b0-compare b0-scan-shift b0-four-state b0-check-tie
 	signoff run signoff/nannygai_acq_b0.toml -D build=$(BUILD) -j 8 --out $(B0)/signoff/full
 
 .DEFAULT_GOAL := $(b0_default_goal)
