@@ -4,8 +4,7 @@ Design review record
 The plan was checked before design work by reviewers who had only the
 requirements and the plan, and again after the specification changed the
 architecture. Each row gives a failing case that was shown, the fix, and the
-test or run that must show it closed. "Open" in the last column means that the
-run has not been made yet; the B0 runs wait for the metal-only revision.
+test or run that must show it closed.
 
 Review of the plan
 ------------------
@@ -36,13 +35,15 @@ Review of the plan
      - The key is {power, tie bit, inverted phase}. The tie bit comes from one
        kept tie cell: 1 in A0 (new wins), a spare TIELO in B0 (lowest phase
        wins, equal phase keeps the listed entry).
-     - Bench run ``ties`` with the A0 and B0 expectations; ECO run (open).
+     - Bench run ``ties`` with the A0 and B0 expectations; B0 ECO run
+       (``runs/b0_eco.rst``).
    * - 3
      - A tie rule rebuilt from spares needed about 200 cells and added 40 to
        100 ps to the single-cycle insertion loop.
      - high
      - The same tie-bit hook, so B0 moves one net and adds no delay.
-     - B0 sign-off: loop slack equal to A0's (open).
+     - B0 tie check: loop slack +111.9 ps at SS, equal to A0's with the tie
+       net held at 0.
    * - 4
      - A trigger during a search restarted the capture, whose writes collided
        with the load phase's reads of both single-port capture macros and
@@ -50,7 +51,8 @@ Review of the plan
      - high
      - A trigger while a capture or search is busy is ignored. B0's overrun
        flag records it.
-     - Bench run ``trigger_busy``; B0 bench (open).
+     - Bench run ``trigger_busy``; B0 bench (``trigger_busy`` at revision
+       b0 checks the flag).
    * - 5
      - A core reset within about 13 ns of the core's access cleared the
        acknowledge and read data, so a write was repeated or lost at random
@@ -145,22 +147,23 @@ floorplan, so it was reviewed again on the same terms.
        and the flow marks it and its net dont_touch. The A0 netlist was
        checked: the tie net drives an inverter that feeds the eight
        comparators.
-     - Synthesis run of the first placement (netlist read by hand); ECO run
-       (open).
+     - Synthesis run of the first placement (netlist read by hand); B0 ECO
+       run (the tie bit moves to a spare tie-low net).
    * - 15
      - The requirement says B0 keeps the listed entry; the specification lets
        a new equal key with a lower phase win.
      - medium
      - No change. Keeping the listed entry does not give the earliest code
        phase, which is what the change is for (finding 2).
-     - Bench run ``ties`` in B0 (open).
+     - Bench runs at revision b0, against the B0 expected words of every
+       case.
    * - 16
      - The overrun flag had no bit, no clear address and no A0 value, so no
        bench could check it.
      - medium
      - STATUS[3] OVERRUN, set by a TRIGGER while busy, cleared by writing
        one, reading 0 in A0; set wins over a clear in one cycle.
-     - B0 bench (open).
+     - B0 bench run ``trigger_busy``; B0 sign-off.
    * - 17
      - Only one lane maximum is kept per cycle, so a second real peak in
        another lane at the same m is lost to weaker peaks of later cycles.

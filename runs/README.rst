@@ -142,6 +142,36 @@ after.
      - 0 (deck)
      - 10,990 cells
      - search_and_detector.rst
+   * - b0-eco-1
+     - 7b49251
+     - B0 metal-only ECO of build-3, GDS
+     - +26.9
+     - 0
+     - +12.8 (func), +10.4 (shift)
+     -
+     - 0 (router)
+     - no cell changed
+     - b0_eco.rst
+   * - signoff-b0-1
+     - 7b49251
+     - full sign-off of B0
+     - +45.6
+     - 0
+     - +9.1 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,990 cells
+     - b0_eco.rst (frozen failed on the added clock sink)
+   * - signoff-b0-2
+     - 6bb94ba
+     - full sign-off of B0, with --record
+     - +45.6
+     - 0
+     - +9.1 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,990 cells
+     - b0_eco.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

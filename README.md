@@ -6,7 +6,9 @@ Msps, and for up to 16 satellites searches 62.5 Hz Doppler bins under both
 secondary-code hypotheses with a 16,384-point block floating-point FFT
 correlation, four points per cycle. It is one flat block on ASAP7 with 14
 SRAM macros and about 53,000 standard cells, clocked at 1.024 GHz. Revision A0
-is laid out with spare cells; revision B0 is a metal-only change of it.
+is laid out with spare cells; revision B0 is a metal-only change of it that
+keeps a listed candidate on equal keys unless the new one has the lower code
+phase, and adds a sticky capture-overrun status flag.
 
 ![Layout of A0](doc/layout.png)
 
@@ -49,15 +51,31 @@ SIGNOFF PASS with 28 checks.
 | control outputs after reset, four-state | never unknown | none unknown in 2,008 cycles | four-state script |
 | insertion loop with the tie net at 0 (B0's paths) | no negative slack | +111.9 ps at SS (as built +159.3 ps) | tie check |
 
-Revision B0 is the metal-only ECO of this database. Its own sign-off run and
-layer comparison are described in `runs/b0_eco.rst`.
+Revision B0 is a metal-only ECO of this database (`flow/eco_b0.tcl`, with the
+RTL and bench change as `eco/b0.patch`), judged by its own configuration,
+`signoff/nannygai_acq_b0.toml`, which freezes A0's placement, base layers,
+pins and clock tree. Record: `runs/b0_eco.rst`, excerpt in
+`runs/signoff_b0.txt`.
+
+| B0 target | limit | measured | run |
+| --- | --- | --- | --- |
+| cells added, removed, resized or moved | none | 0, 0, 0, 0; 38 nets routed again | sign-off, frozen |
+| layers below M1 | identical to A0 | identical; M1 to M7 and V1 to V6 differ | layer comparison |
+| setup and hold, every mode and corner | no negative slack | setup +45.6 ps, hold +9.1 ps (shift, FF) | sign-off |
+| insertion loop with the tie net at 0 as built | A0's slack with the net held at 0 | +111.9 ps, equal | tie check |
+| static IR drop | 3% | 2.87% | sign-off |
+| bench at revision b0, gate simulation, equivalence with the B0 RTL | pass | pass | sign-off |
+| mutants of the B0 RTL | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off |
 
 ## Status
 
 Revision A0 is signed off: one whole sign-off run gives SIGNOFF PASS, and
 the own scripts pass (floorplan and scan targets on the placed and the
 routed design, the tie check, scan shift through all 16 chains and the
-four-state reset check).
+four-state reset check). Revision B0 is signed off too: its whole run of
+`signoff/nannygai_acq_b0.toml` gives SIGNOFF PASS with 29 checks, frozen
+among them, and its own scripts pass (layer comparison, tie check, scan shift
+and four-state check on the B0 netlist).
 
 The third design review (findings 27 to 32 in the design review record)
 changed the function before this sign-off: the h = -1 correlation is
@@ -96,7 +114,10 @@ It runs the sign-off command's lock, design and bench checks, synthesis, the
 floorplan and placement stages, the floorplan and scan target check, the
 equivalence of the placed netlist with the RTL, and the early sign-off run on
 the placed DEF. `make` alone builds through placement and the layout picture;
-`make gds` continues through the clock tree, routing and the GDS.
+`make gds` continues through the clock tree, routing, the hold ECO and the
+GDS. `make b0-gds` applies the B0 ECO to that database, and `make signoff`
+runs the own scripts and the sign-off command for A0 and then for B0
+(`make b0-signoff`).
 
 Make `build/` a link to a folder outside the checkout before the first run,
 for example `ln -s /var/cache/nannygai/build build`. Stages are redone when the
@@ -123,4 +144,5 @@ its Python module (`$PYTHON_EXE`), and Python 3 with NumPy.
 | `scripts/` | stage stamps, log checks, floorplan and scan target check |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | table of runs and records of the runs that decided something |
+| `eco/` | the B0 source patch and how the B0 sources are made |
 | `tools/` | tool-specific scripts and settings |
