@@ -99,5 +99,5 @@ A0 and B0 have the same outline, pins, base layers and timing figures; B0
 differs only in metal and vias (``make b0-gds``, ``make b0-compare``). Both
 return the same ID. Firmware can tell them apart by STATUS[3]: write TRIGGER
 while CAPTURE_BUSY is high, and B0 then reads OVERRUN as 1, while A0 always
-reads 0. Candidates of equal key are listed in arrival order in A0 and by the
-lowest code phase in B0 (interface specification).
+reads 0. Of candidates with equal keys, A0 lists the later arrival first, B0
+the lower code phase first (interface specification).
