@@ -142,6 +142,17 @@ after.
      - 0 (deck)
      - 10,990 cells
      - search_and_detector.rst
+   * - signoff-5
+     - 3c8f90f
+     - full sign-off of build-3 with the shared configuration file, --record:
+       SIGNOFF PASS, figures equal to signoff-4
+     - +45.6
+     - 0
+     - +9.1 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,990 cells
+     - search_and_detector.rst
    * - b0-eco-1
      - 7b49251
      - B0 metal-only ECO of build-3, GDS

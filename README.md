@@ -23,8 +23,10 @@ in the east, the detector at the east edge.
 All A0 figures come from build-3: the RTL of commit f2b33c7 (the RTL freeze)
 and the layout flow as committed in b8f7542, which later commits leave
 unchanged for A0, built with `make gds` and judged by one whole run of the
-sign-off command (signoff-4; excerpt in `runs/signoff_a0.txt`, figures in
-`runs/signoff.csv`), unless the row names another run. The verdict is
+sign-off command (signoff-5, with the configuration as committed; excerpt in
+`runs/signoff_a0.txt`, figures in `runs/signoff.csv`), unless the row names
+another run. signoff-4, on the earlier single-file configuration, gave the
+same figures. The verdict is
 SIGNOFF PASS with 28 checks.
 
 | target | limit | measured | run |
