@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# size ceiling: twice the planned 50,000 cells, because synthesis settings alone move the count by half
 cells = 100000
 
 [limits]
@@ -75,3 +76,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_bin"
 max = 64000
+
+# outline at 53% starting utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 76500
