@@ -123,6 +123,13 @@ check-tie: $(BUILD)/eco/eco.odb
 	    || (grep -E "^check" $(BUILD)/eco/check_tie.log || tail -20 $(BUILD)/eco/check_tie.log; exit 1)
 	@grep -E "^check" $(BUILD)/eco/check_tie.log
 
+# Scan-enable structure behind the functional false path to the SI pins
+.PHONY: check-scan-enable
+check-scan-enable: $(BUILD)/eco/eco.odb
+	CHECK_DB=$(abspath $(BUILD)/eco/eco.odb) $(LAYOUT) scripts/check_scan_enable.tcl > $(BUILD)/eco/check_scan_enable.log 2>&1 \
+	    || (grep -E "^(check|bad)" $(BUILD)/eco/check_scan_enable.log || tail -20 $(BUILD)/eco/check_scan_enable.log; exit 1)
+	@grep -E "^(scan flops|check)" $(BUILD)/eco/check_scan_enable.log
+
 # Layout picture
 $(BUILD)/grt/layout.png: $(BUILD)/grt/global_route.odb
 	DEF=$(BUILD)/grt/global_route.def IMAGE=$(abspath $@) $(PYTHON_KLAYOUT) flow/picture.py
@@ -155,7 +162,7 @@ power-sources: $(BUILD)/final/nannygai_acq.gds
 	python3 scripts/power_sources.py $(BUILD)/final/nannygai_acq.def signoff/nannygai_acq.power.toml
 
 # Full sign-off and the own checks, from a clean checkout
-signoff: power-sources check-floorplan check-final check-tie scan-shift four-state
+signoff: power-sources check-floorplan check-final check-tie check-scan-enable scan-shift four-state
 	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/full
 	$(MAKE) BUILD=$(BUILD) b0-signoff
 

@@ -10,7 +10,7 @@ BUILD ?= build
 B0 := $(BUILD)/b0
 B0_INPUTS = design.json $(sort $(shell find rtl tb -type f)) eco/b0.patch
 
-.PHONY: b0-sources b0-synth b0-gds b0-compare b0-scan-shift b0-four-state b0-check-tie b0-signoff
+.PHONY: b0-sources b0-synth b0-gds b0-compare b0-scan-shift b0-four-state b0-check-tie b0-check-scan-enable b0-signoff
 
 # Copy the A0 sources and apply the B0 patch
 $(B0)/inputs.sha: FORCE
@@ -76,8 +76,13 @@ b0-check-tie: $(B0)/eco/b0.odb
 	    || (grep -E "^check" $(B0)/eco/check_tie.log || tail -20 $(B0)/eco/check_tie.log; exit 1)
 	@grep -E "^check" $(B0)/eco/check_tie.log
 
+b0-check-scan-enable: $(B0)/eco/b0.odb
+	CHECK_DB=$(abspath $(B0)/eco/b0.odb) $(LAYOUT) scripts/check_scan_enable.tcl > $(B0)/eco/check_scan_enable.log 2>&1 \
+	    || (grep -E "^(check|bad)" $(B0)/eco/check_scan_enable.log || tail -20 $(B0)/eco/check_scan_enable.log; exit 1)
+	@grep -E "^(scan flops|check)" $(B0)/eco/check_scan_enable.log
+
 # Sign-off of B0 with its own configuration
-b0-signoff: b0-synth b0-compare b0-scan-shift b0-four-state b0-check-tie
+b0-signoff: b0-synth b0-compare b0-scan-shift b0-four-state b0-check-tie b0-check-scan-enable
 	signoff run signoff/nannygai_acq_b0.toml -D build=$(BUILD) -j 8 --out $(B0)/signoff/full
 
 .DEFAULT_GOAL := $(b0_default_goal)

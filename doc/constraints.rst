@@ -57,8 +57,13 @@ Each exception below stands in the SDC with its reason above it.
    * - ``set_false_path -to`` every scan flop's SI pin
      - func
      - Proof: each scan flop is an SDFHx1, whose next state is
-       ``SE ? SI : D`` by its Liberty function. SE is the scan_en port, held
-       at 0 by the case analysis of this mode, so SI never reaches a flop's
+       ``SE ? SI : D`` by its Liberty function. Every SE pin follows the
+       scan_en port through buffers and an even number of inverters, or is
+       tied low (spare flops), which ``make check-scan-enable`` proves on the
+       routed netlist (``b0-check-scan-enable`` for B0). With
+       ``CHECK_FAULT=1`` the script first moves one SE pin onto the test_mode
+       net, and it then fails and names that flop. scan_en is held at 0
+       by the case analysis of this mode, so SI never reaches a flop's
        state and no path that ends at SI can be sensitized. The library's SI
        checks carry no condition on SE, which is why they are cut by hand.
        Shift mode times these paths in full, and the flow repairs their hold
