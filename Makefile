@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include b0.mk
+include views.mk
 
 ROOT := $(CURDIR)
 BUILD := build
@@ -162,7 +163,7 @@ power-sources: $(BUILD)/final/nannygai_acq.gds
 	python3 scripts/power_sources.py $(BUILD)/final/nannygai_acq.def signoff/nannygai_acq.power.toml
 
 # Full sign-off and the own checks, from a clean checkout
-signoff: power-sources check-floorplan check-final check-tie check-scan-enable scan-shift four-state
+signoff: power-sources check-floorplan check-final check-tie check-scan-enable scan-shift four-state check-views
 	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/full
 	$(MAKE) BUILD=$(BUILD) b0-signoff
 
