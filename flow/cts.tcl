@@ -27,9 +27,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 25
 
-# Hang each SRAM clock pin one level above its pin registers
-# The wrapper's read data register sits beside the pins. Its leaf buffer's input arrives one buffer delay,
-# about 40 ps, before the registers, which gives the macro inputs their 50 ps of hold.
+# Give each SRAM clock pin a buffer of its own beside its pin registers' leaf buffer
+# The wrapper's read data register sits beside the pins. The new buffer copies the leaf buffer's parent and
+# shares its input, so the macro is clocked one buffer delay, about 40 ps, before the registers, which gives the
+# macro inputs their 50 ps of hold. Hanging the pin on the parent's output instead loaded the other leaf buffers
+# there and made about 300 registers up to 50 ps late.
 dict for {name net} $macro_clocks {
     set prefix [string range $name 0 [string last . $name]]
     set leaves {}
@@ -43,18 +45,37 @@ dict for {name net} $macro_clocks {
         error "cts: no pin registers found for $name"
     }
     set leaf_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
-    set tap $leaf_net
+    set leaf_buffer ""
     foreach term [$leaf_net getITerms] {
         if {[$term isOutputSignal]} {
-            set input [[$term getInst] findITerm A]
-            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                set tap [$input getNet]
-            }
+            set leaf_buffer [$term getInst]
         }
     }
-    [[$block findInst $name] findITerm clk] connect $tap
-    puts "cts: $name clocked from [$tap getName]"
+    set parent_net [[$leaf_buffer findITerm A] getNet]
+    set parent_buffer ""
+    foreach term [$parent_net getITerms] {
+        if {[$term isOutputSignal]} {
+            set parent_buffer [$term getInst]
+        }
+    }
+    if {$parent_buffer eq ""} {
+        error "cts: no parent buffer above [$leaf_net getName] for $name"
+    }
+    set source_net [[$parent_buffer findITerm A] getNet]
+    set tag [string map {\\ "" . _ [ _ ] _} $name]
+    set buffer [odb::dbInst_create $block [$parent_buffer getMaster] clkbuf_macro_$tag]
+    set macro_net [odb::dbNet_create $block clknet_macro_$tag]
+    $macro_net setSigType CLOCK
+    lassign [$parent_buffer getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $macro_net
+    [[$block findInst $name] findITerm clk] connect $macro_net
+    puts "cts: $name clocked from [$source_net getName] through [$buffer getName] ([[$parent_buffer getMaster] getName])"
 }
+global_connect
+detailed_placement
 
 # Time with the built tree
 set_propagated_clock [all_clocks]

@@ -31,7 +31,12 @@ set_case_analysis 0 $tie_pin
 repair_timing -setup -hold -hold_margin 5 -repair_tns 100
 unset_case_analysis $tie_pin
 repair_timing -setup -hold -hold_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_size_down
+# Repair slew and capacitance with scan_en and test_mode free
+# Held at 0, their nets carry no edge, so the repair would pass over the scan enable tree, which switches in
+# shift mode and which sign-off holds to the slew limit in every mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt

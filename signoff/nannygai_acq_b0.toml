@@ -16,5 +16,5 @@ gds = "$build/b0/final/nannygai_acq.gds"
 [frozen]
 start = "$build/final/nannygai_acq.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["spare_89_sdfhx1_0"]
+except = ["spare_89_sdfhx1_2"]
 reason = "B0 is a metal-only respin of A0: spare cells placed in A0 take the tie-bit and overrun-flag changes through M1 and above. The one exception is the spare scan flop that holds the overrun flag, which joins an existing clock leaf of the tree through metal, as the respin requires."
