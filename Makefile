@@ -162,6 +162,13 @@ four-state: $(BUILD)/final/nannygai_acq.gds
 power-sources: $(BUILD)/final/nannygai_acq.gds
 	python3 scripts/power_sources.py $(BUILD)/final/nannygai_acq.def signoff/nannygai_acq.power.toml
 
+# Static drop of a grid variant on the routed design, with the powers of a sign-off run
+# make ir-trial GRID=variant.tcl POWER_REPORT=<sign-off out>/power/instances.tsv
+GRID ?= flow/pdn.tcl
+.PHONY: ir-trial
+ir-trial: $(BUILD)/eco/eco.odb
+	LAYOUT="$(LAYOUT)" scripts/ir_trial.sh $(BUILD)/eco/eco.odb $(GRID) $(POWER_REPORT) $(BUILD)/ir_trial/$(basename $(notdir $(GRID)))
+
 # Full sign-off and the own checks, from a clean checkout
 signoff: power-sources check-floorplan check-final check-tie check-scan-enable scan-shift four-state check-views
 	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/full
