@@ -33,7 +33,8 @@ done
 # Write one job file
 job() {
     folder=$1
-    hints=$2
+    mode=$2
+    hints=$3
     {
         echo "input_paths:"
         echo "  - ['in/golden.v', 'in/golden.v.boxes']"
@@ -41,19 +42,22 @@ job() {
         echo "verilog_design1_top: 'nannygai_acq'"
         echo "verilog_design2_top: 'nannygai_acq'"
         echo "liberty_files: [$lib_list]"
+        if [ -n "$mode" ]; then
+            echo "mode: $mode"
+        fi
         echo "golden_x: free"
         echo "coarse_cells: true"
         echo "clock: ['clk_core', 'clk_reg']"
         echo "control_rule: off"
         echo "clock_gates: as_enables"
         echo "constants: {scan_en: 0, test_mode: 0}"
-        echo "budget_wall_s: 1800"
+        if [ -n "$hints" ]; then
+            echo "hints: ['$hints']"
+        fi
+        echo "budget_wall_s: 1200"
         echo "threads: 4"
         echo "report_json: report.json"
         echo "log_file: eqcheck.log"
-        if [ -n "$hints" ]; then
-            echo "hints: ['in/stages']"
-        fi
     } > "$folder/job.yaml"
 }
 
@@ -61,9 +65,11 @@ job() {
 prove() {
     folder=$1
     echo "equivalence: proving in $folder"
+    start=$(date +%s)
     status=0
     (cd "$folder" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
-    grep -E "Verdict|PASS|EQUIVALENT" "$folder/run.log" | tail -3
+    grep -E "Verdict" "$folder/run.log" | tail -1
+    echo "equivalence: exit $status after $(( $(date +%s) - start )) s"
     return $status
 }
 
@@ -72,6 +78,11 @@ prove() {
 first=$real/rtl_synth
 rm -rf "$first"
 mkdir -p "$first/in"
+stages=$(dirname "$synth")/stages
+if [ ! -f "$stages/ladder.txt" ] || [ ! -f "$stages/hints.lec" ]; then
+    echo "equivalence: no synthesis stages in $stages"
+    exit 1
+fi
 sources=""
 for file in "$@"; do
     name=$(basename "$file" .sv)
@@ -82,19 +93,21 @@ for file in "$@"; do
     fi
 done
 echo "equivalence: reference from $# RTL files"
-gatesyn ref --top nannygai_acq $lib_args --remove-port scan_out -o "$first/in/golden.v" $sources \
-    > "$first/ref.log" 2>&1 || {
+gatesyn ref --top nannygai_acq $lib_args --remove-port scan_out --findings "$first/findings.txt" \
+    -o "$first/in/golden.v" $sources > "$first/ref.log" 2>&1 || {
     tail -20 "$first/ref.log"
     exit 1
 }
+grep -vE "^(wire|memory|module|file|box) " "$first/findings.txt" | sed 's/^/equivalence: reference finding: /'
 python3 scripts/equivalence_netlist.py "$synth" "$first/in/candidate.v"
-stages=$(dirname "$synth")/stages
-if [ ! -d "$stages" ]; then
-    echo "equivalence: no synthesis stages in $stages"
-    exit 1
-fi
 cp -r "$stages" "$first/in/stages"
-job "$first" hints
+
+# Registers that synthesis removed as unused have no partner in the netlist, so strict pairing stops at them.
+# Prove with free registers instead (mode replace): every power-up of the netlist must act as some power-up of
+# the RTL, and the ladder of the stages leads the search to the pairs by name.
+removed=$(awk -F '\t' '$2 == "removed"' "$stages/ladder.txt" | wc -l)
+echo "equivalence: $removed register bits removed by synthesis, left without a partner"
+job "$first" replace in/stages
 
 # Proof 2: synthesized netlist against the layout netlist
 second=$real/synth_layout
@@ -103,7 +116,7 @@ mkdir -p "$second/in"
 python3 scripts/equivalence_netlist.py "$synth" "$second/in/golden.v"
 cp "$first/in/golden.v.boxes" "$second/in/golden.v.boxes"
 python3 scripts/equivalence_netlist.py "$layout" "$second/in/candidate.v"
-job "$second" ""
+job "$second" "" ""
 
 failed=0
 prove "$second" || failed=1
