@@ -181,9 +181,8 @@ bench:
 early: $(BUILD)/place/place.odb
 	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) --early $(BUILD)/place/place.def --out $(BUILD)/signoff/early
 
-# A failed equivalence passes CI only while signoff/pending lists it as an open item.
 ci: bench place check-floorplan early
-	$(MAKE) equivalence || scripts/open_item.sh equivalence
+	$(MAKE) equivalence
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/signoff
