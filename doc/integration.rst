@@ -1,18 +1,133 @@
 Integration notes
 =================
 
-Nannygai-ACQ is delivered as one flat hard block, ``nannygai_acq``, with its
-own power mesh on M8 and M9. These notes tell you what the chip top must
-provide. The ports, registers and result words are in the interface
-specification, and the processing in the specification.
+Nannygai-ACQ is delivered as one flat hard block, ``nannygai_acq``, in two
+revisions, A0 and B0, with the same outline, pins and base layers. It routes
+its signals on M2 to M7 and carries its own supply mesh up to M9. These notes
+tell you what the chip top must provide and which files describe the block.
+The ports, registers and result words are in the interface specification,
+and the processing in the specification.
+
+Outline and pins
+----------------
+
+The die is 314.496 um wide and 243.000 um high (76,422.5 um2), with its
+origin at the lower left corner. Every signal pin is a fixed pin at the die
+edge, on M4 at the east and west edges and on M5 at the south edge. The north
+edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - span along the edge
+   * - west
+     - M4
+     - sample_strobe, sample_data[63:0], time_count[47:0]
+     - y = 91.3 to 154.3 um
+   * - east
+     - M4
+     - fwd_strobe, fwd_data[63:0]
+     - y = 116.0 to 154.8 um
+   * - east
+     - M4
+     - result_valid, result_ready, result_data[63:0]
+     - y = 92.4 to 102.2 um
+   * - south
+     - M5
+     - clk_core
+     - x = 157.26 um
+   * - south
+     - M5
+     - rst_core_n, scan_en, test_mode, scan_out[15:0]
+     - x = 139.7 to 141.5 um
+   * - south
+     - M5
+     - scan_in[15:0]
+     - x = 15.8 to 139.7 um
+   * - south
+     - M5
+     - rst_reg_n
+     - x = 215.44 um
+   * - south
+     - M5
+     - clk_reg
+     - x = 251.58 um
+   * - south
+     - M5
+     - reg_req, reg_write, reg_addr[7:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
+     - x = 267.2 to 274.5 um
+
+The LEF abstract gives each pin's exact rectangle. Place the block so that the
+west pins face the sample source, the east pins the tracking channels and the
+result sink, and the south pins the clock root and the host bridge.
+
+Blockages and keep-outs
+-----------------------
+
+The block uses every routing layer from M1 to M7 over the whole die, so the
+abstract blocks them there: route no chip wire across the block below M8. M8
+holds the block's east-west supply straps, which the abstract lists as
+blockages, and M9 its north-south straps, which are its VDD and VSS pins.
+The straps leave 1.125 um between them, so leave M8 and M9 over the block to
+its mesh and the bumps, and route no chip signal there. Keep other cells out of the die area. The block
+needs no halo of its own beyond the die edge, since its pins lie on the edge
+and its outer rows end in tap cells.
+
+Power
+-----
+
+The block's supply grid turns direction on every layer: M1 and M2 rails under
+the rows, M5 straps of each net every 5.4 um, M6 and M7 straps every 10.8 um,
+and on top 2.0 um straps on M8 (east-west) and M9 (north-south), two of each
+net in every 12.5 um. VDD and VSS are pins on the M9 straps.
+
+Feed them from bumps at a 50 um pitch in each direction, each a 16 um pad over
+the M9 straps: VDD bumps at 25 um plus multiples of 50 um and VSS bumps at
+multiples of 50 um, in both x and y, measured from the die origin. These are
+the feed points of the sign-off IR run (signoff/nannygai_acq.power.toml, made
+from the routed DEF by scripts/power_sources.py): every point on an M9 strap
+of the bump's net within its pad. The static drop at those points is 1.20% of
+0.7 V at the typical corner and 110 mW (limit 3%), with 3 mW for each
+fakeram7 macro and 2 mW for each fakeram_256x128. The drop of the chip's grid
+above the block adds to this, so the chip's share of the 3% budget is what
+the block leaves. A bump pattern with fewer points, or one offset from the
+checkerboard, needs its own IR run.
 
 Clocks and resets
 -----------------
 
 Drive ``clk_core`` at 1.024 GHz (976.5625 ps), 250 times the sample rate, so
 that the sample strobes and the core clock keep a fixed phase. ``clk_reg`` is
-asynchronous to it, at 128 MHz or slower. Both clock pins are on the south
-edge: ``clk_core`` at the middle and ``clk_reg`` at 80% of the width.
+asynchronous to it, at 128 MHz or slower. Each clock enters at its single pin
+on the south edge and drives its own tree inside the block; balance the chip
+tree to the pin and add the block's insertion delay below.
+
+.. list-table:: Clock arrival at the block's registers, from the pin, routed and extracted
+   :header-rows: 1
+
+   * - clock
+     - SS (mean)
+     - TT (mean)
+     - FF (mean)
+     - skew at the registers
+   * - clk_core
+     - 330 ps
+     - 247 ps
+     - 200 ps
+     - 25 ps
+   * - clk_reg
+     - 109 ps
+     - 78 ps
+     - 60 ps
+     - under 3 ps
+
+The figures are those of the A0 sign-off run named in the README (clock
+arrivals of the functional mode, derates included in the skew); B0 has the
+same tree. The Liberty models hold the clock tree's earliest and latest
+arrival at each corner too.
 
 Each domain has its own active-low reset. Hold each one low for at least
 three edges of its clock with the clock running. The block synchronizes both
@@ -54,6 +169,21 @@ Every input is assumed driven by a BUFx2 and every output loaded with 5 fF.
 The constraints are ``constraints/func.sdc`` (functional mode) and
 ``constraints/shift.sdc`` (scan shift, both clocks at 10 ns).
 
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_reg`` (interface
+specification, Register port). The block samples ``reg_req`` at a clk_reg
+edge, passes the request to the core domain through a two-flop synchronizer,
+performs the access there within six clk_core cycles, and returns the
+acknowledge through a second two-flop synchronizer. With clk_reg at 128 MHz
+and clk_core at 1.024 GHz the core side ends within one clk_reg period, so
+``reg_ack`` rises at the third clk_reg edge after the one that samples
+``reg_req`` high, and falls at the third edge after the one that samples it
+low. Hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` from the rise of
+``reg_req`` until ``reg_ack`` is high. ``reg_rdata`` is valid while
+``reg_ack`` is high.
+
 Sample forwarding
 -----------------
 
@@ -70,18 +200,9 @@ the clk_core flops, in lengths that differ by at most one, and chain 15 holds
 the clk_reg flops. Every scan flop is an SDFHx1 with only an inverted output,
 so each flop inverts the data that it shifts. Hold ``scan_en`` and
 ``test_mode`` high while shifting, and low in functional use. ``test_mode``
-bypasses the reset synchronizers, so the reset ports then act directly.
-
-Power
------
-
-VDD and VSS are the block's supply pins, on M9 straps of 1.6 um every 12.5
-um. Feed them from bumps at a 50 um pitch in each direction: the block was
-checked with VDD bumps at 25 um plus multiples of 50 um and VSS bumps at
-multiples of 50 um, in both directions, each a 16 um pad. The grid is planned
-for a static drop under 3% of 0.7 V on each rail at the typical corner, with
-3 mW for each fakeram7 macro and 2 mW for each fakeram_256x128; the IR-drop
-budget of the chip above the block adds to this.
+bypasses the reset synchronizers, so the reset ports then act directly. Every
+scan flop's SE pin follows ``scan_en`` through the block's own buffer tree
+(``make check-scan-enable``), so drive ``scan_en`` from one chip net.
 
 Memories
 --------
@@ -90,7 +211,42 @@ The block contains 14 single-port SRAM macros: three fakeram7_2048x39
 (capture pair, twiddle table), eight fakeram_256x128 (work banks) and three
 fakeram7_256x256 (replica spectrum pair, code store). They have a typical
 Liberty view only, so timing on them is an estimate that carries a 10%
-derate.
+derate, and their power is the estimate given above.
+
+Views
+-----
+
+``make views`` writes A0's views into the build folder's ``views/`` and
+``make b0-views`` B0's into ``b0/views/``, each from its routed database; the
+GDS is in ``final/`` and ``b0/final/``. None of them is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - nannygai_acq.gds
+     - layout with the kit's cells merged; the SRAMs are abstract views
+   * - nannygai_acq.lef
+     - abstract: pins with layers, M1 to M7 blocked over the die, M8 straps
+       as blockages, VDD and VSS pins on the M9 straps
+   * - nannygai_acq_ss.lib, _tt.lib, _ff.lib
+     - timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
+       0 C), each written with only that corner loaded
+   * - nannygai_acq.v, nannygai_acq_pg.v
+     - final netlist without and with supply pins
+   * - nannygai_acq.spef
+     - parasitics of the kit's one set of extraction rules, for every corner
+   * - nannygai_acq_func.sdc, nannygai_acq_shift.sdc
+     - constraints of each mode as read back by the layout tool
+
+``make check-views`` (``b0-check-views``) compares each model's port timing
+with flat timing of the routed block at the same corner, and the LEF pins with
+the DEF pins; the largest difference it allows is 2 ps. Arcs through a macro
+are estimates in every model, as are the macros' power and thus the IR drop.
+The models describe functional mode alone; the reset and scan inputs have no
+arcs (README.txt beside the views says why).
 
 Revisions
 ---------
