@@ -170,8 +170,10 @@ ir-trial: $(BUILD)/eco/eco.odb
 	LAYOUT="$(LAYOUT)" scripts/ir_trial.sh $(BUILD)/eco/eco.odb $(GRID) $(POWER_REPORT) $(BUILD)/ir_trial/$(basename $(notdir $(GRID)))
 
 # Full sign-off and the own checks, from a clean checkout
+# SIGNOFF_FLAGS passes options such as --record or --release to both sign-off runs.
+SIGNOFF_FLAGS ?=
 signoff: power-sources check-floorplan check-final check-tie check-scan-enable scan-shift four-state check-views
-	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/full
+	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) BUILD=$(BUILD) b0-signoff
 
 # Sign-off checks of CI

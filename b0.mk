@@ -83,6 +83,6 @@ b0-check-scan-enable: $(B0)/eco/b0.odb
 
 # Sign-off of B0 with its own configuration
 b0-signoff: b0-synth b0-compare b0-scan-shift b0-four-state b0-check-tie b0-check-scan-enable b0-check-views
-	signoff run signoff/nannygai_acq_b0.toml -D build=$(BUILD) -j 8 --out $(B0)/signoff/full
+	signoff run signoff/nannygai_acq_b0.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(B0)/signoff/full
 
 .DEFAULT_GOAL := $(b0_default_goal)
