@@ -83,7 +83,7 @@
       "+test=noise",
       "+test=trigger_busy +case=secondary",
       "+test=core_reset_handshake",
-      "+test=reset_results",
+      "+test=reset_results +case=halves",
       "+test=code_write_busy +case=lanes"
     ],
     "timescale": "1ns/1ps"

@@ -163,14 +163,16 @@ Runs
        value, CODE_ADDR 0) or performed once after the reset (new value,
        CODE_ADDR 1), with the same two decided cases. Every class of offset
        is reached.
-   * - ``+test=reset_results``
-     - Loads and triggers the ``seams`` case before TABLE_READY, accepts five
-       result words, holds ``result_ready`` low with the sixth pending and
-       resets the core alone. Then loads, triggers and searches the same case
-       again right after the reset, while the twiddle table refills.
+   * - ``+test=reset_results +case=halves``
+     - Loads and triggers the ``halves`` case before TABLE_READY, accepts
+       five result words, holds ``result_ready`` low with the sixth pending
+       and resets the core alone. Then loads, triggers and searches the same
+       case again right after the reset, while the twiddle table refills.
      - ``result_valid`` drops, no stale word appears, every register reads its
-       reset value after the reset, and the second search's words equal
-       ``expected.hex``.
+       reset value after the reset, and the five words before the reset and
+       all words of the second search equal ``expected.hex``. Both searches
+       therefore check the floor word that the negative exact half of the
+       case decides.
    * - ``+test=code_write_busy +case=lanes``
      - Searches the ``lanes`` case (one bin, two lanes peaking in one cycle)
        and, while SEARCH_BUSY is high, writes CODE_ADDR and then CODE_DATA
@@ -190,11 +192,12 @@ Runs
        CODE_DATA counts CODE_ADDR up by one again.
 
 Every case in ``tests/cases`` is searched by at least one run: ``workload``
-by the workload run, ``multi`` by backpressure, ``seams`` by the seams and
-reset_results runs, ``secondary`` by trigger_busy, ``lanes`` twice by
-code_write_busy, and ``sidepeak``, ``ties`` and ``noise`` by their own runs.
-The sign-off allows at most twelve runs, so the two newer cases share runs
-that test the register port during a search.
+by the workload run, ``multi`` by backpressure, ``seams`` by its own run,
+``secondary`` by trigger_busy, ``lanes`` twice by code_write_busy, ``halves``
+twice by reset_results, and ``sidepeak``, ``ties`` and ``noise`` by their own
+runs. The sign-off allows at most twelve runs, so the three newer cases share
+runs that test the register port or a core reset during a search. Without
+``+case``, reset_results searches ``seams``.
 
 Options
 -------
@@ -236,7 +239,8 @@ entry is:
                           "+test=backpressure", "+test=seams", "+test=sidepeak",
                           "+test=ties", "+test=noise",
                           "+test=trigger_busy +case=secondary",
-                          "+test=core_reset_handshake", "+test=reset_results",
+                          "+test=core_reset_handshake",
+                          "+test=reset_results +case=halves",
                           "+test=code_write_busy +case=lanes"]}
 
 To run it yourself, build it with the RAM models that overwrite on a write
@@ -310,6 +314,52 @@ Four altered copies of the expected files must fail: one result word bit,
 one list key bit, the tie bit of a satellite, and two adjacent entries of
 equal key swapped in pending_order.
 
+All unit benches
+----------------
+
+The detector, FFT and front-end benches run from one make target, which
+``tests/units/units.mk`` defines for the top-level Makefile to include:
+
+.. code-block:: sh
+
+   make units
+   make -f tests/units/units.mk units BUILD=build
+
+It runs ``tests/units/detector/run_tests.py``,
+``tests/units/fft/run_fft_tests.sh`` and ``tests/units/front/run_units.sh``
+one after another, each with its own folder under ``$(BUILD)/units`` and its
+log in ``$(BUILD)/units/NAME.log``. It prints every line of each bench with
+the bench's name in front, the verdict and time of each bench, and the total
+time. All three benches always run, and the target fails at the end if any
+of them failed. ``UNITS_THREADS`` (4 if not given) sets the build threads of
+the FFT and front-end benches. The detector script always builds with four.
+
+The whole target took 134 s on four threads while other jobs shared the
+machine (``make -f tests/units/units.mk units``): 26 s for the detector,
+29 s for the FFT and 79 s for the front end, whose seven benches are each
+built on their own. The detector passes 16 checks, the FFT 36 and the front
+end 7.
+
+The FFT and front-end benches follow the third design review. Their vector
+generators start a correlation's block exponent from the last replica job's
+exponent and wipe h = -1 two bins lower, the replica bench holds the twist
+input at 0, and the search sequencer bench expects every bin with h = +1
+before the bins with h = -1. The twisted replica has no unit bench of its
+own, so only the top-level cases check it, through their h = -1 results.
+
+Each bench was seen to fail on a wrong expected value. In a copy of
+``tests/units`` beside links to the other folders of the repository, each
+vector generator was changed to write one wrong value: bit 0 of result word
+3 (the first candidate word) of every satellite in the detector cases, bit 0
+of lane word 100 of FFT correlation jobs 1 and 2, and the last bit of word 10
+of each replica in the front-end vectors. The target then ended with
+``units: FAIL: detector fft front`` and exit status 2. The detector failed 11
+cases, the FFT 4 checks (the lanes of jobs 1 and 2, of job 1 after a reset
+and before a reset in a job) and the front end its replica bench. The
+detector and FFT scripts also repeat this on every run with their own
+altered expectations (four altered case files, four ``+break`` runs), and
+count those as checks. The front-end script has no such run.
+
 Run times
 ---------
 
@@ -352,7 +402,7 @@ check builds it, while other jobs shared the machine:
    * - core_reset_handshake
      - 55,900
      - 0.4
-   * - reset_results
+   * - reset_results, halves case
      - 453,600
      - 2.3
    * - code_write_busy, lanes case
@@ -362,12 +412,111 @@ check builds it, while other jobs shared the machine:
      - 3,742,300
      - 20.6
 
-The sign-off limit is 40 seconds for all runs together.
+The sign-off limit is 40 seconds for all runs together. The reset_results
+row was measured with the seams case. With the halves case the run takes 8
+more cycles (453,628) and, measured twice each on the same build with the
+machine loaded by other jobs, 2.9 to 3.5 s against 2.4 to 3.2 s with seams.
 
 The bench keeps its waits on a few common clock events. A wait on its own
 expression at each call site adds a trigger that the simulator evaluates at
 every step, and with a few hundred of them the same runs took four times as
 long.
+
+Mutants
+-------
+
+The sign-off's mutants check runs every bench run on each mutant of its
+draw. The ``halves`` case was generated for one of them, the sticky bit of
+butterfly output 1, imaginary part, stuck at 1 at pass shift 0
+(``round_output`` in ``rtl/butterfly.sv``). The mutants report names that bit
+``u_butterfly.output_im[63]``, which is output 1 and not output 2, because the
+flattened array holds output 0 in its top bits. The mutant rounds a negative
+exact half up instead of away from zero, so it changes an output only when a
+pass at shift 0 forms such a value at that output, and no other case has
+one. The generator tries noise seeds until the model gives a negative exact
+half whose rounding changes a result word. With seed 601 one value of
+inverse pass 2 is such a half, and rounding it up changes the floor word
+from ``240000000023698e`` to ``240000000023698c``. With the mutant applied,
+the reset_results run fails on the floor word of both of its searches, in A0
+and in B0. With this case, the mutants check (``--only mutants``) catches 29
+of 30 mutants and 19 of 20 in control logic for A0, and 28 of 30 and 19 of
+20 for B0.
+
+The sign-off proves some mutants equivalent or sets them aside by its own
+rules. Every other mutant of both draws is caught, except three, which change
+no output in any cycle:
+
+* Bit 4 of the low partial product of ``2 re im`` in the twiddle square
+  (``u_twiddle.square.re_low_im_low[4]``), stuck at 1. It adds 16 to
+  ``re im`` before the rounding to 17 fraction bits, so it can change W**2k
+  only where that bit is 0 and the product lies within 16 of a rounding
+  step. The square only sees values that the lookup forms: a table entry
+  (C, -S), its mirror (S, -C), the diagonal constant or exactly 1, which are
+  4,097 distinct values. The generator writes the model's table, which the
+  FFT unit bench compares word for word. For none of the 4,097 values does
+  the mutant change W**2k, and W**3k is formed from W**2k, so no output can
+  show it. You can repeat the evaluation from the ``model`` folder:
+
+  .. code-block:: python
+
+     import acq_model as am
+
+     table = am.twiddle_table()
+     values = {(c, -s) for c, s in table} | {(s, -c) for c, s in table}
+     values |= {(am.TWIDDLE_DIAGONAL, -am.TWIDDLE_DIAGONAL), (1 << 17, 0)}
+
+     def doubled(re, im, bit4):
+         high_re, low_re, high_im, low_im = re >> 10, re & 0x3FF, im >> 10, im & 0x3FF
+         low = low_re * low_im | (bit4 << 4)
+         middle = high_re * low_im + low_re * high_im
+         return ((high_re * high_im << 20) + (middle << 10) + low + (1 << 15)) >> 16
+
+     print(len(values), [v for v in values if doubled(*v, 0) != doubled(*v, 1)],
+           all(doubled(*v, 0) == am.cmul(v, v)[1] for v in values))
+
+  It prints ``4097 [] True``: no value changes, and without the mutant the
+  formula gives the model's W**2k. With the mutant in a copy of the RTL, the
+  FFT unit bench and every top-level run pass.
+
+* The noise floor's reset in test mode (``u_core_reset.rst_n`` stuck at 1 in
+  ``~rst_n``, only where it feeds ``u_detector.floor.rst``). The reset
+  synchronizer passes ``~rst_n`` only while ``test_mode`` is 1. With
+  ``test_mode`` at 0, as in functional use, the floor's reset is the
+  synchronized one in both designs, so no functional run can tell them
+  apart. In test mode the floor would have no reset. Its six pipeline flags
+  each follow the flag before them, and the first follows the detector's
+  ``power_valid``, which is reset, so all six are 0 within seven cycles of
+  the start of a reset. Before that they can only load the zero count, the
+  bin key and the floor key once more, and add to the total. The zero count
+  and the bin key are loaded again before every use, the total restarts at
+  the first power of every bin, and the floor key is set to all ones at
+  every satellite start, before any bin of that satellite. Only that satellite's
+  resolver and result words read it, and a satellite start comes at least a
+  whole capture after a reset, so nothing loaded before it reaches an
+  output. With the floor's reset tied to 0 in every mode in a copy of the
+  RTL, which is a larger change than the mutant, every run still passes,
+  also the forward run with its 12 core resets during a search.
+
+* In B0 only, the detector's pending-age increment
+  (``pending_age[q] + 3'd1`` with bit 0 of the constant inverted), so that
+  every age stays 0 and the lowest pending lane is always served first. The
+  detector serves one pending maximum in every cycle in which one waits,
+  whatever their order. A stretch of such cycles starts after a cycle in
+  which none waited, so five of them would serve five maxima found in five
+  consecutive cycles. At most four are found in any five cycles, one a lane,
+  because maxima of one lane lie at least five positions apart. Every
+  stretch therefore ends within four cycles, and every maximum leaves before
+  its lane can find the next one, so the mutant changes only the order in
+  which the maxima of one bin enter the list. With the tie bit at 0 that
+  order does not matter. The list compares ``{key, 0, ~phase}`` with
+  ``{key, 0, ~phase}``, the maxima of one bin all have different phases,
+  and an equal key and phase can only belong to an entry of an earlier bin,
+  which stays ahead in either order. The list after each bin, the resolver's
+  input and the result words are therefore the same. In A0, where a later
+  equal key goes ahead, the ties run catches this mutant. With the mutant in
+  a copy of the RTL, the detector unit bench fails only its pending_order
+  case, which uses tie bit 1, and passes ties_listed_kept, its case with tie
+  bit 0.
 
 Assumptions
 -----------
@@ -399,20 +548,16 @@ Not covered
 
 The bench runs in functional mode only: ``scan_en``, ``test_mode`` and
 ``scan_in`` stay 0 and ``scan_out`` is not checked. The B0 capture-overrun
-flag has no run, because it does not exist in A0.
+flag is checked only by the B0 bench, in its trigger_busy run, because it
+does not exist in A0.
 
 No run reaches a pass shift of 4, which needs a component of -128, so the
 butterfly's rounding at that shift is not covered.
 
-Three mutants of the sign-off draw survive every run:
+Two mutants of the A0 draw and three of the B0 draw survive every run.
+Each changes no output in any cycle, for the reasons given in Mutants:
 
-* The sticky bit of the butterfly's output 2, imaginary part, stuck at 1 at
-  pass shift 0. It changes an output only for a negative value that is an
-  exact half. Shift 0 occurs in the first inverse passes of every case, but
-  the bit-exact model gives no such value in any bin of any case.
-* Bit 4 of the low partial product of ``2 re im`` in the twiddle square,
-  stuck at 1. Evaluated for all 4,096 twiddle lookups, it changes no W**2k,
-  so no input at the ports can show it.
-* The noise floor without its reset. Its pipeline flags follow inputs that
-  are reset, so they clear within six cycles, and the floor key is set again
-  at every satellite start, so the ports show no difference.
+* A0 and B0: bit 4 of the low partial product of ``2 re im`` in the twiddle
+  square, stuck at 1.
+* A0 and B0: the noise floor's reset in test mode.
+* B0 only: the pending-age increment of the detector.

@@ -22,7 +22,7 @@
 -      "+test=noise",
 -      "+test=trigger_busy +case=secondary",
 -      "+test=core_reset_handshake",
--      "+test=reset_results",
+-      "+test=reset_results +case=halves",
 -      "+test=code_write_busy +case=lanes"
 +      "+test=workload +revision=b0",
 +      "+test=registers +revision=b0",
@@ -34,7 +34,7 @@
 +      "+test=noise +revision=b0",
 +      "+test=trigger_busy +case=secondary +revision=b0",
 +      "+test=core_reset_handshake +revision=b0",
-+      "+test=reset_results +revision=b0",
++      "+test=reset_results +case=halves +revision=b0",
 +      "+test=code_write_busy +case=lanes +revision=b0"
      ],
      "timescale": "1ns/1ps"

@@ -1,9 +1,12 @@
 # Testbench case generator
 
+import contextlib
 import pathlib
 import sys
 import time
 from dataclasses import dataclass, field
+
+import numpy as np
 
 CASES = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(CASES.parents[1] / "model"))
@@ -16,6 +19,7 @@ BIN_CYCLES = 60000
 CAPTURE_CYCLES = 2 * am.STROBE_WORDS
 CODE_SEED = 1000
 TIES_SEEDS = range(1, 200)
+HALVES_SEEDS = range(600, 800)
 
 KNOWN_MISSES = {}
 
@@ -30,6 +34,7 @@ class Case:
     bin_count: int
     threshold: int = 4
     tie_variants: bool = False
+    halves_variant: bool = False
     notes: list = field(default_factory=list)
 
     @property
@@ -61,6 +66,90 @@ class CrossTieDetector(am.Detector):
         if (entry.bin, entry.hypothesis) != (bin_value, hypothesis):
             return 0
         return tie_bit
+
+
+# Negative exact halves at one butterfly output
+
+HALVES_OUTPUT = 1
+
+
+def output_q_unrounded(i_values, q_values, p, inverse):
+    """Return output HALVES_OUTPUT's imaginary parts at 17 fraction bits, before rounding."""
+    twiddle_re, twiddle_im = am._twiddle_arrays()
+    stride = 4 ** p if inverse else 4 ** (6 - p)
+    k = np.arange(stride, dtype=np.int64) * 4 ** ((6 - p) if inverse else p)
+    x_i = i_values.reshape(-1, 4, stride)
+    x_q = q_values.reshape(-1, 4, stride)
+    a_i, b_i, c_i, d_i = (x_i[:, j, :] for j in range(4))
+    a_q, b_q, c_q, d_q = (x_q[:, j, :] for j in range(4))
+    if inverse:
+        # rotate b, c and d by the conjugate twiddles, as the model does
+        rotated = []
+        for j, (v_i, v_q) in enumerate(((b_i, b_q), (c_i, c_q), (d_i, d_q))):
+            w_re, w_im = twiddle_re[j][k], -twiddle_im[j][k]
+            rotated.append((v_i * w_re - v_q * w_im, v_i * w_im + v_q * w_re))
+        (b_i, b_q), (c_i, c_q), (d_i, d_q) = rotated
+        a_q = a_q << am.TWIDDLE_FRACTION
+        sums_q = [a_q + b_q + c_q + d_q, a_q + b_i - c_q - d_i,
+                  a_q - b_q + c_q - d_q, a_q - b_i - c_q + d_i]
+        return sums_q[HALVES_OUTPUT]
+    sums = [(a_i + b_i + c_i + d_i, a_q + b_q + c_q + d_q),
+            (a_i + b_q - c_i - d_q, a_q - b_i - c_q + d_i),
+            (a_i - b_i + c_i - d_i, a_q - b_q + c_q - d_q),
+            (a_i - b_q - c_i + d_q, a_q + b_i - c_q - d_i)]
+    sum_i, sum_q = sums[HALVES_OUTPUT]
+    w_re, w_im = twiddle_re[HALVES_OUTPUT - 1][k], twiddle_im[HALVES_OUTPUT - 1][k]
+    return sum_i * w_im + sum_q * w_re
+
+
+def negative_halves(values):
+    half = 1 << (am.TWIDDLE_FRACTION - 1)
+    return (values < 0) & ((values & (2 * half - 1)) == half)
+
+
+@contextlib.contextmanager
+def watch_halves(round_up=False):
+    """Log the negative exact halves at output HALVES_OUTPUT, imaginary part, at shift 0.
+
+    With round_up, those halves round up instead of away from zero, so that a
+    case can show that its words depend on them."""
+    found = []
+    forward, inverse = am._forward_pass_arrays, am._inverse_pass_arrays
+
+    def adjust(i_values, q_values, p, shift, out_q, is_inverse):
+        if shift != 0:
+            return out_q
+        halves = negative_halves(output_q_unrounded(i_values, q_values, p, is_inverse))
+        if halves.any():
+            found.append(("inverse" if is_inverse else "forward", p, int(halves.sum())))
+            if round_up:
+                stride = 4 ** p if is_inverse else 4 ** (6 - p)
+                out_q = out_q.reshape(-1, 4, stride).copy()
+                out_q[:, HALVES_OUTPUT, :] += halves
+                out_q = out_q.reshape(-1)
+        return out_q
+
+    def forward_pass(i_values, q_values, p, shift, spectrum=None):
+        out_i, out_q = forward(i_values, q_values, p, shift)
+        out_q = adjust(i_values, q_values, p, shift, out_q, False)
+        if spectrum is not None:
+            out_i, out_q = am._spectrum_multiply(out_i, out_q, spectrum)
+        return out_i, out_q
+
+    def inverse_pass(i_values, q_values, p, shift):
+        out_i, out_q = inverse(i_values, q_values, p, shift)
+        return out_i, adjust(i_values, q_values, p, shift, out_q, True)
+
+    # wrap the model's passes, which have no rounding hook, and bypass the replica caches
+    am._replica_spectrum_arrays.cache_clear()
+    am._replica_exponent.cache_clear()
+    am._forward_pass_arrays, am._inverse_pass_arrays = forward_pass, inverse_pass
+    try:
+        yield found
+    finally:
+        am._forward_pass_arrays, am._inverse_pass_arrays = forward, inverse
+        am._replica_spectrum_arrays.cache_clear()
+        am._replica_exponent.cache_clear()
 
 
 # Format results
@@ -229,6 +318,43 @@ def noise_case():
     return Case("noise", "one satellite, bin 0, noise only", capture, codes, 0, 1)
 
 
+HALVES_SATELLITE = 9
+HALVES_PHASE = 5000
+
+
+def halves_case(seed):
+    codes = {HALVES_SATELLITE: code(HALVES_SATELLITE)}
+    capture = ss.make_capture([ss.Component(codes[HALVES_SATELLITE], HALVES_PHASE, 0, 1, 0.15,
+                                            0.7)], 1.0, seed)
+    return Case("halves", f"one satellite, bin 0, signal at phase {HALVES_PHASE} (noise seed "
+                f"{seed}), with a negative exact half at butterfly output {HALVES_OUTPUT}, "
+                "imaginary part, in a pass at shift 0", capture, codes, 0, 1, halves_variant=True)
+
+
+def halves_variant(case):
+    """Return the halves of a case and its words with those halves rounded up."""
+    with watch_halves() as found:
+        run(case)
+    with watch_halves(round_up=True):
+        rounded_up = words_of(run(case))
+    return found, rounded_up
+
+
+def find_halves_case():
+    for seed in HALVES_SEEDS:
+        case = halves_case(seed)
+        found, rounded_up = halves_variant(case)
+        differing = [index for index, (a, b) in enumerate(zip(words_of(run(case)), rounded_up))
+                     if a != b]
+        if differing:
+            print(f"  halves: seed {seed} has halves {found}, rounding them up changes words "
+                  f"{differing}")
+            return case
+        if found:
+            print(f"  halves: seed {seed} has halves {found}, which change no word")
+    raise SystemExit("no seed gives a negative exact half that changes a result word")
+
+
 # Checks
 
 def check_workload(results, _):
@@ -313,6 +439,15 @@ def find_ties_case():
     raise SystemExit("no seed gives a decisive tie across hypotheses")
 
 
+def check_halves(results, variants):
+    found, rounded_up = variants
+    differing = [index for index, (a, b) in enumerate(zip(words_of(results), rounded_up))
+                 if a != b]
+    return bool(found) and bool(differing), (
+        f"negative exact halves (transform, pass, count) {found}; rounded up instead of away "
+        f"from zero, words {differing} differ")
+
+
 CHECKS = {
     "workload": check_workload,
     "multi": check_multi,
@@ -322,13 +457,14 @@ CHECKS = {
     "sidepeak": check_sidepeak,
     "ties": check_ties,
     "noise": check_noise,
+    "halves": check_halves,
 }
 
 
 def main():
     start = time.time()
     builders = [workload_case, multi_case, secondary_case, lanes_case, seams_case,
-                sidepeak_case, find_ties_case, noise_case]
+                sidepeak_case, find_ties_case, noise_case, find_halves_case]
     misses = []
     for builder in builders:
         case = builder()
@@ -340,6 +476,8 @@ def main():
         variants = None
         if case.tie_variants:
             variants = (words_b0, words_of(run(case, detector_class=CrossTieDetector)))
+        if case.halves_variant:
+            variants = halves_variant(case)
         ok, message = CHECKS[case.name](results, variants)
 
         # collect the printed report
