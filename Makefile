@@ -3,6 +3,7 @@
 include tools/tools.mk
 include b0.mk
 include views.mk
+include tests/units/units.mk
 
 ROOT := $(CURDIR)
 BUILD := build
@@ -172,7 +173,7 @@ ir-trial: $(BUILD)/eco/eco.odb
 # Full sign-off and the own checks, from a clean checkout
 # SIGNOFF_FLAGS passes options such as --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
-signoff: power-sources check-floorplan check-final check-tie check-scan-enable scan-shift four-state check-views
+signoff: units power-sources check-floorplan check-final check-tie check-scan-enable scan-shift four-state check-views
 	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) BUILD=$(BUILD) b0-signoff
 

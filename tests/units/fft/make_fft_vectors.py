@@ -48,9 +48,9 @@ def write_hex(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def transform_points(points, spectrum):
+def transform_points(points, spectrum, replica_exponent):
     """Run the forward and inverse transforms on any load points; return (lanes, E)."""
-    exponent = 0
+    exponent = replica_exponent
     current = list(points)
     for p in range(am.PASSES):
         shift = am.pass_shift(max(max(abs(i), abs(q)) for i, q in current))
@@ -67,13 +67,13 @@ def transform_points(points, spectrum):
 
 
 def spectrum_of(points):
-    """Return the replica spectrum that a replica job stores for any load points."""
+    """Return the spectrum, store scale and block exponent of a replica job of any load points."""
     i_values, q_values = am._point_arrays(points)
-    i_values, q_values, _ = am._forward_transform(i_values, q_values)
+    i_values, q_values, shifts = am._forward_transform(i_values, q_values)
     scale = max(0, am.bitlen(am._max_component(i_values, q_values)) - 3)
     r_i = np.clip(am._rnd_array(i_values, scale), -7, 7)
     r_q = -np.clip(am._rnd_array(q_values, scale), -7, 7)
-    return am._point_list(r_i, r_q), scale
+    return am._point_list(r_i, r_q), scale, sum(shifts) + scale
 
 
 def random_points(seed, low, high):
@@ -101,19 +101,22 @@ def main():
     print("writing the replica job", flush=True)
     code = sig.synthetic_code(args.seed)
     spectrum = am.replica_spectrum(code)
+    replica_exponent = am.replica_exponent(code)
     write_hex(out / "job0_load.hex", load_words(am.replica_points(code)), 32)
     write_hex(out / "job0_spectrum.hex",
               [value for _, _, value in am.spectrum_words(spectrum)], 64)
     jobs.append((0, 0))
 
     # Correlation jobs of a signal in noise: the true bin, then a wrong one
+    # A correlation starts from the block exponent of the last replica job.
     capture = sig.make_capture(
         [sig.Component(code_bits=code, delay=5183, bin=-3, sign=-1, amplitude=0.6)],
         noise_sigma=1.0, seed=args.seed + 1)
     for number, (bin_value, hypothesis) in enumerate([(-3, -1), (17, 1)], start=1):
         print(f"writing correlation job {number}: bin {bin_value}, h {hypothesis:+d}",
               flush=True)
-        lanes, exponent = am.correlate(capture, spectrum, bin_value & 0xFF, hypothesis)
+        lanes, exponent = am.correlate(capture, spectrum, bin_value & 0xFF, hypothesis,
+                                       replica_exponent)
         write_hex(out / f"job{number}_load.hex",
                   load_words(am.load_points(capture, bin_value & 0xFF, hypothesis)), 32)
         write_hex(out / f"job{number}_lanes.hex", lane_words(lanes), 16)
@@ -127,14 +130,14 @@ def main():
     for number, low, high in [(3, -84, 84), (4, -128, 127)]:
         print(f"writing correlation job {number}: random points in {low}..{high}", flush=True)
         points = random_points(args.seed + number, low, high)
-        lanes, exponent = transform_points(points, spectrum)
+        lanes, exponent = transform_points(points, spectrum, replica_exponent)
         write_hex(out / f"job{number}_load.hex", load_words(points), 32)
         write_hex(out / f"job{number}_lanes.hex", lane_words(lanes), 16)
         jobs.append((1, exponent))
 
     # Replica job of random points (spectrum scale 2), then a correlation with it
     points = random_points(args.seed + 5, -2, 2)
-    spectrum, scale = spectrum_of(points)
+    spectrum, scale, replica_exponent = spectrum_of(points)
     print(f"writing replica job 5: random points in -2..2, spectrum scale {scale}", flush=True)
     write_hex(out / "job5_load.hex", load_words(points), 32)
     write_hex(out / "job5_spectrum.hex",
@@ -142,7 +145,7 @@ def main():
     jobs.append((0, 0))
     print("writing correlation job 6: random points in -84..84", flush=True)
     points = random_points(args.seed + 6, -84, 84)
-    lanes, exponent = transform_points(points, spectrum)
+    lanes, exponent = transform_points(points, spectrum, replica_exponent)
     write_hex(out / "job6_load.hex", load_words(points), 32)
     write_hex(out / "job6_lanes.hex", lane_words(lanes), 16)
     jobs.append((1, exponent))
@@ -150,7 +153,7 @@ def main():
     # Replica job of an impulse (spectrum scale 1)
     points = [(0, 0)] * am.POINTS
     points[0] = (127, -128)
-    spectrum, scale = spectrum_of(points)
+    spectrum, scale, _ = spectrum_of(points)
     print(f"writing replica job 7: an impulse, spectrum scale {scale}", flush=True)
     write_hex(out / "job7_load.hex", load_words(points), 32)
     write_hex(out / "job7_spectrum.hex",

@@ -33,13 +33,14 @@ def replica_reference(code_bits):
 def load_reference(samples, b, h):
     """Folded and wiped points, one complex product at a time."""
     rotation = (-1j) ** (b % 4)
+    carrier_bin = b - 2 if h == -1 else b
     points = []
     for n in range(16384):
         first = complex(*samples[n])
         second = complex(*samples[n + 16384]) * rotation
         folded = first + h * second
         fold_i, fold_q = int(round(folded.real)), int(round(folded.imag))
-        angle = ((b * n) % 65536) >> 10
+        angle = ((carrier_bin * n) % 65536) >> 10
         cosine = math.floor(7 * math.cos(2 * math.pi * angle / 64) + 0.5)
         sine = math.floor(7 * math.sin(2 * math.pi * angle / 64) + 0.5)
         points.append((fold_i * cosine + fold_q * sine, fold_q * cosine - fold_i * sine))

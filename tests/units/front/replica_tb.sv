@@ -42,6 +42,7 @@ module replica_tb;
     .rst               (rst),
     .start             (start),
     .satellite         (satellite),
+    .twist             (1'b0),
     .code_read_enable  (code_read_enable),
     .code_read_address (code_read_address),
     .code_read_data    (code_read_data),

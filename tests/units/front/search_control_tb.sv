@@ -178,8 +178,8 @@ module search_control_tb;
     bin_total = (count == 0) ? 1 : count;
     for (int s = 0; s < 16; s++)
       if (enable[s])
-        for (int b = 0; b < bin_total; b++)
-          for (int h = 0; h < 2; h++)
+        for (int h = 0; h < 2; h++)
+          for (int b = 0; b < bin_total; b++)
             expected_jobs.push_back({4'(s), 8'(first + 8'(b)), 1'(h)});
     pulse(capture_done);
     check(search_busy === 1'b1, "search_busy low after the capture");

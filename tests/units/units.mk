@@ -1,0 +1,40 @@
+# Unit benches of the RTL groups
+
+BUILD ?= build
+UNITS_THREADS ?= 4
+UNITS_BENCHES := detector fft front
+
+.PHONY: units
+
+# Run every unit bench, then fail if any of them failed
+# Each bench gets its own folder and log, and BUILD is passed to the scripts
+# explicitly, because make exports a BUILD given on its command line.
+units:
+	@mkdir -p $(BUILD)/units
+	@failed=""; \
+	started=$$(date +%s); \
+	count=0; \
+	for bench in $(UNITS_BENCHES); do \
+	  count=$$((count + 1)); \
+	  echo "units: $$bench bench ($$count of $(words $(UNITS_BENCHES))), log in $(BUILD)/units/$$bench.log"; \
+	  begin=$$(date +%s); \
+	  rm -f $(BUILD)/units/$$bench.status; \
+	  { \
+	    case $$bench in \
+	      detector) python3 tests/units/detector/run_tests.py --build $(abspath $(BUILD))/units/detector ;; \
+	      fft) BUILD=$(abspath $(BUILD))/units/fft THREADS=$(UNITS_THREADS) tests/units/fft/run_fft_tests.sh ;; \
+	      front) BUILD=$(abspath $(BUILD))/units/front THREADS=$(UNITS_THREADS) tests/units/front/run_units.sh ;; \
+	    esac; \
+	    echo $$? > $(BUILD)/units/$$bench.status; \
+	  } 2>&1 | tee $(BUILD)/units/$$bench.log | sed -u "s/^/  $$bench: /"; \
+	  status=$$(cat $(BUILD)/units/$$bench.status 2>/dev/null || echo 1); \
+	  if [ "$$status" = 0 ]; then \
+	    echo "units: $$bench passed in $$(( $$(date +%s) - begin )) s"; \
+	  else \
+	    echo "units: $$bench FAILED (exit $$status) in $$(( $$(date +%s) - begin )) s"; \
+	    failed="$$failed $$bench"; \
+	  fi; \
+	done; \
+	echo "units: $$(( $$(date +%s) - started )) s in all"; \
+	if [ -n "$$failed" ]; then echo "units: FAIL:$$failed"; exit 1; fi; \
+	echo "units: PASS, $(words $(UNITS_BENCHES)) benches"
