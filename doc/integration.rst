@@ -115,9 +115,9 @@ tree to the pin and add the block's insertion delay below.
      - skew at the registers
    * - clk_core
      - 330 ps
-     - 247 ps
+     - 246 ps
      - 200 ps
-     - 25 ps
+     - 27 ps
    * - clk_reg
      - 109 ps
      - 78 ps

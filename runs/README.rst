@@ -183,6 +183,79 @@ after.
      - 0 (deck)
      - 10,990 cells
      - b0_eco.rst
+   * - build-4
+     - bdb304a
+     - build-3's flow rebuilt, GDS; base of the analyses below
+     - +26.9
+     - 0
+     - +12.8 (func), +10.4 (shift)
+     - 2 gcell edges
+     - 0 (router)
+     -
+     - power_grid.rst, clock_tree.rst
+   * - ir-1
+     - bdb304a
+     - sign-off power and IR alone on build-4: VDD 2.37%, VSS 2.87%
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_grid.rst
+   * - cts-1
+     - 8c524d5 (clock tree only)
+     - own buffer for each SRAM clock pin, on build-4's placement, GDS
+     - +50.6
+     - 0
+     - +10.6 (func), +10.2 (shift)
+     -
+     - 0 (router)
+     -
+     - clock_tree.rst
+   * - cts-2
+     - trial
+     - as cts-1 with clusters of 32 and BUFx16f: latency 369 to 385 ps at
+       the tree, dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - ir-trial-1
+     - af2d914
+     - ``make ir-trial`` of six grid variants on build-4
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_grid.rst
+   * - build-5
+     - 8c524d5 without the global-route repair change
+     - fourth grid and the SRAM clock buffers, GDS; ``--only slack, clocks,
+       power, ir, electrical``: skew 24.9 ps, IR 1.20%, electrical failed on
+       the scan enable slew (455 ps at SS)
+     - +85.8 (sign-off)
+     - 0
+     - +7.3 (shift, FF, sign-off)
+     - 1 gcell edge
+     - 0 (router)
+     -
+     - power_grid.rst, clock_tree.rst
+   * - eq-1 to eq-5
+     - bdb304a and e322be8
+     - equivalence of the RTL with the synthesized netlist; eq-5 passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - equivalence.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

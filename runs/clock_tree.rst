@@ -58,33 +58,33 @@ with BUFx16f cells, tried for the insertion delay, gave a longer tree (369 to
 
    * - figure
      - before (signoff-5)
-     - after (``--only slack,clocks,power,ir,electrical``, trial layout of 8c524d5)
+     - after (signoff-6, commit 3532aa9)
    * - spread of register arrivals, SS, no derates
      - 75.8 ps
-     - 44.0 ps
+     - 44.6 ps
    * - spread of register arrivals, FF, no derates
      - 55.1 ps
-     - 22.7 ps
+     - 23.2 ps
    * - sign-off clock skew
      - 64 ps
-     - 24.9 ps
+     - 26.8 ps
    * - sign-off clock latency (mean at SS)
      - 323 ps
-     - 330.3 ps
+     - 329.7 ps
    * - setup slack, func, SS
      - +45.6 ps
-     - +85.8 ps
+     - +86.9 ps
    * - hold slack, func, FF
      - +13.9 ps
-     - +10.8 ps
+     - +10.2 ps
    * - hold slack, shift, FF
      - +9.1 ps
-     - +7.3 ps
+     - +7.9 ps
 
 The spread without derates is the tree's imbalance; the 5% early and late
 derates on about 320 ps of insertion add some 30 ps on top, which no tree can
 remove. The insertion delay stays over the plan's 300 ps: the tree has eight
 levels of buffers for 13,996 sinks at the 60 ps clock slew limit, and its
-mean at SS is 330 ps (247 ps at TT, 200 ps at FF). Port budgets count from the
+mean at SS is 330 ps (246 ps at TT, 200 ps at FF). Port budgets count from the
 mean arrival, so the chip's tree absorbs it (integration notes, Clocks and
 resets).

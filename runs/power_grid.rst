@@ -97,24 +97,24 @@ little for 10% of the M6 tracks and was left out. A ring of straps around
 each macro, which would feed the rows at the halo from both sides, did not
 fit where the macros stand on the die edge.
 
-The whole sign-off of the new layout is in runs/README.rst. Its drop map:
+The whole sign-off of the new layout (signoff-6) reads 1.20% at 110.3 mW. Its drop map:
 
 .. list-table:: Worst pin of each rail
    :header-rows: 1
 
    * - rail
      - third grid (bdb304a layout)
-     - fourth grid (trial layout of 8c524d5, ``--only`` run)
+     - fourth grid (signoff-6, commit 3532aa9)
    * - VDD
      - 16.6 mV (2.37%) at clkbuf_4_13__f__015987_ (154.2, 26.2)
-     - 6.3 mV (0.91%) at clkbuf_0_clk_core (156.3, 2.4)
+     - 6.3 mV (0.90%) at clkbuf_0_clk_core (156.3, 2.4)
    * - VSS
      - 20.1 mV (2.87%) at clkbuf_4_5__f__015987_ (93.8, 42.7)
      - 8.4 mV (1.20%) at clkbuf_macro_bank_2__u_memory_macro (145.6, 171.2)
 
 The margin still depends on the buffer sites in part: on the old placement the
 new grid reads 2.10% on VDD in the trial, at the same row-end buffer beside
-the twiddle macro (212.7, 145.0), against 0.91% on the new placement. The
+the twiddle macro (212.7, 145.0), against 0.90% on the new placement. The
 worst case seen on either placement thus leaves 0.9 points of margin, where
 the third grid left 0.13. Straps on both sides of every row end at a macro
 halo would remove the rest; pdngen places no such straps, and they are not
