@@ -102,8 +102,8 @@ Review of the plan
      - A pin register gives 36 to 54 ps of hold at FF against the macros'
        58 ps, so about 2,000 macro inputs each needed a delay cell.
      - medium
-     - SRAM clock pins come from a tap one level above their pin registers'
-       leaves, about 40 ps early.
+     - SRAM clock pins come from a buffer of their own on the net one level
+       above their pin registers' leaves, about 40 ps early.
      - Clock tree run and sign-off: functional hold met at FF on every macro
        input (run record "Full sign-off of the first routed A0").
    * - 12

@@ -476,13 +476,15 @@ and the capture channel at 60%; the legalizer then works without them.
 
 Signals use M1 to M7 (routing from M2, with M1 for pin access), and clocks M5
 to M7. Power uses M1 and M2 rails, then straps that turn direction on every
-layer: M5 (0.12 um) and M6 (0.288 um) every 10.8 um, M7 (0.544 um, under the
-layer's 640 nm width limit) every 10.8 um, and M8 and M9 (1.6 um) every 12.5
-um, with M5 straps every 5.4 um over each macro's M4 supply pins. The M9
-straps are the block's supply pins. VDD bumps are assumed every 50 um at 25 um
+layer: M5 (0.12 um) every 5.4 um, M6 (0.288 um) every 10.8 um, M7 (0.544 um,
+under the layer's 640 nm width limit) every 10.8 um, and M8 and M9 (2.0 um,
+the layers' width limit) with two straps of each net in every 12.5 um, and
+M5 straps every 5.4 um over each macro's M4 supply pins. The M5 pitch keeps
+every M2 rail run short, since the worst drop sat at heavy clock buffers at
+row ends beside the macros. The M9 straps are the block's supply pins. VDD bumps are assumed every 50 um at 25 um
 plus multiples of 50 in both directions and VSS bumps at multiples of 50, each
 a 16 um pad over the M9 straps of its net. With 3 mW for each fakeram7 macro
-and 2 mW for each fakeram_256x128, sign-off reads a static drop of 2.2% at the
+and 2 mW for each fakeram_256x128, sign-off reads a static drop of 1.2% at the
 typical corner, under the 3% limit.
 
 Spare groups sit on a grid whose pitch is the smaller of 34 um and the pitch
@@ -493,10 +495,13 @@ in the detector and one in the control registers.
 Scan: 16 chains. clk_reg's flops form chain 15. clk_core's flops are cut by x
 into 15 columns whose lengths differ by at most one, each ordered by y.
 
-The clock root is at the middle of the south edge. SRAM clock pins hang on
-the register tree about 40 ps early, which gives the macros' 50 ps input hold
-without hold buffers. Insertion delay is planned at 300 ps or less and skew
-at 30 ps or less.
+The clock root is at the middle of the south edge. Each SRAM clock pin has a
+buffer of its own, a copy of the parent of its pin registers' leaf buffer on
+the same input net, so the macro is clocked about 40 ps early, which gives the
+macros' 50 ps input hold without hold buffers, and the leaf buffers keep the
+load that the tree was balanced for. Insertion delay is planned at 300 ps or
+less and skew at 30 ps or less; the built tree has 27 ps of skew and a mean
+insertion of 330 ps at SS (clock tree record).
 
 Timing budgets
 --------------
