@@ -501,7 +501,7 @@ the same input net, so the macro is clocked about 40 ps early, which gives the
 macros' 50 ps input hold without hold buffers, and the leaf buffers keep the
 load that the tree was balanced for. Insertion delay is planned at 300 ps or
 less and skew at 30 ps or less; the built tree has 27 ps of skew and a mean
-insertion of 330 ps at SS (clock tree record).
+insertion of 330 ps at SS (run record "Clock tree skew").
 
 Timing budgets
 --------------
