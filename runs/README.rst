@@ -256,8 +256,30 @@ after.
      -
      -
      - equivalence.rst
+   * - signoff-6
+     - 3532aa9
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, A0:
+       SIGNOFF PASS, 28 checks; own scripts pass
+     - +86.9
+     - 0
+     - +7.9 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,904 cells
+     - worst_paths.rst, power_grid.rst, clock_tree.rst
+   * - signoff-b0-3
+     - 3532aa9
+     - the same ``make signoff``, B0: SIGNOFF PASS, 29 checks; own scripts pass
+     - +86.3
+     - 0
+     - +7.9 (shift, FF)
+     -
+     - 0 (deck)
+     - no cell changed
+     - b0_eco.rst, release_1.0.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then
-2.88% (grid-3), 2.23% in signoff-3 and 2.87% in signoff-4. ``signoff.csv`` holds the figures of the last full sign-off
+2.88% (grid-3), 2.23% in signoff-3, 2.87% in signoff-4, and 1.20% with the
+fourth grid in signoff-6. ``signoff.csv`` holds the figures of the last full sign-off
 run, written by its ``--record`` option.

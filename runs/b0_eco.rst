@@ -96,3 +96,52 @@ order only shows in the list where keys are equal and a newer maximum of a
 lower lane meets an older one of a higher lane; no top-level case builds
 that. The detector unit bench's ``pending_order`` case checks the order, and
 the model's cycle reference checks it for random lanes.
+
+On the fourth grid
+------------------
+
+The clock tree and grid changes of commit 8c524d5 changed the A0 layout, so
+``make signoff`` from a clean clone of commit 3532aa9 redid the ECO on the new
+A0 database (signoff-b0-3). The script took the tie-low net of spare group 43,
+5.7 um from the anchor, and 17 spare gates and the spare scan flop
+``spare_89_sdfhx1_2`` of groups 89, 31 and 30 for the overrun flag; the flop's
+name is the one listed exception of the frozen clock tree in
+``signoff/nannygai_acq_b0.toml``. 37 nets were routed with no router
+violation, and sign-off counted 39 nets rerouted and no cell added, removed,
+resized or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (signoff-6 and signoff-b0-3)
+     - A0
+     - B0
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup slack, SS
+     - +86.9 ps
+     - +86.3 ps
+   * - hold slack, worst (shift, FF)
+     - +7.9 ps
+     - +7.9 ps
+   * - functional hold, FF
+     - +10.2 ps
+     - +10.2 ps
+   * - static IR drop
+     - 1.20%
+     - 1.20%
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - layer comparison
+     -
+     - every layer below M1 identical; M1 to M7 and V1 to V6 differ
+   * - tie check, tie net at 0
+     - +96.8 ps (held at 0)
+     - +96.8 ps (as built)
+
+The B0 read path of STATUS[3] through the spare gates is now its second worst
+setup path (+87.3 ps, ``runs/worst_paths_b0.txt``). The survivor of the B0
+draw in the pending-age increment is shown in the verification record to
+change no output.

@@ -1,29 +1,29 @@
 name,figure,value
 nannygai_acq,bench_cycles_per_bin,59796
-nannygai_acq,cell_area_um2,10989.8
+nannygai_acq,cell_area_um2,10904
 nannygai_acq,core_area_um2,74032.8
 nannygai_acq,die_area_um2,76422.5
 nannygai_acq,excepted_endpoints,15568
 nannygai_acq,exceptions,15
-nannygai_acq,hold_slack_ns,0.00912
+nannygai_acq,hold_slack_ns,0.007925
 nannygai_acq,max_delays_ns,10.9766
 nannygai_acq,period_ns,0.976562
-nannygai_acq,power_mw,109.686
-nannygai_acq,setup_slack_ns,0.04564
+nannygai_acq,power_mw,110.298
+nannygai_acq,setup_slack_ns,0.086853
 nannygai_acq,synth_cells,53408
 nannygai_acq,timed_endpoints,46604
-nannygai_acq,wire_length_um,704066
+nannygai_acq,wire_length_um,722063
 nannygai_acq_b0,bench_cycles_per_bin,59796
-nannygai_acq_b0,cell_area_um2,10989.8
+nannygai_acq_b0,cell_area_um2,10904
 nannygai_acq_b0,core_area_um2,74032.8
 nannygai_acq_b0,die_area_um2,76422.5
 nannygai_acq_b0,excepted_endpoints,15573
 nannygai_acq_b0,exceptions,15
-nannygai_acq_b0,hold_slack_ns,0.00912
+nannygai_acq_b0,hold_slack_ns,0.007925
 nannygai_acq_b0,max_delays_ns,10.9766
 nannygai_acq_b0,period_ns,0.976562
-nannygai_acq_b0,power_mw,109.689
-nannygai_acq_b0,setup_slack_ns,0.04564
+nannygai_acq_b0,power_mw,110.3
+nannygai_acq_b0,setup_slack_ns,0.086331
 nannygai_acq_b0,synth_cells,53520
 nannygai_acq_b0,timed_endpoints,46607
-nannygai_acq_b0,wire_length_um,704458
+nannygai_acq_b0,wire_length_um,722435

@@ -25,6 +25,10 @@ the multipliers would take more SLVT cells, since the cube path above still
 has 20 LVT and 5 RVT cells among 34 (clock cells included) and SLVT is at
 6.3% of the cells against a limit of 35%.
 
+B0 has the same worst path (+86.3 ps). Its second is the new read path of
+STATUS[3], from the register port's held address through two spare gates of
+group 30 to the control registers' read data (+87.3 ps, 13 gates).
+
 Hold at FF
 ----------
 
