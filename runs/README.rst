@@ -277,6 +277,17 @@ after.
      - 0 (deck)
      - no cell changed
      - b0_eco.rst, release_1.0.rst
+   * - release-a0-1
+     - 3532aa9
+     - ``signoff run --release`` of A0 on the build of signoff-6: SIGNOFF
+       PASS, 29 checks (record check within 2%)
+     - +86.9
+     - 0
+     - +7.9 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,904 cells
+     - release_1.0.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

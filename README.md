@@ -20,80 +20,97 @@ in the east, the detector at the east edge.
 
 ## Targets and results
 
-All A0 figures come from build-3: the RTL of commit f2b33c7 (the RTL freeze)
-and the layout flow as committed in b8f7542, which later commits leave
-unchanged for A0, built with `make gds` and judged by one whole run of the
-sign-off command (signoff-5, with the configuration as committed; excerpt in
-`runs/signoff_a0.txt`, figures in `runs/signoff.csv`), unless the row names
-another run. signoff-4, on the earlier single-file configuration, gave the
-same figures. The verdict is
-SIGNOFF PASS with 28 checks.
+All A0 figures come from one `make signoff` run (with `SIGNOFF_FLAGS=--record`)
+from a clean checkout of commit 3532aa9: the RTL of f2b33c7 (the RTL freeze),
+the layout flow as committed there, the own scripts, and the whole sign-off
+run signoff-6 (excerpt in `runs/signoff_a0.txt`, figures in
+`runs/signoff.csv`), unless the row names another check. The verdict is
+SIGNOFF PASS with 28 checks. Later commits change records and documents only.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 976.5625 ps | met, setup slack +45.6 ps | sign-off |
-| functional hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met, +13.9 ps at FF | sign-off |
-| scan shift mode, both clocks | 10 ns | met, setup +7.17 ns, hold +9.1 ps at FF | sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 976.5625 ps | met, setup slack +86.9 ps | sign-off |
+| functional hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met, +10.2 ps at FF | sign-off |
+| scan shift mode, both clocks | 10 ns | met, setup +7.08 ns, hold +7.9 ps at FF | sign-off |
 | register port clock, asynchronous | 7.8125 ns | met | sign-off |
-| port budgets (west 440, east 390 and 490, south 3.5 ns) | as the specification | met (sdc, constrained, slack); port skew 31 ps | sign-off |
-| clock tree | 300 ps insertion, 30 ps skew planned | 323 ps latency at SS, 64 ps skew; clocks check passes | sign-off |
+| port budgets (west 440, east 390 and 490, south 3.5 ns) | as the specification | met (sdc, constrained, slack); port skew 12.9 ps | sign-off |
+| clock tree | 300 ps insertion, 30 ps skew planned | 26.8 ps skew; 330 ps mean insertion at SS (246 at TT, 200 at FF); clocks check passes | sign-off |
 | sample forwarding | 3 cycles, constant | 3 cycles on every strobe | bench run forward |
 | cycles per bin and hypothesis | 64,000 | 59,796 | bench run workload |
-| outline | 1.3:1, long side east-west | 310.18 x 238.68 um core | floorplan check |
+| outline | 1.3:1, long side east-west; die area goal 76,500 um2 | 310.18 x 238.68 um core, 76,422.5 um2 die; goals check passes | floorplan check, sign-off |
 | starting utilization | 53% | 53.0% | floorplan check |
 | routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations | sign-off |
-| static IR drop at the bumps, per rail | 3% | 2.87% (20.1 mV) at 109.7 mW | sign-off |
+| static IR drop at the bumps, per rail | 3% | VSS 1.20% (8.4 mV), VDD 0.90% at 110.3 mW | sign-off |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off |
-| SLVT cells | 35% at most | 3.6% | routed design check |
-| spare groups | 3% of cell area, every cell within 30 um, scan flops in each | 3.25%, 29.6 um, 4 scan flops in each of 90 groups | routed design check |
-| cells | about 50,000 at POINTS_PER_CYCLE = 4 | 53,408 synthesized, 70,815 placed with buffers, taps and spares | sign-off |
+| SLVT cells | 35% at most | 6.3% | routed design check |
+| spare groups | 3% of cell area, every cell within 30 um, scan flops in each | 3.28%, 29.6 um, 4 scan flops in each of 90 groups | routed design check |
+| cells | about 50,000 at POINTS_PER_CYCLE = 4 | 53,408 synthesized, 69,978 placed with buffers, taps and spares | sign-off |
 | line and branch coverage | 90% | 99.8% and 99.4% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors shown to change no output | sign-off |
+| equivalence of the RTL with the synthesized and placed netlists | proved | proved in CI (`make equivalence`) and by sign-off's equiv and rtl checks | equivalence run, sign-off |
 | scan chains | 16, one clock each, balanced | 15 of 933 or 934 flops on clk_core, 1 of 80 on clk_reg; shift simulation clean | scan shift script |
+| scan enable behind the SI false path | every SE pin follows scan_en | 14,076 from scan_en, 360 spare flops tied low | scan-enable check |
 | control outputs after reset, four-state | never unknown | none unknown in 2,008 cycles | four-state script |
-| insertion loop with the tie net at 0 (B0's paths) | no negative slack | +111.9 ps at SS (as built +159.3 ps) | tie check |
+| insertion loop with the tie net at 0 (B0's paths) | no negative slack | +96.8 ps at SS (as built +176.3 ps) | tie check |
+| hand-off views | LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC | built; models within 1.45 ps of flat timing, LEF pins equal the DEF's | view check |
+| unit benches | pass | detector, FFT and front end pass | `make units` |
 
 Revision B0 is a metal-only ECO of this database (`flow/eco_b0.tcl`, with the
 RTL and bench change as `eco/b0.patch`), judged by its own configuration,
 `signoff/nannygai_acq_b0.toml`, which freezes A0's placement, base layers,
-pins and clock tree. Record: `runs/b0_eco.rst`, excerpt in
-`runs/signoff_b0.txt`.
+pins and clock tree. Its figures come from the same `make signoff` run
+(signoff-b0-3). Record: `runs/b0_eco.rst`, excerpt in `runs/signoff_b0.txt`.
 
 | B0 target | limit | measured | run |
 | --- | --- | --- | --- |
-| cells added, removed, resized or moved | none | 0, 0, 0, 0; 38 nets routed again | sign-off, frozen |
+| cells added, removed, resized or moved | none | 0, 0, 0, 0; 39 nets routed again; the overrun flop's clock pin is the one listed clock-tree change | sign-off, frozen |
 | layers below M1 | identical to A0 | identical; M1 to M7 and V1 to V6 differ | layer comparison |
-| setup and hold, every mode and corner | no negative slack | setup +45.6 ps, hold +9.1 ps (shift, FF) | sign-off |
-| insertion loop with the tie net at 0 as built | A0's slack with the net held at 0 | +111.9 ps, equal | tie check |
-| static IR drop | 3% | 2.87% | sign-off |
+| setup and hold, every mode and corner | no negative slack | setup +86.3 ps, hold +7.9 ps (shift, FF), functional hold +10.2 ps | sign-off |
+| insertion loop with the tie net at 0 as built | A0's slack with the net held at 0 | +96.8 ps, equal | tie check |
+| static IR drop | 3% | 1.20% | sign-off |
 | bench at revision b0, gate simulation, equivalence with the B0 RTL | pass | pass | sign-off |
-| mutants of the B0 RTL | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off |
+| mutants of the B0 RTL | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors shown to change no output | sign-off |
 
 ## Status
 
-Revision A0 is signed off: one whole sign-off run gives SIGNOFF PASS, and
-the own scripts pass (floorplan and scan targets on the placed and the
-routed design, the tie check, scan shift through all 16 chains and the
-four-state reset check). Revision B0 is signed off too: its whole run of
-`signoff/nannygai_acq_b0.toml` gives SIGNOFF PASS with 29 checks, frozen
-among them, and its own scripts pass (layer comparison, tie check, scan shift
-and four-state check on the B0 netlist).
+Revision A0 is signed off: the whole sign-off run of the `make signoff` above
+gives SIGNOFF PASS, and every own script of that run passes (unit benches,
+floorplan and scan targets on the placed and the routed design, the tie
+check, the scan-enable check, scan shift through all 16 chains, the
+four-state reset check and the view check). Revision B0 is signed off too: the whole run of `signoff/nannygai_acq_b0.toml` in the same `make signoff` gives SIGNOFF PASS with 29 checks, frozen among them, and its own scripts pass (layer comparison, tie check, scan-enable check, scan shift, four-state check and view check on the B0 database).
 
-The third design review (findings 27 to 32 in the design review record)
-changed the function before this sign-off: the h = -1 correlation is
-negacyclic, so a secondary chip change inside the capture no longer cancels
-the peak; every window maximum of a lane reaches the candidate list; both
-hypotheses share one power scale; and the flow times and repairs the
-insertion loop with the tie net as built and held at 0, so that B0's paths
-are closed in A0.
+This round closed the open items of the earlier sign-off at their causes:
 
-Open: CI's own equivalence run proves the placed netlist equal to the
-synthesized one but stays inconclusive for the RTL against the synthesized
-netlist; it stands in `signoff/pending` (the sign-off command's own rtl and
-equiv checks pass). Weaknesses kept as the plan defines them: copies of one
-peak in neighboring bins and the other hypothesis still fill the list until
-the resolver merges them (design review finding 18). The unit benches of the
-RTL groups (`tests/units`) are run by hand, not in CI.
+- Equivalence: CI's own run now proves the RTL against the synthesized
+  netlist (one-way replacement, 31 s) and that netlist against the placed
+  one, so `signoff/pending` is empty (`runs/equivalence.rst`).
+- IR drop: the M2 rails ran up to 8 um to the nearest M5 strap at row ends
+  beside the macros, under heavy clock buffers. M5 straps every 5.4 um and a
+  wider M8/M9 mesh took the worst drop from 2.87% to 1.20%
+  (`runs/power_grid.rst`).
+- Clock skew: the SRAM clock pins hung on the leaf buffers' parent nets made
+  about 300 registers up to 50 ps late; each SRAM now has a buffer of its
+  own, and skew fell from 64 to 26.8 ps while setup slack rose from +45.6 to
+  +86.9 ps (`runs/clock_tree.rst`).
+- The functional false path to the SI pins has its proof on the routed
+  netlist (`make check-scan-enable`, doc/constraints.rst).
+- Mutants: the new `halves` case kills the butterfly rounding mutant; the
+  survivors of both draws are argued in doc/verification.rst to change no
+  output.
+- Worst paths of each mode are listed in `runs/worst_paths_a0.txt` and
+  `runs/worst_paths_b0.txt`, with a record in `runs/worst_paths.rst`.
+
+Release 1.0 (`runs/release_1.0.rst`): the release run of A0 (`signoff run
+--release`) gives SIGNOFF PASS with 29 checks, the record check among them.
+Open: the release run of B0 has not been made, so B0's release is not signed
+off, although its sign-off run passes. Weaknesses kept: copies of one peak in neighboring
+bins and the other hypothesis still fill the list until the resolver merges
+them (design review finding 18). The worst IR drop still depends in part on
+which clock buffer sits at a row end beside a macro: the new grid reads 2.10%
+on VDD on the previous placement (IR trial), against 0.90% on this one. The
+mean clock insertion delay is 330 ps at SS against the planned 300 ps. The
+unit benches run from `make signoff`, not in CI, which already takes about 20
+minutes.
 
 The block is flat, so there is no level below it and no flat timing across a
 hierarchy to report. Clock insertion delay, skew and the skew at the port
@@ -112,14 +129,19 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, synthesis, the
-floorplan and placement stages, the floorplan and scan target check, the
-equivalence of the placed netlist with the RTL, and the early sign-off run on
-the placed DEF. `make` alone builds through placement and the layout picture;
-`make gds` continues through the clock tree, routing, the hold ECO and the
-GDS. `make b0-gds` applies the B0 ECO to that database, and `make signoff`
-runs the own scripts and the sign-off command for A0 and then for B0
-(`make b0-signoff`).
+It runs the sign-off command's lock, design, bench, coverage and mutants
+checks, synthesis, the floorplan and placement stages, the floorplan and scan
+target check, the early sign-off run on the placed DEF, and the equivalence
+of the RTL with the synthesized and the placed netlists. `make` alone builds
+through placement and the layout picture; `make gds` continues through the
+clock tree, routing, the hold ECO and the GDS, and `make views` writes the
+hand-off views (LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC).
+`make b0-gds` and `make b0-views` apply the B0 ECO to that database.
+`make signoff` runs the unit benches, the own scripts, the view checks and
+the sign-off command for A0 and then for B0 (`make b0-signoff`);
+`SIGNOFF_FLAGS=--record` or `--release` passes that option to both sign-off
+runs. `make worst-paths` lists the worst paths of the last runs, and
+`make ir-trial GRID=... POWER_REPORT=...` estimates the drop of a grid variant.
 
 Make `build/` a link to a folder outside the checkout before the first run,
 for example `ln -s /var/cache/nannygai/build build`. Stages are redone when the
@@ -143,7 +165,7 @@ its Python module (`$PYTHON_EXE`), and Python 3 with NumPy.
 | `tests/units/` | unit benches of the RTL groups |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
 | `flow/` | layout stages (Tcl), floorplan geometry, GDS merge and picture (Python) |
-| `scripts/` | stage stamps, log checks, floorplan and scan target check |
+| `scripts/` | stage stamps, log checks, own checks (floorplan and scan targets, tie, scan enable, views), power sources, analyses (drop map, clock arrivals, worst paths, IR trial) |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | table of runs and records of the runs that decided something |
 | `eco/` | the B0 source patch and how the B0 sources are made |
