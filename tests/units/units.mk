@@ -1,5 +1,8 @@
 # Unit benches of the RTL groups
 
+# Leave the default goal to the Makefile
+units_default_goal := $(.DEFAULT_GOAL)
+
 BUILD ?= build
 UNITS_THREADS ?= 4
 UNITS_BENCHES := detector fft front
@@ -38,3 +41,5 @@ units:
 	echo "units: $$(( $$(date +%s) - started )) s in all"; \
 	if [ -n "$$failed" ]; then echo "units: FAIL:$$failed"; exit 1; fi; \
 	echo "units: PASS, $(words $(UNITS_BENCHES)) benches"
+
+.DEFAULT_GOAL := $(units_default_goal)
