@@ -21,7 +21,8 @@ ran every own script and the whole sign-off run of each configuration:
      - SIGNOFF PASS, 29 checks, frozen among them
 
 The run wrote ``runs/signoff.csv``, against which later runs' record check
-compares. Commits after 3532aa9 change records and documents only.
+compares. Commits after 3532aa9 change records and documents, and keep
+``make``'s default goal when the unit bench include is read.
 
 Views
 -----

@@ -25,7 +25,8 @@ from a clean checkout of commit 3532aa9: the RTL of f2b33c7 (the RTL freeze),
 the layout flow as committed there, the own scripts, and the whole sign-off
 run signoff-6 (excerpt in `runs/signoff_a0.txt`, figures in
 `runs/signoff.csv`), unless the row names another check. The verdict is
-SIGNOFF PASS with 28 checks. Later commits change records and documents only.
+SIGNOFF PASS with 28 checks. Later commits change records and documents,
+and keep `make`'s default goal when the unit bench include is read.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
