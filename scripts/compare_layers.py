@@ -1,7 +1,8 @@
 # Layer comparison of two GDS files
 #
-# Usage: compare_layers.py BASE.gds CHANGED.gds LAYERS.lyp REPORT.txt
+# Usage: compare_layers.py BASE.gds CHANGED.gds LAYERS.lyp REPORT.txt [--identical]
 # Exits non-zero when a layer below M1 differs, a cell placement differs, or a file can't be read.
+# With --identical (two builds of the same inputs), every layer must be identical too.
 
 import re
 import sys
@@ -43,7 +44,10 @@ def cell_layers(layout, cell):
 
 
 def main():
+    if len(sys.argv) not in (5, 6) or (len(sys.argv) == 6 and sys.argv[5] != "--identical"):
+        raise SystemExit("usage: compare_layers.py BASE.gds CHANGED.gds LAYERS.lyp REPORT.txt [--identical]")
     base_path, changed_path, lyp, report_path = sys.argv[1:5]
+    identical = len(sys.argv) == 6
     names = layer_names(lyp)
     lines = []
     failures = []
@@ -119,11 +123,12 @@ def main():
             continue
         area = difference.merged().area() * layouts[0][0].dbu ** 2
         say(f"compare: {name:16s} ({key[0]}/{key[1]}) differs, {difference.count()} shapes, {area:.3f} um2")
-        if not wiring_layer(name):
+        if identical or not wiring_layer(name):
             failures.append(f"{name} differs")
 
     verdict = "PASS" if not failures else "FAIL " + ", ".join(failures)
-    say(f"compare: {verdict}: every layer below M1 {'identical' if not failures else 'checked'}")
+    scope = "every layer" if identical else "every layer below M1"
+    say(f"compare: {verdict}: {scope} {'identical' if not failures else 'checked'}")
     with open(report_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return 0 if not failures else 1
