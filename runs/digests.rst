@@ -1,0 +1,91 @@
+Digests of the released revisions A0 and B0
+===========================================
+
+Later revisions must leave A0 and B0 as released. ``release/a0.digest`` and
+``release/b0.digest`` hold what to compare; they are generated files, written
+by ``scripts/digest.py`` through ``make digests``, and ``make signoff`` checks
+them first (``make check-digests``).
+
+What a digest holds
+-------------------
+
+- One line for each input file that the revision's stages read: the RTL that
+  ``design.json`` lists, ``design.json``, every file under ``constraints/``
+  and ``flow/`` (layout scripts, cell models of the clock gate and the tie
+  cells), the stage rules ``a0.mk`` and ``views.mk``, the synthesis script and
+  the tool settings of ``tools/``, the stamp, file-list and log scripts, and
+  the A0 configurations (``signoff/nannygai_acq.toml`` with its common,
+  limits and power files). B0's digest adds ``b0.mk``, ``eco/b0.patch``, the
+  bench under ``tb/`` (which B0's patch changes), ``scripts/b0_sources.py``
+  and ``signoff/nannygai_acq_b0.toml``: 69 and 75 lines.
+- One line for each cell view of the kit that the stages read (technology and
+  cell LEFs of the R, L and SL flavors, the three SRAM LEFs and Liberty views,
+  the cell Liberty views at SS, TT and FF, the cell GDS, the stream layer
+  files and the wire RC settings): 62 lines (131 and 137 input lines in all), named relative to the kit's
+  platform folder. The stages read two SIMPLE RVT libraries at FF (dated
+  211120 and 250407), since their file pattern matches both; both are listed.
+- One line for the placed cells: the digest of the DEF's components (name,
+  master, status, place, orientation), 235,069 of them.
+- One line for each GDS layer: every shape of the layer, through the cell
+  hierarchy (the top cell's own shapes, sorted, and for each child cell with
+  shapes on the layer its name, its own digest on the layer and the sorted
+  transformations of its instances). The GDS header, which holds the date of
+  writing, is not read. 42 layers.
+
+Two clean builds give identical geometry
+----------------------------------------
+
+Three clean builds were compared, each from a clone of its commit in a build
+folder of its own, with the thread count pinned at 4 (``tools/tools.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - commit
+     - made by
+   * - final
+     - 3532aa9
+     - ``make signoff SIGNOFF_FLAGS=--record`` (release 1.0's first run)
+   * - rep
+     - ca8a395
+     - ``make gds b0-gds``
+   * - rel
+     - c272d6f
+     - ``make signoff SIGNOFF_FLAGS=--release`` (release 1.0 of both)
+
+The commits differ in records, documents, the lock copy and the split of the
+stage rules into ``a0.mk``, none of which changes a command that a stage
+runs.
+
+- Layer comparison (``make compare-builds OTHER=final`` on rep, which runs
+  ``scripts/compare_layers.py --identical`` for A0 and B0): 235,055 placed
+  instances in each, 0 differ, every layer identical, for both revisions.
+  The DEFs and netlists of final and rep are byte-identical; the GDS files
+  differ only in the date of their header.
+- The digests were written from rep (``make digests``). The ``make signoff``
+  of rel checked them before anything else: "a0: PASS, 131 inputs, the placed
+  cells and 42 layers equal the release" and "b0: PASS, 137 inputs, the placed
+  cells and 42 layers equal the release".
+
+No cause of difference had to be removed: the stages run at a fixed thread
+count, read no date, and write the same DEF from the same inputs.
+
+The checks seen to fail
+-----------------------
+
+- Digest, changed input: in a scratch clone, one comment line appended to
+  ``flow/pdn.tcl``; ``digest.py check a0`` on rep's A0 gave "input
+  flow/pdn.tcl: differs" and "FAIL, 1 of 174 lines differ", exit 1.
+- Digest, changed geometry: ``digest.py check a0`` on rep's B0 GDS and DEF
+  gave 13 differing lines, the layers M1 to M7 and V1 to V6 (as B0's ECO
+  changes them), with the placed cells equal; exit 1.
+- Layer comparison with ``--identical``: A0 against B0 of rep fails on the
+  layers that B0's ECO reroutes.
+
+Runs
+----
+
+- rep: ``make gds b0-gds`` in a clean clone of ca8a395, about 9 minutes.
+- compare-builds: ``make compare-builds BUILD=rep OTHER=final``, 5 minutes.
+- digest: 25 s a revision (``scripts/digest.py``).
