@@ -288,6 +288,50 @@ after.
      - 0 (deck)
      - 10,904 cells
      - release_1.0.rst
+   * - rep
+     - ca8a395
+     - ``make gds b0-gds`` from a clean clone: every layer of A0 and B0 equal
+       to signoff-6's build (``make compare-builds``); digests written
+     -
+     -
+     -
+     -
+     -
+     -
+     - digests.rst
+   * - release-a0-2
+     - c272d6f
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (digest
+       check passed): A0 release run, SIGNOFF PASS, 29 checks
+     - +86.9
+     - 0
+     - +7.9 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,904 cells
+     - release_1.0.rst
+   * - release-b0-1
+     - c272d6f
+     - the same command and build: B0 release run, SIGNOFF PASS, 30 checks
+       (frozen and record among them); 145 minutes for both
+     - +86.3
+     - 0
+     - +7.9 (shift, FF)
+     -
+     - 0 (deck)
+     - no cell changed
+     - release_1.0.rst
+   * - drc-a0-1..3, drc-b0-1..3
+     - ca8a395
+     - the drc check alone, seeds 1 to 3, on the rep build: 365 of 800
+       windows covered with the release runs' sample
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -
+     - drc_windows.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

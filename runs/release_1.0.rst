@@ -1,28 +1,41 @@
 Release 1.0 of A0 and B0
 ========================
 
-Release 1.0 hands A0 and B0 to chip integration as hard blocks. Its figures
-come from one ``make signoff SIGNOFF_FLAGS=--record`` run from a clean clone
-of commit 3532aa9, in a build folder of its own. That run rebuilt both
-revisions from the RTL to GDS, the B0 ECO included, built the views of both,
-ran every own script and the whole sign-off run of each configuration:
+Release 1.0 hands A0 and B0 to chip integration as hard blocks. Both
+revisions are released from one build: ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit c272d6f, in a build
+folder of its own (build "rel" of ``runs/digests.rst``). That one command
+checked the release digests, rebuilt both revisions from the RTL to GDS, the
+B0 ECO included, built and checked the views of both, ran every own script,
+and ran the release run of each configuration on that build:
 
 .. list-table::
    :header-rows: 1
 
    * - revision
-     - sign-off run
+     - release run
      - verdict
    * - A0
-     - signoff-6 (``signoff/nannygai_acq.toml``)
-     - SIGNOFF PASS, 28 checks
+     - release-a0-2 (``signoff/nannygai_acq.toml --release``)
+     - SIGNOFF PASS, 29 checks, record among them
    * - B0
-     - signoff-b0-3 (``signoff/nannygai_acq_b0.toml``)
-     - SIGNOFF PASS, 29 checks, frozen among them
+     - release-b0-1 (``signoff/nannygai_acq_b0.toml --release``)
+     - SIGNOFF PASS, 30 checks, frozen and record among them
 
-The run wrote ``runs/signoff.csv``, against which later runs' record check
-compares. Commits after 3532aa9 change records and documents, and keep
-``make``'s default goal when the unit bench include is read.
+Nothing was open: ``signoff/pending`` is empty. The record check of each run
+compares its figures with ``runs/signoff.csv``, which the ``make signoff
+SIGNOFF_FLAGS=--record`` of commit 3532aa9 wrote (signoff-6 and
+signoff-b0-3). The record check passed in both runs (16 items each), and
+each of the 14 figures that the file holds for a revision came out equal to
+it, to the file's rounding: setup slack +86.9 ps (A0) and +86.3 ps (B0), hold
+slack +7.9 ps, power 110.3 mW, wire length 722,063 and 722,435 um. Excerpts: ``runs/release_a0.txt`` and ``runs/release_b0.txt``.
+The whole command took 145 minutes.
+
+What later revisions must leave unchanged is recorded in
+``release/a0.digest`` and ``release/b0.digest`` (every input that the A0 and
+B0 stages read, the placed cells and every GDS layer); ``make signoff``
+checks both first, and the release build passed that check
+(``runs/digests.rst``).
 
 Views
 -----
@@ -49,25 +62,19 @@ hundred bytes):
    * - nannygai_acq_func.sdc, nannygai_acq_shift.sdc
      - 1.2 MB, 0.16 MB
 
-The view check passed on both: the models' port timing lies within 1.45 ps
-(SS), 0.76 ps (TT) and 0.65 ps (FF) of flat timing of the routed block, and
-the 359 LEF pins equal the DEF's. None of the views is committed.
+The view check passed on both in the release build: the models' port timing
+lies within 1.45 ps (SS), 0.76 ps (TT) and 0.66 ps (FF; 0.65 ps for B0) of
+flat timing of the routed block, and the 359 LEF pins equal the DEF's. None
+of the views is committed.
 
-Release bars
-------------
+DRC beyond the sampled windows
+------------------------------
 
-``signoff run --release`` on A0 (release-a0-1), on the build of that
-``make signoff`` and with the ``runs/signoff.csv`` that it wrote, gives
-SIGNOFF PASS with 29 checks: the 28 of signoff-6 and the record check, whose
-16 figures lie within 2% of the file (excerpt in ``runs/release_a0.txt``).
-Nothing was open: ``signoff/pending`` is empty.
-
-The release run of B0 was not made: one whole sign-off run takes about 50
-minutes here, and only one runs at a time, so it did not fit after A0's. B0
-is signed off by signoff-b0-3, but its release bars have not been run, and
-this keeps the B0 release from being signed off. Run
-``signoff run signoff/nannygai_acq_b0.toml -D build=BUILD --release`` on the
-same build to close it.
+Sign-off's DRC runs the deck on 160 of the die's 800 windows. Three further
+seeds on each revision (the drc check alone), with the release runs' sample,
+covered 365 of the 800 windows of each revision, 355 of the 663 that do not
+lie wholly inside an SRAM. No run found a judged marker; every marker lay in
+the 14 rules that stock blocks break too (``runs/drc_windows.rst``).
 
 Open at the release
 -------------------

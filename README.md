@@ -20,13 +20,14 @@ in the east, the detector at the east edge.
 
 ## Targets and results
 
-All A0 figures come from one `make signoff` run (with `SIGNOFF_FLAGS=--record`)
-from a clean checkout of commit 3532aa9: the RTL of f2b33c7 (the RTL freeze),
-the layout flow as committed there, the own scripts, and the whole sign-off
-run signoff-6 (excerpt in `runs/signoff_a0.txt`, figures in
-`runs/signoff.csv`), unless the row names another check. The verdict is
-SIGNOFF PASS with 28 checks. Later commits change records and documents,
-and keep `make`'s default goal when the unit bench include is read.
+All A0 figures come from one `make signoff SIGNOFF_FLAGS=--release` run
+from a clean clone of commit c272d6f (release 1.0): the RTL of f2b33c7 (the
+RTL freeze), the layout flow as committed there, the own scripts, and the
+release run release-a0-2 (excerpt in `runs/release_a0.txt`), unless the row
+names another check. The verdict is SIGNOFF PASS with 29 checks, the record
+check among them. Each figure below was compared with that run's report and
+logs; all are unchanged from signoff-6 (commit 3532aa9, `runs/signoff.csv`),
+since the build reproduces that layout exactly (`runs/digests.rst`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -59,8 +60,9 @@ and keep `make`'s default goal when the unit bench include is read.
 Revision B0 is a metal-only ECO of this database (`flow/eco_b0.tcl`, with the
 RTL and bench change as `eco/b0.patch`), judged by its own configuration,
 `signoff/nannygai_acq_b0.toml`, which freezes A0's placement, base layers,
-pins and clock tree. Its figures come from the same `make signoff` run
-(signoff-b0-3). Record: `runs/b0_eco.rst`, excerpt in `runs/signoff_b0.txt`.
+pins and clock tree. Its figures come from the same `make signoff` run, the
+release run release-b0-1 (SIGNOFF PASS with 30 checks, frozen and record
+among them; excerpt in `runs/release_b0.txt`). Record: `runs/b0_eco.rst`.
 
 | B0 target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -74,11 +76,18 @@ pins and clock tree. Its figures come from the same `make signoff` run
 
 ## Status
 
-Revision A0 is signed off: the whole sign-off run of the `make signoff` above
-gives SIGNOFF PASS, and every own script of that run passes (unit benches,
-floorplan and scan targets on the placed and the routed design, the tie
-check, the scan-enable check, scan shift through all 16 chains, the
-four-state reset check and the view check). Revision B0 is signed off too: the whole run of `signoff/nannygai_acq_b0.toml` in the same `make signoff` gives SIGNOFF PASS with 29 checks, frozen among them, and its own scripts pass (layer comparison, tie check, scan-enable check, scan shift, four-state check and view check on the B0 database).
+Release 1.0 of A0 and B0 is signed off (`runs/release_1.0.rst`): the one
+`make signoff SIGNOFF_FLAGS=--release` of commit c272d6f, from a clean clone,
+checked the release digests, rebuilt both revisions to GDS, ran every own
+script (unit benches, floorplan and scan targets on the placed and the routed
+design, tie check, scan-enable check, scan shift through all 16 chains,
+four-state reset check, layer comparison of B0 against A0, view checks) and
+gave SIGNOFF PASS in both release runs on that one build: release-a0-2 (29
+checks) and release-b0-1 (30 checks), with `signoff/pending` empty. The
+digests of both revisions (`release/`) hold what later work must leave
+unchanged; three clean builds of the flow gave identical geometry
+(`runs/digests.rst`). DRC ran on further windows beyond sign-off's sample
+(`runs/drc_windows.rst`).
 
 This round closed the open items of the earlier sign-off at their causes:
 
@@ -101,17 +110,13 @@ This round closed the open items of the earlier sign-off at their causes:
 - Worst paths of each mode are listed in `runs/worst_paths_a0.txt` and
   `runs/worst_paths_b0.txt`, with a record in `runs/worst_paths.rst`.
 
-Release 1.0 (`runs/release_1.0.rst`): the release run of A0 (`signoff run
---release`) gives SIGNOFF PASS with 29 checks, the record check among them.
-Open: the release run of B0 has not been made, so B0's release is not signed
-off, although its sign-off run passes. Weaknesses kept: copies of one peak in neighboring
-bins and the other hypothesis still fill the list until the resolver merges
-them (design review finding 18). The worst IR drop still depends in part on
-which clock buffer sits at a row end beside a macro: the new grid reads 2.10%
-on VDD on the previous placement (IR trial), against 0.90% on this one. The
-mean clock insertion delay is 330 ps at SS against the planned 300 ps. The
-unit benches run from `make signoff`, not in CI, which already takes about 20
-minutes.
+Weaknesses kept: copies of one peak in neighboring bins and the other
+hypothesis still fill the list until the resolver merges them (design review
+finding 18). The worst IR drop still depends in part on which clock buffer
+sits at a row end beside a macro: the grid reads 2.10% on VDD on the previous
+placement (IR trial), against 0.90% on this one. The mean clock insertion
+delay is 330 ps at SS against the planned 300 ps. The unit benches run from
+`make signoff`, not in CI, which already takes about 20 minutes.
 
 The block is flat, so there is no level below it and no flat timing across a
 hierarchy to report. Clock insertion delay, skew and the skew at the port
