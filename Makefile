@@ -4,6 +4,7 @@ include tools/tools.mk
 include b0.mk
 include views.mk
 include tests/units/units.mk
+include c0.mk
 
 ROOT := $(CURDIR)
 BUILD := build

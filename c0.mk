@@ -1,0 +1,137 @@
+# Revision C0: B0's function as ordinary logic, with the SRAM clocks gated
+# C0 has its own sources, stages and build folder; it reads A0's and B0's scripts but changes none.
+
+# Leave the default goal to the Makefile
+c0_default_goal := $(.DEFAULT_GOAL)
+
+BUILD ?= build
+B0 ?= $(BUILD)/b0
+
+C0 := $(BUILD)/c0
+C0_RTL := $(sort $(wildcard c0/rtl/*.sv))
+
+.PHONY: c0-sources c0-synth c0-floorplan c0-place c0-cts c0-global-route c0-route c0-eco c0-gds
+
+# B0's sources, with C0's RTL files in place of those of the same name
+$(C0)/inputs.sha: $(B0)/src/design.json FORCE
+	@$(STAMP) $@ $(B0)/src/design.json $(C0_RTL)
+
+$(C0)/src/design.json: $(C0)/inputs.sha
+	rm -rf $(C0)/src
+	mkdir -p $(C0)/src
+	cp -r $(B0)/src/rtl $(B0)/src/tb $(B0)/src/design.json $(C0)/src/
+	cp $(C0_RTL) $(C0)/src/rtl/
+
+$(C0)/design.json: $(C0)/src/design.json scripts/b0_sources.py
+	python3 scripts/b0_sources.py $(C0)/src/design.json $(C0)/src $@
+
+c0-sources: $(C0)/design.json
+
+# Synthesis of the C0 sources, as for A0
+$(C0)/synth/inputs.sha: $(C0)/design.json FORCE
+	@$(STAMP) $@ $(C0)/design.json $$(python3 scripts/design_files.py $(C0)/design.json) \
+	    flow/cells/clock_gate.v flow/cells/tie_high.v flow/cells/tie_low.v tools/synth.tcl constraints/func.sdc
+
+$(C0)/synth/nannygai_acq.v: $(C0)/synth/inputs.sha
+	@echo "synthesis of revision C0: $$(python3 scripts/design_files.py $(C0)/design.json | wc -w) RTL files"
+	$(SYNTHESIZE) $(ROOT) $(abspath $(C0)/synth) "$(SYNTH_FLAVORS)" $$(python3 scripts/design_files.py $(C0)/design.json) \
+	    > $(C0)/synth/synth.log 2>&1 || (tail -30 $(C0)/synth/synth.log; exit 1)
+	@grep -E "^(cells|area|registers|worst|total)" $(C0)/synth/synth.log || true
+
+c0-synth: $(C0)/synth/nannygai_acq.v
+
+# Floorplan, pins, taps, grid and scan flops
+# The plan is A0's, computed from A0's netlist, so that C0 keeps A0's outline, macros and pins.
+$(C0)/floorplan/inputs.sha: $(C0)/synth/nannygai_acq.v $(BUILD)/synth/nannygai_acq.v FORCE
+	@$(STAMP) $@ $< $(BUILD)/synth/nannygai_acq.v flow/floorplan.py flow/floorplan.tcl flow/setup.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc
+
+$(C0)/floorplan/floorplan.odb: $(C0)/floorplan/inputs.sha
+	python3 flow/floorplan.py $(BUILD)/synth/nannygai_acq.v $(C0)/floorplan/plan.tcl
+	PLAN=$(C0)/floorplan/plan.tcl STAGE_DIR=$(C0)/floorplan NETLIST=$(C0)/synth/nannygai_acq.v \
+	    $(LAYOUT) flow/floorplan.tcl > $(C0)/floorplan/floorplan.log 2>&1 || (tail -30 $(C0)/floorplan/floorplan.log; exit 1)
+	@python3 scripts/log_check.py $(C0)/floorplan/floorplan.log
+
+c0-floorplan: $(C0)/floorplan/floorplan.odb
+
+# Global placement, spares, scan chains and legalization
+$(C0)/place/inputs.sha: $(C0)/floorplan/floorplan.odb FORCE
+	@$(STAMP) $@ $< c0/flow/place.tcl flow/setup.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/func.sdc
+
+$(C0)/place/place.odb: $(C0)/place/inputs.sha
+	PLAN=$(C0)/floorplan/plan.tcl STAGE_DIR=$(C0)/place INPUT=$(C0)/floorplan/floorplan.odb \
+	    $(LAYOUT) c0/flow/place.tcl > $(C0)/place/place.log 2>&1 || (tail -30 $(C0)/place/place.log; exit 1)
+	@python3 scripts/log_check.py $(C0)/place/place.log
+	@grep -E "^(worst slack|tns)" $(C0)/place/place.log
+
+c0-place: $(C0)/place/place.odb
+
+# Clock tree and repair at both corners
+$(C0)/cts/inputs.sha: $(C0)/place/place.odb FORCE
+	@$(STAMP) $@ $< c0/flow/cts.tcl flow/shift_hold.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
+
+$(C0)/cts/cts.odb: $(C0)/cts/inputs.sha
+	STAGE_DIR=$(C0)/cts INPUT=$(C0)/place/place.odb \
+	    $(LAYOUT) c0/flow/cts.tcl > $(C0)/cts/cts.log 2>&1 || (tail -30 $(C0)/cts/cts.log; exit 1)
+	@python3 scripts/log_check.py $(C0)/cts/cts.log
+	@grep -E "^(worst slack|tns)" $(C0)/cts/cts.log | tail -3
+	INPUT=$(C0)/cts/cts_func.odb OUTPUT=$(C0)/cts/cts.odb \
+	    $(LAYOUT) flow/shift_hold.tcl > $(C0)/cts/shift_hold.log 2>&1 || (tail -30 $(C0)/cts/shift_hold.log; exit 1)
+	@python3 scripts/log_check.py $(C0)/cts/shift_hold.log
+	@grep -E "^(worst slack|tns)" $(C0)/cts/shift_hold.log | tail -3
+
+c0-cts: $(C0)/cts/cts.odb
+
+# Global routing
+$(C0)/grt/inputs.sha: $(C0)/cts/cts.odb FORCE
+	@$(STAMP) $@ $< c0/flow/global_route.tcl flow/setup.tcl constraints/func.sdc
+
+$(C0)/grt/global_route.odb: $(C0)/grt/inputs.sha
+	STAGE_DIR=$(C0)/grt INPUT=$(C0)/cts/cts.odb \
+	    $(LAYOUT) c0/flow/global_route.tcl > $(C0)/grt/grt.log 2>&1 || (tail -30 $(C0)/grt/grt.log; exit 1)
+	@python3 scripts/log_check.py $(C0)/grt/grt.log
+	@grep -E "^(worst slack|tns)" $(C0)/grt/grt.log | tail -4
+
+c0-global-route: $(C0)/grt/global_route.odb
+
+# Detailed routing, fill and final views
+$(C0)/route/inputs.sha: $(C0)/grt/global_route.odb FORCE
+	@$(STAMP) $@ $< flow/detail_route.tcl flow/setup.tcl constraints/func.sdc
+
+$(C0)/route/route.odb: $(C0)/route/inputs.sha
+	STAGE_DIR=$(C0)/route INPUT=$(C0)/grt/global_route.odb \
+	    $(LAYOUT) flow/detail_route.tcl > $(C0)/route/route.log 2>&1 || (tail -30 $(C0)/route/route.log; exit 1)
+	@python3 scripts/log_check.py $(C0)/route/route.log
+	@grep -E "^(worst slack|tns)" $(C0)/route/route.log | tail -3
+
+c0-route: $(C0)/route/route.odb
+
+# Hold ECO on the routed design, in both modes
+
+$(C0)/eco/inputs.sha: $(C0)/route/route.odb FORCE
+	@$(STAMP) $@ $< flow/eco_hold.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
+
+$(C0)/eco/eco.odb: $(C0)/eco/inputs.sha
+	STAGE_DIR=$(C0)/eco INPUT=$(C0)/route/route.odb \
+	    $(LAYOUT) flow/eco_hold.tcl > $(C0)/eco/eco.log 2>&1 || (tail -30 $(C0)/eco/eco.log; exit 1)
+	@python3 scripts/log_check.py $(C0)/eco/eco.log
+	@grep -E "^eco (func|shift) (before|after)" $(C0)/eco/eco.log
+
+c0-eco: $(C0)/eco/eco.odb
+
+# GDS and the files of sign-off
+$(C0)/final/nannygai_acq.gds: $(C0)/eco/eco.odb flow/gds.py
+	mkdir -p $(C0)/final
+	cp $(C0)/eco/nannygai_acq.def $(C0)/eco/nannygai_acq.v $(C0)/final/
+	DEF=$(C0)/final/nannygai_acq.def GDS=$@ $(PYTHON_KLAYOUT) flow/gds.py
+
+c0-gds: $(C0)/final/nannygai_acq.gds
+
+# SRAM clock gates of the routed design (or of the database that C0_GATE_DB names)
+.PHONY: c0-check-sram-gates
+C0_GATE_DB ?= $(C0)/eco/eco.odb
+c0-check-sram-gates: $(C0_GATE_DB)
+	CHECK_DB=$(abspath $(C0_GATE_DB)) $(LAYOUT) scripts/check_sram_gates.tcl > $(C0)/check_sram_gates.log 2>&1 \
+	    || (grep -E "^(check|bad|fault)" $(C0)/check_sram_gates.log || tail -20 $(C0)/check_sram_gates.log; exit 1)
+	@grep -E "^check" $(C0)/check_sram_gates.log
+
+.DEFAULT_GOAL := $(c0_default_goal)
