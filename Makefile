@@ -109,6 +109,7 @@ SIGNOFF_FLAGS ?=
 signoff: check-digests units power-sources check-floorplan check-final check-tie check-scan-enable scan-shift four-state check-views
 	signoff run signoff/nannygai_acq.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) BUILD=$(BUILD) b0-signoff
+	$(MAKE) BUILD=$(BUILD) c0-signoff
 
 # Worst paths of the last whole sign-off runs of A0 and B0
 .PHONY: worst-paths

@@ -43,12 +43,12 @@ c0-synth: $(C0)/synth/nannygai_acq.v
 # Floorplan, pins, taps, grid and scan flops
 # The plan is A0's, computed from A0's netlist, so that C0 keeps A0's outline, macros and pins.
 $(C0)/floorplan/inputs.sha: $(C0)/synth/nannygai_acq.v $(BUILD)/synth/nannygai_acq.v FORCE
-	@$(STAMP) $@ $< $(BUILD)/synth/nannygai_acq.v flow/floorplan.py flow/floorplan.tcl flow/setup.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc
+	@$(STAMP) $@ $< $(BUILD)/synth/nannygai_acq.v flow/floorplan.py c0/flow/floorplan.tcl c0/a0_pins.tcl flow/setup.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc
 
 $(C0)/floorplan/floorplan.odb: $(C0)/floorplan/inputs.sha
 	python3 flow/floorplan.py $(BUILD)/synth/nannygai_acq.v $(C0)/floorplan/plan.tcl
 	PLAN=$(C0)/floorplan/plan.tcl STAGE_DIR=$(C0)/floorplan NETLIST=$(C0)/synth/nannygai_acq.v \
-	    $(LAYOUT) flow/floorplan.tcl > $(C0)/floorplan/floorplan.log 2>&1 || (tail -30 $(C0)/floorplan/floorplan.log; exit 1)
+	    $(LAYOUT) c0/flow/floorplan.tcl > $(C0)/floorplan/floorplan.log 2>&1 || (tail -30 $(C0)/floorplan/floorplan.log; exit 1)
 	@python3 scripts/log_check.py $(C0)/floorplan/floorplan.log
 
 c0-floorplan: $(C0)/floorplan/floorplan.odb
@@ -133,5 +133,51 @@ c0-check-sram-gates: $(C0_GATE_DB)
 	CHECK_DB=$(abspath $(C0_GATE_DB)) $(LAYOUT) scripts/check_sram_gates.tcl > $(C0)/check_sram_gates.log 2>&1 \
 	    || (grep -E "^(check|bad|fault)" $(C0)/check_sram_gates.log || tail -20 $(C0)/check_sram_gates.log; exit 1)
 	@grep -E "^check" $(C0)/check_sram_gates.log
+
+# Hand-off views, as for A0 and B0 (views.mk), and their drop-in comparison with A0's
+# C0 replaces A0 in the chip's slot: its outline and pins must be A0's, its clock insertion within
+# C0_INSERTION_TOLERANCE of A0's at each corner, and no port arc worse than A0's by more than
+# C0_ARC_TOLERANCE (doc/integration.rst gives the reasons for both figures).
+.PHONY: c0-views c0-compare-views
+C0_INSERTION_TOLERANCE := 15
+C0_ARC_TOLERANCE := 15
+C0_BASE_VIEWS ?= $(BUILD)/views
+$(eval $(call view_rules,$(C0)/views,$(C0)/eco/eco.odb,$(C0)/eco/nannygai_acq.def,c0-check-views))
+c0-views: $(foreach corner,$(VIEW_CORNERS),$(C0)/views/nannygai_acq_$(corner).lib)
+
+c0-compare-views: $(foreach corner,$(VIEW_CORNERS),$(C0)/views/nannygai_acq_$(corner).lib $(C0_BASE_VIEWS)/nannygai_acq_$(corner).lib)
+	python3 scripts/compare_revisions.py --sdc constraints/func.sdc --insertion $(C0_INSERTION_TOLERANCE) \
+	    --arcs $(C0_ARC_TOLERANCE) $(C0_BASE_VIEWS) $(C0)/views > $(C0)/views/compare_revisions.log 2>&1 \
+	    || { cat $(C0)/views/compare_revisions.log; exit 1; }
+	@cat $(C0)/views/compare_revisions.log
+
+# Own checks of C0, with A0's scripts: floorplan and scan targets on the placed and the routed design,
+# scan enables, scan shift through the chains and the four-state check after reset
+.PHONY: c0-check-floorplan c0-check-final c0-check-scan-enable c0-scan-shift c0-four-state c0-signoff
+c0-check-floorplan: $(C0)/place/place.odb
+	CHECK_DIR=$(abspath $(C0)/place) $(LAYOUT) scripts/check_floorplan.tcl > $(C0)/place/check_floorplan.log 2>&1 \
+	    || (cat $(C0)/place/check_floorplan.log; exit 1)
+	@grep -E "^check" $(C0)/place/check_floorplan.log
+
+c0-check-final: $(C0)/eco/eco.odb
+	CHECK_DIR=$(abspath $(C0)/place) CHECK_DB=$(abspath $(C0)/eco/eco.odb) \
+	    $(LAYOUT) scripts/check_floorplan.tcl > $(C0)/eco/check_final.log 2>&1 || (cat $(C0)/eco/check_final.log; exit 1)
+	@grep -E "^check" $(C0)/eco/check_final.log
+
+c0-check-scan-enable: $(C0)/eco/eco.odb
+	CHECK_DB=$(abspath $(C0)/eco/eco.odb) $(LAYOUT) scripts/check_scan_enable.tcl > $(C0)/eco/check_scan_enable.log 2>&1 \
+	    || (grep -E "^(check|bad)" $(C0)/eco/check_scan_enable.log || tail -20 $(C0)/eco/check_scan_enable.log; exit 1)
+	@grep -E "^(scan flops|check)" $(C0)/eco/check_scan_enable.log
+
+c0-scan-shift: $(C0)/final/nannygai_acq.gds
+	scripts/scan_shift.sh $(C0)/final/nannygai_acq.v $(C0)/place/scan_chains.txt $(C0)/scan
+
+c0-four-state: $(C0)/final/nannygai_acq.gds
+	$(FOUR_STATE) $(C0)/final/nannygai_acq.v $(C0)/four_state
+
+# Sign-off of C0 with its own configuration
+c0-signoff: c0-check-floorplan c0-check-final c0-check-scan-enable c0-check-sram-gates c0-scan-shift c0-four-state \
+	    c0-check-views c0-compare-views
+	signoff run signoff/nannygai_acq_c0.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(C0)/signoff/full
 
 .DEFAULT_GOAL := $(c0_default_goal)

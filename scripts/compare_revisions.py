@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+# Drop-in comparison of a revision's hand-off views with A0's
+#
+# Usage: compare_revisions.py --sdc SDC --insertion PS --arcs PS BASE_VIEWS NEW_VIEWS
+#
+# A revision that replaces A0 in the chip's slot must have A0's outline and every pin on the same layer at the
+# same place, and timing that the chip, closed on A0's views, still meets. The check reads the abstract
+# (nannygai_acq.lef) and the timing models at SS, TT and FF (nannygai_acq_ss.lib and so on) of both folders
+# and fails when the outline differs, a pin is missing, added or differs in direction, use or shapes, a
+# clock's insertion (the models' clock tree paths) differs from A0's by more than --insertion ps, or a port
+# arc (setup, hold, clock-to-output at the SDC's load) is worse than A0's by more than --arcs ps. Arcs that
+# are better than A0's pass; each corner's largest differences are printed.
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_views import lef_pins, liberty_figures  # noqa: E402
+
+CORNERS = ("ss", "tt", "ff")
+UNITS = 1000
+# Which way is worse for each figure: a larger setup or hold requirement, or a later output, is worse; an
+# earlier output is worse for the chip's hold.
+WORSE = {"setup": 1, "hold": 1, "clock_to_output_max": 1, "clock_to_output_min": -1}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare a revision's views with A0's")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--insertion", type=float, required=True, help="ps")
+    parser.add_argument("--arcs", type=float, required=True, help="ps")
+    parser.add_argument("base")
+    parser.add_argument("new")
+    args = parser.parse_args()
+
+    with open(args.sdc) as stream:
+        found = re.search(r"^\s*set_load\s+([\d.]+)\s+\[all_outputs\]", stream.read(), re.M)
+    if not found:
+        print(f"compare revisions: no set_load on all outputs in {args.sdc}")
+        return 1
+    load = float(found[1])
+    problems = []
+
+    # Outline and pins
+    base_pins, base_size, _ = lef_pins(os.path.join(args.base, "nannygai_acq.lef"), UNITS)
+    new_pins, new_size, _ = lef_pins(os.path.join(args.new, "nannygai_acq.lef"), UNITS)
+    if base_size != new_size:
+        problems.append(f"outline {new_size} against {base_size} (nm)")
+    for name in sorted(set(base_pins) | set(new_pins)):
+        if name not in new_pins:
+            problems.append(f"pin {name}: missing")
+        elif name not in base_pins:
+            problems.append(f"pin {name}: added")
+        elif base_pins[name] != new_pins[name]:
+            problems.append(f"pin {name}: direction, use or shapes differ")
+    print(f"compare revisions: outline {new_size[0] / UNITS:.3f} x {new_size[1] / UNITS:.3f} um, "
+          f"{len(new_pins)} pins against {len(base_pins)}")
+
+    # Timing models, corner by corner
+    for corner in CORNERS:
+        base = liberty_figures(os.path.join(args.base, f"nannygai_acq_{corner}.lib"), load)
+        new = liberty_figures(os.path.join(args.new, f"nannygai_acq_{corner}.lib"), load)
+        for key in sorted(set(base) - set(new)):
+            problems.append(f"{corner}: {key[0]} {key[1]} ({key[2]}) missing")
+        for key in sorted(set(new) - set(base)):
+            problems.append(f"{corner}: {key[0]} {key[1]} ({key[2]}) added")
+        insertion = {}
+        worst_arc = (0.0, None)
+        for key in sorted(set(base) & set(new)):
+            port, figure, edge = key
+            difference = new[key][1] - base[key][1]
+            if figure.startswith("clock_tree_"):
+                insertion.setdefault(port, []).append((figure, edge, base[key][1], new[key][1]))
+                if abs(difference) > args.insertion:
+                    problems.append(f"{corner}: {port} {figure} ({edge}) {new[key][1]:.1f} ps against A0's "
+                                    f"{base[key][1]:.1f}")
+            elif figure in WORSE:
+                worse = difference * WORSE[figure]
+                if worse > worst_arc[0]:
+                    worst_arc = (worse, key)
+                if worse > args.arcs:
+                    problems.append(f"{corner}: {port} {figure} ({edge}) {new[key][1]:.1f} ps, "
+                                    f"{worse:.1f} ps worse than A0's {base[key][1]:.1f}")
+        for port, rows in sorted(insertion.items()):
+            text = ", ".join(f"{figure[11:]} {edge} {new_value:.1f} (A0 {base_value:.1f})"
+                             for figure, edge, base_value, new_value in rows)
+            print(f"compare revisions {corner}: {port} insertion {text}")
+        if worst_arc[1]:
+            port, figure, edge = worst_arc[1]
+            print(f"compare revisions {corner}: worst arc {port} {figure} ({edge}) {worst_arc[0]:.1f} ps worse than A0's")
+        else:
+            print(f"compare revisions {corner}: no arc worse than A0's")
+
+    for problem in problems[:40]:
+        print(f"compare revisions: {problem}")
+    if len(problems) > 40:
+        print(f"compare revisions: and {len(problems) - 40} more")
+    verdict = "FAIL" if problems else "PASS"
+    print(f"compare revisions: {verdict}, {len(problems)} problems (insertion within {args.insertion:g} ps, "
+          f"arcs at most {args.arcs:g} ps worse than A0's)")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        print(f"compare revisions: FAIL cannot run: {error}")
+        sys.exit(1)
