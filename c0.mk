@@ -55,7 +55,7 @@ c0-floorplan: $(C0)/floorplan/floorplan.odb
 
 # Global placement, spares, scan chains and legalization
 $(C0)/place/inputs.sha: $(C0)/floorplan/floorplan.odb FORCE
-	@$(STAMP) $@ $< c0/flow/place.tcl c0/a0_port_registers.tcl flow/setup.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/func.sdc
+	@$(STAMP) $@ $< c0/flow/place.tcl flow/setup.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/func.sdc
 
 $(C0)/place/place.odb: $(C0)/place/inputs.sha
 	PLAN=$(C0)/floorplan/plan.tcl STAGE_DIR=$(C0)/place INPUT=$(C0)/floorplan/floorplan.odb \

@@ -25,24 +25,6 @@ foreach channel $floorplan_channels {
 }
 partial_blockage $floorplan_capture_channel 60
 
-# Fix the port registers at A0's places
-# C0 must keep A0's port timing. The registers next to the data ports (c0/a0_port_registers.tcl, generated from
-# A0's routed DEF) are placed where A0 has them and held there, so that the wires and buffers between a port
-# and its register come out as in A0.
-source $::env(ROOT)/c0/a0_port_registers.tcl
-set held 0
-foreach {name x y orientation} $a0_port_registers {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "place: no register $name in C0's netlist"
-    }
-    $inst setOrient [dict get {N R0 S R180 FN MY FS MX W R90 E R270 FW MXR90 FE MYR90} $orientation]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus FIRM
-    incr held
-}
-puts "place: $held port registers held at A0's places"
-
 # Place globally with timing
 # C0 synthesizes B0's tie rule as logic, so no net needs a case of its own.
 set_thread_count 4
