@@ -2,7 +2,9 @@ Integration notes
 =================
 
 Nannygai-ACQ is delivered as one flat hard block, ``nannygai_acq``, in two
-revisions, A0 and B0, with the same outline, pins and base layers. It routes
+revisions, A0 and B0, with the same outline, pins and base layers. A third,
+C0, with B0's function at lower power, is laid out but not released; its
+differences are at the end of these notes. It routes
 its signals on M2 to M7 and carries its own supply mesh up to M9. These notes
 tell you what the chip top must provide and which files describe the block.
 The ports, registers and result words are in the interface specification,
@@ -257,3 +259,36 @@ return the same ID. Firmware can tell them apart by STATUS[3]: write TRIGGER
 while CAPTURE_BUSY is high, and B0 then reads OVERRUN as 1, while A0 always
 reads 0. Of candidates with equal keys, A0 lists the later arrival first, B0
 the lower code phase first (interface specification).
+
+Revision C0
+~~~~~~~~~~~
+
+C0 is a full-mask revision with B0's function, built to draw about a third
+less power (``doc/power.rst``). To firmware C0 is B0: the same register map,
+ID, result words, forward latency, tie rule and OVERRUN flag; B0's bench
+passes on it unchanged. Physically it differs as follows (``make c0-gds``,
+``make c0-views``; records ``runs/c0_clock_gates.rst``,
+``runs/c0_drop_in.rst`` and ``runs/c0_power.rst``):
+
+- Outline, pins and grid: A0's. The outline is computed from A0's netlist,
+  every signal pin is placed at A0's place, layer and size
+  (``c0/a0_pins.tcl``), and the power grid script and its feed points are
+  A0's. ``make c0-compare-views`` finds the outline and all 359 LEF pins
+  equal to A0's.
+- Clock: each SRAM has its own clock gate and its read-data register
+  another. The macro gates hang higher on the tree than A0's macro buffers,
+  so the models' earliest clk_core path (an SRAM clock pin) is 54 to 66 ps
+  earlier than A0's at SS, and the latest register about 25 ps later (392
+  to 399 ps against 367 to 372). Until that is within the 15 ps that the
+  comparison allows, balance the chip's tree to C0's own models, not A0's.
+- Port timing: every port arc meets the specification's budgets, but
+  several are up to 176 ps (SS) worse than A0's; the comparison lists them.
+  C0 is therefore not yet a drop-in for A0 at the chip's timing: close the
+  chip on C0's views.
+- Power: 74.0 mW on the workload run against A0's 110.3 mW (a probe of the
+  power check; ``runs/c0_power.rst``); the worst IR drop at that power is
+  1.13% (VSS) against A0's 1.20%.
+- Test: the new clock gates take ``scan_en`` on their test enable and open in
+  shift; the 16 chains are stitched anew (935 or 934 flops on clk_core, 80 on
+  clk_reg).
+

@@ -518,6 +518,34 @@ no output in any cycle:
   case, which uses tie bit 1, and passes ties_listed_kept, its case with tie
   bit 0.
 
+Mutants of C0
+~~~~~~~~~~~~~
+
+C0's draw (the whole sign-off run c0-signoff-1, ``runs/signoff_c0.txt``)
+caught 25 of 30, one short of the bar of 26, and 19 of 20 in control logic.
+Two survivors are those of B0 above (the twiddle square's bit and the
+detector's pending-age increment). The three others lie in C0's new SRAM
+clock-gate logic, and each changes only when a gate opens, never a value
+that reaches an output:
+
+* ``~write_enable`` stuck at 1 in a bank's ``read_pending``, and
+  ``write_enable`` stuck at 0 in a spectrum memory's: the read-data register's
+  gate also opens in the cycle after a write. The register then takes the
+  macro's output after the write, which the model sets to the old word of the
+  address; the bank crossbar and the spectrum multiplier take read data only
+  in the cycle after a read, as in A0, whose register takes a word in every
+  cycle.
+* A capture memory's ``read_pending`` stuck at 1: both of its gates stay
+  open, so the macro and its read-data register are clocked in every cycle,
+  as in A0 and B0, whose function C0 keeps.
+
+The locked bench observes the block at its ports only, so no run of it can
+see a gate that opens too often; the effect is power alone (about 0.3 to 2
+mW each). The mutants check therefore fails on C0, and stands in
+``signoff/pending`` with this reason. A check that can see them needs the
+activity of the gated clocks, as the power check has; none of the project's
+own checks does yet.
+
 Assumptions
 -----------
 

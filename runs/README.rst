@@ -332,6 +332,72 @@ after.
      - 0 judged markers
      -
      - drc_windows.rst
+   * - c0-layout-1..3
+     - d0c210a
+     - C0 to GDS (build c0b): macro gates two levels above the pin registers'
+       leaf (1), raised until each macro leads (2), with 25 ps of margin (3)
+     - +29.6, +66.2, +50.1
+     -
+     - +10.2, +10.1, +10.3 (shift, FF)
+     -
+     -
+     -
+     - c0_clock_gates.rst
+   * - c0-power-1, c0-power-3
+     - d0c210a
+     - power check alone on layouts 1 and 3, with the B0 bench's run named
+       (probe): 74.0 and 74.3 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - c0_power.rst
+   * - c0-layout-4
+     - da2e76b
+     - C0 to GDS (build c0c) with every pin at A0's place; views compared
+       with A0's: outline and pins equal, insertion and arcs not
+     - +29.8
+     - 0
+     - +10.8 (shift, FF)
+     -
+     -
+     -
+     - c0_drop_in.rst
+   * - c0-power-4
+     - da2e76b
+     - power, ir and goals alone on layout 4 (probe): 74.0 mW, 26,060 nJ,
+       IR 1.13%
+     -
+     -
+     -
+     -
+     -
+     -
+     - c0_power.rst
+   * - c0-signoff-1
+     - da2e76b
+     - whole sign-off of C0 on layout 4: SIGNOFF FAIL, 24 passed; mutants
+       (25 of 30) and record failed; power, ir, goals open (locked run name)
+     - +39.3
+     - 0
+     - +9.6 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,749 cells
+     - signoff_c0.txt
+   * - c0-layout-5
+     - e5c6228
+     - as layout 4 with the port registers held at A0's places (build c0d):
+       arcs still up to 154 ps worse than A0's; reverted
+     - +23.3
+     - 0
+     - +10.4 (shift, FF)
+     -
+     -
+     -
+     - c0_drop_in.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

@@ -74,6 +74,36 @@ among them; excerpt in `runs/release_b0.txt`). Record: `runs/b0_eco.rst`.
 | bench at revision b0, gate simulation, equivalence with the B0 RTL | pass | pass | sign-off |
 | mutants of the B0 RTL | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors shown to change no output | sign-off |
 
+### Revision C0 (in progress, not signed off)
+
+C0 carries B0's function with a clock gate at each SRAM and at each SRAM's
+read-data register, for power (`doc/power.rst`). It has its own sources
+(`c0/rtl/`, laid over B0's), stage rules (`c0.mk`), layout scripts
+(`c0/flow/`), build folder (`build/c0/`) and configuration
+(`signoff/nannygai_acq_c0.toml`, with the locked C0 limits). Its figures
+come from the layout c0-layout-4 (`make c0-gds` of commit da2e76b, which the
+later commits do not change) and the whole sign-off run c0-signoff-1 on it
+(excerpt in `runs/signoff_c0.txt`): SIGNOFF FAIL, 24 checks passed, mutants
+and record failed, power, ir and goals open. The power figures are from a
+probe of the power check (see the power row).
+
+| C0 target | limit | measured | run |
+| --- | --- | --- | --- |
+| power on the whole workload run | 85 mW | 74.0 mW (A0 110.3), met in the probe; sign-off's power check finds no run named as the locked limits say, listed as pending | probe c0-power-4 (`runs/c0_power.rst`) |
+| energy of the workload run | 29,900 nJ | 26,060 nJ over 352.1 us | probe c0-power-4 |
+| core clock at SS | 976.5625 ps | met, setup slack +39.3 ps | sign-off |
+| hold, both modes, FF | no negative slack | +16.0 ps (func), +9.6 ps (shift) | sign-off |
+| static IR drop | 3% | VSS 1.13%, VDD 0.85% at 74.0 mW | probe c0-power-4 |
+| outline and pins | A0's | equal: 314.496 x 243.000 um, all 359 LEF pins | `make c0-compare-views` |
+| clock insertion | within 15 ps of A0's | mean 354 ps at SS (A0 330), 262 at TT, 211 at FF; in the models the latest path is 25 to 27 ps later than A0's at SS and the earliest (SRAM clock pins) 54 to 66 ps earlier; fails | sign-off, `make c0-compare-views` |
+| port arcs | at most 15 ps worse than A0's | within the specification's budgets (sign-off passes), but up to 176 ps worse than A0's at SS; fails | `make c0-compare-views` (`runs/c0_drop_in.rst`) |
+| clock skew | 30 ps planned | 80.1 ps at the registers; port skew 43.1 ps against 48.8 | sign-off |
+| SRAM clock pins | each through its own gate | 14 of 14; 1,894 read-data registers through their gates; each macro leads its pin registers by 12 to 72 ps at FF | `make c0-check-sram-gates`, `scripts/sram_clock_lead.tcl` |
+| scan | 16 chains, new gates on scan_en | 935 or 934 flops on clk_core, 80 on clk_reg; shift simulation clean; scan-enable check passes | own checks |
+| spares, SLVT | 3% of cell area within 30 um; at most 35% | 3.33%, 29.6 um; 3.7% | routed design check |
+| DRC, LVS, equivalence, gate simulation, bench at revision b0 | pass | pass | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20; three survivors open gates in extra cycles only, listed as pending | sign-off |
+
 ## Status
 
 Release 1.0 of A0 and B0 is signed off (`runs/release_1.0.rst`): the one
@@ -110,6 +140,17 @@ This round closed the open items of the earlier sign-off at their causes:
 - Worst paths of each mode are listed in `runs/worst_paths_a0.txt` and
   `runs/worst_paths_b0.txt`, with a record in `runs/worst_paths.rst`.
 
+Revision C0 is laid out but not signed off (table above): its power is
+74.0 mW against the goal of 85, but the locked C0 limits name the A0
+bench's workload run (`test=workload`), while C0 is judged by the B0 bench,
+whose run is `test=workload,revision=b0`; so sign-off's power, ir and goals
+checks cannot pick their run. That limit misstates the requirements and
+stands in `signoff/pending`. C0's outline and pins are A0's, but its clock
+insertion and port arcs are not yet within 15 ps of A0's
+(`runs/c0_drop_in.rst`), so it is not yet a drop-in for A0; three mutants of
+its gate logic survive the locked bench; and its skew is 80 ps. The layout
+picture of C0 is `doc/layout_c0.png` (`make c0-picture`, generated).
+
 Weaknesses kept: copies of one peak in neighboring bins and the other
 hypothesis still fill the list until the resolver merges them (design review
 finding 18). The worst IR drop still depends in part on which clock buffer
@@ -143,6 +184,10 @@ through placement and the layout picture; `make gds` continues through the
 clock tree, routing, the hold ECO and the GDS, and `make views` writes the
 hand-off views (LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC).
 `make b0-gds` and `make b0-views` apply the B0 ECO to that database.
+`make c0-gds` builds revision C0 from its own sources into `build/c0/`, and
+`make c0-views`, `make c0-compare-views`, `make c0-check-sram-gates` and
+`make c0-signoff` give its views, their comparison with A0's, its gate check
+and its sign-off; `make signoff` ends with C0's.
 `make signoff` runs the unit benches, the own scripts, the view checks and
 the sign-off command for A0 and then for B0 (`make b0-signoff`);
 `SIGNOFF_FLAGS=--record` or `--release` passes that option to both sign-off
@@ -175,7 +220,8 @@ its Python module (`$PYTHON_EXE`), and Python 3 with NumPy.
 | `tests/cases/` | testbench cases generated by `tests/cases/generate.py` |
 | `tests/units/` | unit benches of the RTL groups |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
-| `a0.mk`, `b0.mk`, `views.mk` | stage rules of A0, B0 and the hand-off views |
+| `a0.mk`, `b0.mk`, `views.mk`, `c0.mk` | stage rules of A0, B0, the hand-off views and C0 |
+| `c0/` | C0's RTL (laid over B0's sources), layout scripts and A0's pin places |
 | `flow/` | layout stages (Tcl), floorplan geometry, GDS merge and picture (Python) |
 | `scripts/` | stage stamps, log checks, own checks (floorplan and scan targets, tie, scan enable, views, release digests), power sources, analyses (drop map, clock arrivals, worst paths, IR trial, DRC windows) |
 | `release/` | digests of the released revisions (generated by `make digests`) |
