@@ -387,6 +387,17 @@ after.
      - 0 (deck)
      - 10,749 cells
      - signoff_c0.txt
+   * - c0-signoff-2
+     - 996cc8d
+     - whole sign-off of C0 on layout 4 with --record: the same figures;
+       C0's rows written to signoff.csv; mutants, power, ir, goals open
+     - +39.3
+     - 0
+     - +9.6 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,749 cells
+     - signoff_c0.txt
    * - c0-layout-5
      - e5c6228
      - as layout 4 with the port registers held at A0's places (build c0d):

@@ -8,7 +8,9 @@ correlation, four points per cycle. It is one flat block on ASAP7 with 14
 SRAM macros and about 53,000 standard cells, clocked at 1.024 GHz. Revision A0
 is laid out with spare cells; revision B0 is a metal-only change of it that
 keeps a listed candidate on equal keys unless the new one has the lower code
-phase, and adds a sticky capture-overrun status flag.
+phase, and adds a sticky capture-overrun status flag. A0 and B0 are released
+(release 1.0). Revision C0, a full-mask respin with B0's function and gated
+SRAM clocks for power, is laid out but not signed off (see below).
 
 ![Layout of A0](doc/layout.png)
 
@@ -84,8 +86,12 @@ read-data register, for power (`doc/power.rst`). It has its own sources
 come from the layout c0-layout-4 (`make c0-gds` of commit da2e76b, which the
 later commits do not change) and the whole sign-off run c0-signoff-1 on it
 (excerpt in `runs/signoff_c0.txt`): SIGNOFF FAIL, 24 checks passed, mutants
-and record failed, power, ir and goals open. The power figures are from a
-probe of the power check (see the power row).
+and record failed, power, ir and goals open. A second whole run with
+`--record` (c0-signoff-2, same build) gave the same figures and wrote C0's
+rows of `runs/signoff.csv`; with the mutants row now pending, its only
+failure was the pending row for the record check, under which nothing failed
+any more, and which is removed. The power figures are from a probe of the
+power check (see the power row).
 
 | C0 target | limit | measured | run |
 | --- | --- | --- | --- |
