@@ -34,6 +34,19 @@ foreach inst [$block getInsts] {
     [$gate findITerm CLK] disconnect
 }
 
+# Strengthen the gates at the roots of the gated groups
+# The FFT group's gate and the detector's drive the roots of trees of 6,836 and 2,597 registers, and the
+# SRAM gates hang below the first. Synthesis gives each an ICGx1; an ICGx4 there makes the whole group
+# earlier (runs/c0_drop_in.rst, tree trials).
+set group_gate_master ICGx4_ASAP7_75t_L
+foreach name {u_fft_clock_gate.u_cell u_detector_clock_gate.u_cell} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "cts: no clock gate $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $group_gate_master]
+}
+
 # Build the trees
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -94,11 +107,16 @@ proc tree_root {net} {
     error "cts: no root above [$net getName]"
 }
 
-# Hang each macro gate on the tree above its pin registers' leaf
-# The gate's input joins the net that feeds the leaf buffer's parent, as A0's macro buffer does, and the
-# gate is sized up to drive the macro pin from where the placer left it, beside its enable logic.
+# Hang each macro gate on the tree above its pin registers' leaf, through a buffer of its own
+# As A0's macro buffer, the new buffer shares the input of the leaf buffer's parent and stands at the
+# parent's place, so that the tree net sees one more buffer input beside a sink that it already has. The
+# gate stays where the placer left it, beside its enable logic and the macro, sized up to drive the macro
+# pin, and the buffer drives the wire to it. Hung directly on the tree, the 14 gates' inputs and their
+# wires loaded the upper nets of the FFT group's tree and made its registers about 45 ps later.
 set macro_gate_levels 2
 set macro_gate_master ICGx3_ASAP7_75t_L
+set macro_buffer_master BUFx4_ASAP7_75t_L
+set macro_buffers {}
 dict for {name entry} $macro_gates {
     lassign $entry gate wrapper_net
     set leaves [pin_register_leaves [$block findInst $name]]
@@ -106,18 +124,33 @@ dict for {name entry} $macro_gates {
         error "cts: no pin registers found for $name"
     }
     set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+    set anchor ""
     for {set level 0} {$level < $macro_gate_levels} {incr level} {
         set driver [driver_term $net]
         if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} break
-        set net [[[$driver getInst] findITerm A] getNet]
+        set anchor [$driver getInst]
+        set net [[$anchor findITerm A] getNet]
+    }
+    if {$anchor eq ""} {
+        error "cts: $name: no tree buffer above [lindex $leaves 0]"
     }
     # The new source must lie in the wrapper clock's own tree, behind the same gates
     if {[tree_root $net] ne [tree_root $wrapper_net]} {
         error "cts: $name: [$net getName] lies under [tree_root $net], the wrapper clock under [tree_root $wrapper_net]"
     }
     $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
-    [$gate findITerm CLK] connect $net
-    puts "cts: $name gated by [$gate getName] ($macro_gate_master) from [$net getName], [dict size $leaves] pin register leaves, wrapper clock [$wrapper_net getName]"
+    set tag [string map {\\ "" . _ [ _ ] _} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer_master] clkbuf_macro_$tag]
+    set gate_net [odb::dbNet_create $block clknet_macro_$tag]
+    $gate_net setSigType CLOCK
+    lassign [$anchor getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $gate_net
+    [$gate findITerm CLK] connect $gate_net
+    dict set macro_buffers $name $buffer
+    puts "cts: $name gated by [$gate getName] ($macro_gate_master) through [$buffer getName] from [$net getName], [dict size $leaves] pin register leaves, wrapper clock [$wrapper_net getName]"
 }
 global_connect
 detailed_placement
@@ -129,10 +162,11 @@ read_sdc $::env(ROOT)/constraints/func.sdc
 estimate_parasitics -placement
 
 # Raise each macro gate until the macro leads its pin registers
-# Hung two levels above the leaf, the gate's own delay can still clock the macro after its earliest pin
+# Hung two levels above the leaf, the buffer and gate can still clock the macro after its earliest pin
 # register, which takes the macro inputs' 50 ps of hold. Each round times the tree as placed and moves each
-# lagging gate's input one buffer up its own tree. The lead is judged at SS on placement estimates with a
-# margin of 25 ps: on the first routed layout one macro that led by 7 ps here lagged by 18 ps at FF.
+# lagging gate's buffer one level up its own tree, to the place of the tree buffer that it passes. The lead
+# is judged at SS on placement estimates with a margin of 25 ps: on the first routed layout one macro that
+# led by 7 ps here lagged by 18 ps at FF. A macro still short of it after six rounds is left to hold repair.
 proc clock_arrival {pin} {
     set value [get_property [get_pins $pin] arrival_max_rise]
     if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
@@ -141,29 +175,33 @@ proc clock_arrival {pin} {
     return $value
 }
 set macro_gate_lead 25.0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set raised 0
     dict for {name entry} $macro_gates {
         lassign $entry gate wrapper_net
+        set buffer [dict get $macro_buffers $name]
         set earliest [tcl::mathfunc::min {*}[lmap register [pin_registers [$block findInst $name]] \
                                                  {clock_arrival "[$register getName]/CLK"}]]
         set lead [expr {$earliest - [clock_arrival "$name/clk"]}]
-        set net [[$gate findITerm CLK] getNet]
+        set net [[$buffer findITerm A] getNet]
         puts [format "cts: round %d, %s leads its pin registers by %.1f ps from %s" $round $name $lead [$net getName]]
         if {$lead >= $macro_gate_lead} continue
         set driver [driver_term $net]
         if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
         set up [[[$driver getInst] findITerm A] getNet]
-        [$gate findITerm CLK] disconnect
-        [$gate findITerm CLK] connect $up
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $up
+        lassign [[$driver getInst] getLocation] x y
+        $buffer setLocation $x $y
         incr raised
     }
     if {!$raised} break
 }
+detailed_placement
 dict for {name entry} $macro_gates {
     lassign $entry gate wrapper_net
-    set net [[$gate findITerm CLK] getNet]
+    set net [[[dict get $macro_buffers $name] findITerm A] getNet]
     if {[tree_root $net] ne [tree_root $wrapper_net]} {
         error "cts: $name: [$net getName] lies under [tree_root $net], the wrapper clock under [tree_root $wrapper_net]"
     }
