@@ -1,15 +1,21 @@
 #!/usr/bin/env python3
 # Drop-in comparison of a revision's hand-off views with A0's
 #
-# Usage: compare_revisions.py --sdc SDC --insertion PS --arcs PS BASE_VIEWS NEW_VIEWS
+# Usage: compare_revisions.py --sdc SDC --insertion PS --means BASE.txt NEW.txt [--arcs PS] [--extremes PS]
+#                             BASE_VIEWS NEW_VIEWS
 #
 # A revision that replaces A0 in the chip's slot must have A0's outline and every pin on the same layer at the
-# same place, and timing that the chip, closed on A0's views, still meets. The check reads the abstract
-# (nannygai_acq.lef) and the timing models at SS, TT and FF (nannygai_acq_ss.lib and so on) of both folders
-# and fails when the outline differs, a pin is missing, added or differs in direction, use or shapes, a
-# clock's insertion (the models' clock tree paths) differs from A0's by more than --insertion ps, or a port
-# arc (setup, hold, clock-to-output at the SDC's load) is worse than A0's by more than --arcs ps. Arcs that
-# are better than A0's pass; each corner's largest differences are printed.
+# same place, and its clock must arrive at its registers when A0's did: the port budgets count from the block's
+# mean clock arrival, and the chip's tree is balanced to A0's. The check reads the abstract (nannygai_acq.lef)
+# and the timing models at SS, TT and FF (nannygai_acq_ss.lib and so on) of both folders, and the mean clock
+# insertion of each at each corner (scripts/mean_insertion.tcl, one line 'mean insertion CORNER CLOCK PS' each),
+# and fails when the outline differs, a pin is missing, added or differs in direction, use or shapes, or a
+# clock's mean insertion differs from A0's by more than --insertion ps at some corner.
+#
+# It also prints each corner's earliest and latest clock arrival in the models (their clock tree paths, which
+# the SRAM clock pins set in both revisions) and each corner's port arc that lost most against A0's (setup,
+# hold, clock-to-output at the SDC's load). With --extremes, a clock tree path that differs from A0's by more
+# than that fails; with --arcs, an arc worse than A0's by more than that fails. Arcs better than A0's pass.
 
 import argparse
 import os
@@ -26,11 +32,28 @@ UNITS = 1000
 WORSE = {"setup": 1, "hold": 1, "clock_to_output_max": 1, "clock_to_output_min": -1}
 
 
+def read_means(path):
+    means = {}
+    with open(path) as stream:
+        for line in stream:
+            found = re.fullmatch(r"mean insertion (\S+) (\S+) (-?[\d.]+)\s*", line)
+            if found:
+                key = (found[1], found[2])
+                if key in means:
+                    raise ValueError(f"{path}: two figures for {key[0]} {key[1]}")
+                means[key] = float(found[3])
+            elif line.strip():
+                raise ValueError(f"{path}: unread line {line.strip()!r}")
+    return means
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare a revision's views with A0's")
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--insertion", type=float, required=True, help="ps")
-    parser.add_argument("--arcs", type=float, required=True, help="ps")
+    parser.add_argument("--insertion", type=float, required=True, help="ps, on the mean insertion")
+    parser.add_argument("--means", nargs=2, required=True, metavar=("BASE", "NEW"))
+    parser.add_argument("--arcs", type=float, help="ps; arcs are only printed without it")
+    parser.add_argument("--extremes", type=float, help="ps; clock tree paths are only printed without it")
     parser.add_argument("base")
     parser.add_argument("new")
     args = parser.parse_args()
@@ -58,6 +81,20 @@ def main():
     print(f"compare revisions: outline {new_size[0] / UNITS:.3f} x {new_size[1] / UNITS:.3f} um, "
           f"{len(new_pins)} pins against {len(base_pins)}")
 
+    # Mean insertion, corner by corner
+    base_means = read_means(args.means[0])
+    new_means = read_means(args.means[1])
+    if set(base_means) != set(new_means) or {corner for corner, _clock in base_means} != set(CORNERS):
+        problems.append(f"mean insertion for {sorted(new_means)} against {sorted(base_means)}: "
+                        f"every corner of {', '.join(CORNERS)} is needed for both")
+    for key in sorted(set(base_means) & set(new_means)):
+        corner, clock = key
+        difference = new_means[key] - base_means[key]
+        print(f"compare revisions {corner}: {clock} mean insertion {new_means[key]:.1f} ps (A0 {base_means[key]:.1f}, "
+              f"{difference:+.1f})")
+        if abs(difference) > args.insertion:
+            problems.append(f"{corner}: {clock} mean insertion {new_means[key]:.1f} ps against A0's {base_means[key]:.1f}")
+
     # Timing models, corner by corner
     for corner in CORNERS:
         base = liberty_figures(os.path.join(args.base, f"nannygai_acq_{corner}.lib"), load)
@@ -73,20 +110,20 @@ def main():
             difference = new[key][1] - base[key][1]
             if figure.startswith("clock_tree_"):
                 insertion.setdefault(port, []).append((figure, edge, base[key][1], new[key][1]))
-                if abs(difference) > args.insertion:
+                if args.extremes is not None and abs(difference) > args.extremes:
                     problems.append(f"{corner}: {port} {figure} ({edge}) {new[key][1]:.1f} ps against A0's "
                                     f"{base[key][1]:.1f}")
             elif figure in WORSE:
                 worse = difference * WORSE[figure]
                 if worse > worst_arc[0]:
                     worst_arc = (worse, key)
-                if worse > args.arcs:
+                if args.arcs is not None and worse > args.arcs:
                     problems.append(f"{corner}: {port} {figure} ({edge}) {new[key][1]:.1f} ps, "
                                     f"{worse:.1f} ps worse than A0's {base[key][1]:.1f}")
         for port, rows in sorted(insertion.items()):
             text = ", ".join(f"{figure[11:]} {edge} {new_value:.1f} (A0 {base_value:.1f})"
                              for figure, edge, base_value, new_value in rows)
-            print(f"compare revisions {corner}: {port} insertion {text}")
+            print(f"compare revisions {corner}: {port} clock tree paths {text}")
         if worst_arc[1]:
             port, figure, edge = worst_arc[1]
             print(f"compare revisions {corner}: worst arc {port} {figure} ({edge}) {worst_arc[0]:.1f} ps worse than A0's")
@@ -98,8 +135,12 @@ def main():
     if len(problems) > 40:
         print(f"compare revisions: and {len(problems) - 40} more")
     verdict = "FAIL" if problems else "PASS"
-    print(f"compare revisions: {verdict}, {len(problems)} problems (insertion within {args.insertion:g} ps, "
-          f"arcs at most {args.arcs:g} ps worse than A0's)")
+    judged = [f"mean insertion within {args.insertion:g} ps"]
+    if args.extremes is not None:
+        judged.append(f"clock tree paths within {args.extremes:g} ps")
+    if args.arcs is not None:
+        judged.append(f"arcs at most {args.arcs:g} ps worse than A0's")
+    print(f"compare revisions: {verdict}, {len(problems)} problems (outline and pins equal, {', '.join(judged)})")
     return 1 if problems else 0
 
 
