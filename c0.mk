@@ -67,7 +67,7 @@ c0-place: $(C0)/place/place.odb
 
 # Clock tree and repair at both corners
 $(C0)/cts/inputs.sha: $(C0)/place/place.odb FORCE
-	@$(STAMP) $@ $< c0/flow/cts.tcl flow/shift_hold.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc c0/a0_port_targets.sdc
+	@$(STAMP) $@ $< c0/flow/cts.tcl flow/shift_hold.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
 
 $(C0)/cts/cts.odb: $(C0)/cts/inputs.sha
 	STAGE_DIR=$(C0)/cts INPUT=$(C0)/place/place.odb \
@@ -83,7 +83,7 @@ c0-cts: $(C0)/cts/cts.odb
 
 # Global routing
 $(C0)/grt/inputs.sha: $(C0)/cts/cts.odb FORCE
-	@$(STAMP) $@ $< c0/flow/global_route.tcl flow/setup.tcl constraints/func.sdc c0/a0_port_targets.sdc
+	@$(STAMP) $@ $< c0/flow/global_route.tcl flow/setup.tcl constraints/func.sdc
 
 $(C0)/grt/global_route.odb: $(C0)/grt/inputs.sha
 	STAGE_DIR=$(C0)/grt INPUT=$(C0)/cts/cts.odb \

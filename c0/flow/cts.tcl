@@ -8,8 +8,6 @@ set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
 read_sdc $::env(ROOT)/constraints/func.sdc
-# A0's port arcs as further targets, so that C0 leaves the chip the slack that A0's views gave it
-read_sdc $::env(ROOT)/c0/a0_port_targets.sdc
 load_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -161,8 +159,6 @@ detailed_placement
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/func.sdc
-# A0's port arcs as further targets, so that C0 leaves the chip the slack that A0's views gave it
-read_sdc $::env(ROOT)/c0/a0_port_targets.sdc
 estimate_parasitics -placement
 
 # Raise each macro gate until the macro leads its pin registers

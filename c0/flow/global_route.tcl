@@ -8,8 +8,6 @@ set out $::env(STAGE_DIR)
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/func.sdc
-# A0's port arcs as further targets, so that C0 leaves the chip the slack that A0's views gave it
-read_sdc $::env(ROOT)/c0/a0_port_targets.sdc
 set_propagated_clock [all_clocks]
 load_parasitics
 set_dont_use $dont_use_cells
