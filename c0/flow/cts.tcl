@@ -52,6 +52,33 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 25
 
+# Centre the mean insertion on A0's
+# The chip's tree is balanced to A0's mean clock arrival (329.7, 246.5 and 199.6 ps at SS, TT and FF in
+# A0's release sign-off). Without this buffer C0's was 314.7, 231.9 and 185.1 (c0-layout-6), 15 ps early at
+# every corner; a BUFx12f between the clock port and the tree's root adds about 16 ps at SS.
+set port_net [$block findNet clk_core]
+set root_terms {}
+foreach term [$port_net getITerms] {
+    if {[$term isInputSignal]} {
+        lappend root_terms $term
+    }
+}
+if {[llength $root_terms] != 1} {
+    error "cts: clk_core drives [llength $root_terms] pins, where the tree's root buffer alone was expected"
+}
+set root_term [lindex $root_terms 0]
+set root_delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_root_delay]
+set root_delay_net [odb::dbNet_create $block clknet_root_delay]
+$root_delay_net setSigType CLOCK
+lassign [[$root_term getInst] getLocation] x y
+$root_delay setLocation $x $y
+$root_delay setPlacementStatus PLACED
+$root_term disconnect
+$root_term connect $root_delay_net
+[$root_delay findITerm A] connect $port_net
+[$root_delay findITerm Y] connect $root_delay_net
+puts "cts: [$root_delay getName] between clk_core and [[$root_term getInst] getName]"
+
 # Clock leaves of the registers that drive a macro's inputs, through buffers and inverters
 proc driver_term {net} {
     foreach term [$net getITerms] {
