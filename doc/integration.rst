@@ -276,18 +276,28 @@ passes on it unchanged. Physically it differs as follows (``make c0-gds``,
   A0's. ``make c0-compare-views`` finds the outline and all 359 LEF pins
   equal to A0's.
 - Clock: each SRAM has its own clock gate and its read-data register
-  another. The macro gates hang higher on the tree than A0's macro buffers,
-  so the models' earliest clk_core path (an SRAM clock pin) is 54 to 66 ps
-  earlier than A0's at SS, and the latest register about 25 ps later (392
-  to 399 ps against 367 to 372). Until that is within the 15 ps that the
-  comparison allows, balance the chip's tree to C0's own models, not A0's.
-- Port timing: every port arc meets the specification's budgets, but
-  several are up to 176 ps (SS) worse than A0's; the comparison lists them.
-  C0 is therefore not yet a drop-in for A0 at the chip's timing: close the
-  chip on C0's views.
-- Power: 74.0 mW on the workload run against A0's 110.3 mW (a probe of the
+  another; each macro gate hangs on the register tree through a buffer of
+  its own, so that the macro is clocked ahead of the registers that drive
+  its pins, and a buffer between the clock port and the tree's root centres
+  the mean insertion on A0's. The mean clock arrival at the registers, which
+  the port budgets count from, is within 15 ps of A0's at every corner
+  (``make c0-compare-views``; sign-off's clocks check gives the figures in
+  the README). The models' earliest and latest clock tree paths, which the
+  SRAM clock pins set in both revisions, differ more: 25 to 31 ps
+  earlier than A0's at SS. A chip whose tree was balanced to
+  A0's mean insertion needs no change for C0's.
+- Port timing: every port arc meets the specification's budgets against
+  C0's mean clock arrival, which is A0's within the tolerance, so a chip
+  closed to the budgets keeps its slack less at most that tolerance. C0's
+  arcs are not A0's: data arcs are up to 134 ps (SS) worse than A0's, and
+  scan_out leaves up to 249 ps earlier, since the repair and the placement
+  of the port registers differ
+  (``make c0-compare-arcs``, ``runs/c0_drop_in.rst``). A chip that was closed
+  on A0's arcs with less margin than the budgets must be timed again with
+  C0's views.
+- Power: 73.9 mW on the workload run against A0's 110.3 mW (a probe of the
   power check; ``runs/c0_power.rst``); the worst IR drop at that power is
-  1.13% (VSS) against A0's 1.20%.
+  1.21% (VSS) against A0's 1.20%.
 - Test: the new clock gates take ``scan_en`` on their test enable and open in
   shift; the 16 chains are stitched anew (935 or 934 flops on clk_core, 80 on
   clk_reg).

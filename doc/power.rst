@@ -155,11 +155,11 @@ recorded in ``runs/``.
 Result of step 1
 ----------------
 
-The power check, run alone on C0's layout as committed (probe c0-power-4,
-``runs/c0_power.rst``), gives 74.0 mW and 26,060 nJ, inside the estimate
-and under both goals, so no further step was needed for power. The SRAMs'
-internal power fell from 39.4 to 7.5 mW, the sequential power by 2.4 mW and
-the clock tree's by 1.2 mW. Sign-off's own power check cannot yet give the
+The power check, run alone on C0's layout as committed (probe c0-power-5 on
+c0-layout-7, ``runs/c0_power.rst``), gives 73.9 mW and 26,021 nJ, inside the
+estimate and under both goals, so no further step was needed for power (the
+earlier layout 4 gave 74.0 mW). The SRAMs' internal power fell from 39.4 to
+7.6 mW, the sequential power by 2.5 mW and the clock tree's by 1.1 mW. Sign-off's own power check cannot yet give the
 figure, since the locked limits name a run that the B0 bench does not have
 (``signoff/pending``).
 

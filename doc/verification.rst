@@ -521,8 +521,10 @@ no output in any cycle:
 Mutants of C0
 ~~~~~~~~~~~~~
 
-C0's draw (the whole sign-off run c0-signoff-1, ``runs/signoff_c0.txt``)
-caught 25 of 30, one short of the bar of 26, and 19 of 20 in control logic.
+C0's draw (the whole sign-off runs c0-signoff-1 on c0-layout-4 and
+c0-signoff-3 on c0-layout-7, ``runs/signoff_c0.txt``; the RTL is the same)
+caught 25 of 30, one short of the bar of 26, and 19 of 20 in control logic,
+with the same five survivors in both.
 Two survivors are those of B0 above (the twiddle square's bit and the
 detector's pending-age increment). The three others lie in C0's new SRAM
 clock-gate logic, and each changes only when a gate opens, never a value

@@ -409,6 +409,89 @@ after.
      -
      -
      - c0_drop_in.rst
+   * - c0-tree-trials (base, e1 to e8)
+     - da2e76b
+     - C0's tree stage alone, from scratch copies of c0/flow/cts.tcl, on
+       layout 4's placed database: where the registers turn late (the SRAM
+       gates hung on the tree) and what cures it (e7: through a BUFx4 each,
+       ICGx4 group gates; registers' mean 400.6 to 353.1 ps at SS estimates)
+     - +20.8 (base), +33.5 (e7)
+     - 0
+     - +7.5 (FF)
+     -
+     -
+     -
+     - c0_drop_in.rst
+   * - c0-trial-targets-1, -2
+     - cf1f400
+     - A0's port arcs as external delays in the tree and global routing
+       stages (builds c0e and c0g); the repair could not meet them; reverted
+       in 7e87750
+     - -95.7, -107.8 (tree stage, against the targets)
+     - -19,161, -28,163
+     - -44.9 (FF)
+     -
+     -
+     -
+     - c0_drop_in.rst
+   * - c0-layout-6
+     - 6d894dc
+     - C0 to GDS (build c0e) with the SRAM gates hung through buffers and
+       ICGx4 group gates; drop-in check passes (mean insertion -10.0 ps at
+       SS against A0's views); sram gate check, scan shift and four-state pass
+     - +45.3
+     - 0
+     - +10.2 (shift, FF)
+     -
+     -
+     -
+     - c0_drop_in.rst
+   * - c0-clocks-6
+     - 6d894dc
+     - sign-off's clocks check alone on layout 6: mean insertion 314.7,
+       231.9, 185.1 ps (A0 329.7, 246.5, 199.6), skew 24.8 ps, port skew
+       14.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - c0_drop_in.rst
+   * - c0-layout-7
+     - 2449a6f
+     - as layout 6 with a BUFx12f between the clock port and the tree's root
+       (build c0h); drop-in check +5.4, +1.9, -0.3 ps at SS, TT, FF
+     - +47.4
+     - 0
+     - +10.4 (shift, FF)
+     -
+     -
+     -
+     - c0_drop_in.rst
+   * - c0-power-5
+     - 2449a6f
+     - power and ir alone on layout 7 (probe): 73.9 mW, 26,021 nJ, IR 1.21%
+       (VSS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - c0_power.rst
+   * - c0-signoff-3
+     - 2449a6f
+     - whole sign-off of C0 on layout 7 with --record (make c0-signoff, after
+       the own checks): SIGNOFF OPEN, 24 passed; mutants (25 of 30), power,
+       ir, goals open; mean insertion 331.6, 244.9, 195.9 ps, skew 29.0 ps
+     - +55.2
+     - 0
+     - +9.6 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,495 cells
+     - signoff_c0.txt
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

@@ -72,6 +72,55 @@ through their data gates, and every test enable follows scan_en. With
 "clock pin driven by clkbuf_4_0_0__016002_ (BUFx12f_ASAP7_75t_L), not by
 bank[0].u_memory's macro clock gate", "FAIL, 13 of 14".
 
-Open: the gates are hung on whole nets of the register tree, so a raised gate
-adds its input's wire to a net that other branches share; the skew that this
-costs is read in the sign-off runs of C0.
+The gates were hung on whole nets of the register tree, so a raised gate
+added its input and its wire to a net that other branches share. On
+c0-layout-4 (commit da2e76b, the same scheme as layout 3) that made the FFT
+group's registers about 40 ps later than A0's and the mean insertion 354 ps
+at SS against A0's 330.
+
+c0-layout-6 (build "c0e", commit 6d894dc) hangs each gate through a BUFx4 of
+its own, placed beside the tree buffer whose input it shares, as A0's macro
+buffer is, and raises that buffer instead of the gate, up to six rounds; the
+gates of the FFT group and the detector are ICGx4 (``runs/c0_drop_in.rst``
+has the trials). c0-layout-7 (build "c0h", commit 2449a6f) adds a buffer
+between the clock port and the tree's root, which moves every arrival alike.
+On the routed layouts, at FF with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup (flow, SS)
+     - hold func / shift (flow, FF)
+     - cells named hold* in the final netlist
+     - lead at FF
+     - hold at macro pins
+   * - A0 (release build)
+     - +75.3
+     - +10.1 / +10.1
+     - 5,843
+     - -31.3 to +10.4
+     - +33.8 to +148.0
+   * - c0-layout-4
+     - +29.8
+     - +16.6 / +10.8
+     - 5,094
+     - +11.6 to +72.0
+     - +19.6 to +99.4
+   * - c0-layout-6
+     - +45.3
+     - +11.5 / +10.2
+     - 2,222
+     - +16.1 to +40.8
+     - +13.8 to +77.8
+   * - c0-layout-7
+     - +47.4
+     - +11.0 / +10.4
+     - 2,233
+     - +11.1 to +40.1
+     - +13.4 to +75.2
+
+(The hold-cell counts of this table count every cell whose name starts with
+"hold" in the final netlist, which the table above does not.) Every macro
+leads its pin registers, the spread of the leads is half layout 4's, and the
+hold repair placed less than half as many cells.

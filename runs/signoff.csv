@@ -28,15 +28,15 @@ nannygai_acq_b0,synth_cells,53520
 nannygai_acq_b0,timed_endpoints,46607
 nannygai_acq_b0,wire_length_um,722435
 nannygai_acq_c0,bench_cycles_per_bin,59796
-nannygai_acq_c0,cell_area_um2,10749.3
+nannygai_acq_c0,cell_area_um2,10495.2
 nannygai_acq_c0,core_area_um2,74032.8
 nannygai_acq_c0,die_area_um2,76422.5
 nannygai_acq_c0,excepted_endpoints,15587
 nannygai_acq_c0,exceptions,15
-nannygai_acq_c0,hold_slack_ns,0.009629
+nannygai_acq_c0,hold_slack_ns,0.009628
 nannygai_acq_c0,max_delays_ns,10.9766
 nannygai_acq_c0,period_ns,0.976562
-nannygai_acq_c0,setup_slack_ns,0.039322
+nannygai_acq_c0,setup_slack_ns,0.055176
 nannygai_acq_c0,synth_cells,53615
 nannygai_acq_c0,timed_endpoints,46705
-nannygai_acq_c0,wire_length_um,702067
+nannygai_acq_c0,wire_length_um,700441
