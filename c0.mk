@@ -201,9 +201,41 @@ c0-scan-shift: $(C0)/final/nannygai_acq.gds
 c0-four-state: $(C0)/final/nannygai_acq.gds
 	$(FOUR_STATE) $(C0)/final/nannygai_acq.v $(C0)/four_state
 
+# Clock gates of the SRAM wrappers against a reference of when each must open (tests/c0_gates)
+# A gate that opens in an extra cycle changes nothing at the ports, so the locked bench cannot see it
+# (doc/verification.rst, Mutants of C0). C0_GATE_FAULT=bank, spectrum or capture runs the bench on wrappers
+# with one of the three such mutants of C0's sign-off, to show that it fails on each.
+.PHONY: c0-gate-bench
+C0_GATE_FAULT ?=
+C0_GATE_WRAPPERS := bank spectrum capture twiddle code
+c0-gate-bench:
+	rm -rf $(C0)/gate_bench
+	mkdir -p $(C0)/gate_bench/src
+	cp $(foreach wrapper,$(C0_GATE_WRAPPERS),c0/rtl/sram_$(wrapper).sv) $(C0)/gate_bench/src/
+	case "$(C0_GATE_FAULT)" in \
+	    "") ;; \
+	    bank) sed -i "s/read_pending <= chip_enable & ~write_enable;/read_pending <= chip_enable \& 1'b1;/" \
+	              $(C0)/gate_bench/src/sram_bank.sv ;; \
+	    spectrum) sed -i "s/read_pending <= chip_enable & ~write_enable;/read_pending <= chip_enable \& ~1'b0;/" \
+	                  $(C0)/gate_bench/src/sram_spectrum.sv ;; \
+	    capture) sed -i "s/read_pending <= chip_enable & ~write_enable;/read_pending <= 1'b1;/" \
+	                 $(C0)/gate_bench/src/sram_capture.sv ;; \
+	    *) echo "c0 gate bench: no fault named $(C0_GATE_FAULT)"; exit 1 ;; \
+	esac
+	if [ -n "$(C0_GATE_FAULT)" ]; then \
+	    if cmp -s c0/rtl/sram_$(C0_GATE_FAULT).sv $(C0)/gate_bench/src/sram_$(C0_GATE_FAULT).sv; then \
+	        echo "c0 gate bench: the fault did not apply"; exit 1; \
+	    fi; \
+	    echo "c0 gate bench: fault in sram_$(C0_GATE_FAULT): $$(grep 'read_pending <=' $(C0)/gate_bench/src/sram_$(C0_GATE_FAULT).sv)"; \
+	fi
+	tools/simulate.sh $(C0)/gate_bench c0_gates_tb "C0 GATES PASS" rtl/clock_gate.sv \
+	    $(foreach wrapper,$(C0_GATE_WRAPPERS),$(C0)/gate_bench/src/sram_$(wrapper).sv) \
+	    tests/units/fft/models/fakeram_256x128.sv tests/units/fft/models/fakeram7_256x256.sv \
+	    tests/units/fft/models/fakeram7_2048x39.sv tests/c0_gates/c0_gates_tb.sv
+
 # Sign-off of C0 with its own configuration
 c0-signoff: c0-check-floorplan c0-check-final c0-check-scan-enable c0-check-sram-gates c0-scan-shift c0-four-state \
-	    c0-check-views c0-compare-views
+	    c0-gate-bench c0-check-views c0-compare-views
 	signoff run signoff/nannygai_acq_c0.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(C0)/signoff/full
 
 # Layout picture of C0 after the clock tree and global routing, as A0's

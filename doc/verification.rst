@@ -544,9 +544,23 @@ that reaches an output:
 The locked bench observes the block at its ports only, so no run of it can
 see a gate that opens too often; the effect is power alone (about 0.3 to 2
 mW each). The mutants check therefore fails on C0, and stands in
-``signoff/pending`` with this reason. A check that can see them needs the
-activity of the gated clocks, as the power check has; none of the project's
-own checks does yet.
+``signoff/pending`` with this reason.
+
+The project's own clock-gate bench (``make c0-gate-bench``,
+``tests/c0_gates/c0_gates_tb.sv``) sees them. It drives each of the five
+SRAM wrappers with random reads and writes over eight words, counts the
+rising edges of the macro clock and the read-data clock in every cycle, and
+checks them against a reference kept from its own stimulus: the macro clock
+exactly in a cycle that accesses the macro or follows a read, the read-data
+clock exactly in a cycle that follows a read, both in every cycle with the
+test enable high; it also checks each read word against a reference memory
+and that the read data hold otherwise. On C0's wrappers it makes 68,000
+checks and passes. With ``C0_GATE_FAULT=bank``, ``spectrum`` or ``capture``
+it runs on wrappers that carry one of the three survivors above, and fails
+with 1,584, 1,646 and 7,291 failed checks. It runs in ``make c0-signoff``
+before the sign-off command. It cannot count for sign-off's mutants check:
+it reaches inside the wrappers, which a bench of that check may not, and an
+extra bench does not count at a release.
 
 Assumptions
 -----------

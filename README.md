@@ -107,7 +107,7 @@ bench does not have.
 | scan | 16 chains, new gates on scan_en | 935 or 934 flops on clk_core, 80 on clk_reg; shift simulation clean; scan-enable check passes | own checks |
 | spares, SLVT | 3% of cell area within 30 um; at most 35% | 3.41%, 29.6 um; 4.2% | routed design check |
 | DRC, LVS, equivalence, gate simulation, bench at revision b0 | pass | pass | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20; three survivors open gates in extra cycles only, listed as pending | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20; three survivors open gates in extra cycles only, listed as pending; the own clock-gate bench catches all three | sign-off, `make c0-gate-bench` |
 
 ## Status
 
@@ -196,6 +196,8 @@ hand-off views (LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC).
 `make c0-signoff` give its views, their drop-in comparison with A0's
 (outline, pins, mean clock insertion), its gate check and its sign-off;
 `make c0-compare-arcs` also holds its port arcs to A0's, which C0 fails.
+`make c0-gate-bench` checks the SRAM clock gates of C0's wrappers cycle by
+cycle.
 `make signoff` ends with C0's.
 `make signoff` runs the unit benches, the own scripts, the view checks and
 the sign-off command for A0 and then for B0 (`make b0-signoff`);
