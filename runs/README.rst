@@ -492,6 +492,21 @@ after.
      - 0 (deck)
      - 10,495 cells
      - signoff_c0.txt
+   * - c0-signoff-4
+     - 89777e6
+     - make c0-signoff from a clean clone, with A0 built in the same folder
+       for the drop-in check: A0's layout as released (flow +75.3, +10.1),
+       C0's DEF identical to layout 7 and every GDS layer equal; clock-gate
+       bench, views and drop-in check pass; SIGNOFF OPEN, 24 passed, record
+       check passes (every C0 figure equal to signoff.csv); lock not
+       applicable outside the project's folder
+     - +55.2
+     - 0
+     - +9.6 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,495 cells
+     - signoff_c0.txt
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

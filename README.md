@@ -88,7 +88,9 @@ later commits do not change) and the whole sign-off run c0-signoff-3 on it,
 made by `make c0-signoff SIGNOFF_FLAGS=--record` after C0's own checks
 (excerpt in `runs/signoff_c0.txt`; C0's rows of `runs/signoff.csv`):
 SIGNOFF OPEN, 24 checks passed, and open only what `signoff/pending` lists:
-mutants, power, ir and goals. The power figures are from a probe of the power
+mutants, power, ir and goals. `make c0-signoff` from a clean clone of
+89777e6 (c0-signoff-4) rebuilt A0 as released and C0 with the same DEF and
+every GDS layer equal, and gave the same verdict and figures. The power figures are from a probe of the power
 check (see the power row), since the locked limits name a run that C0's
 bench does not have.
 
