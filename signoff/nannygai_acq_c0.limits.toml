@@ -11,9 +11,10 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# the power figure comes from the whole workload run of the locked testbench
+# the power figure comes from the whole workload run of the locked testbench at revision b0,
+# the function that C0 carries (runs of that bench are named with +revision=b0)
 [power]
-workload = "test=workload"
+workload = "test=workload,revision=b0"
 
 [power.macro_mw]
 fakeram7_2048x39 = 3.0
