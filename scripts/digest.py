@@ -3,7 +3,7 @@
 # Usage: digest.py write REVISION GDS DEF DIGEST
 #        digest.py check REVISION GDS DEF DIGEST
 #
-# REVISION is a0 or b0. The digest holds one line for each input file that the revision's stages read
+# REVISION is a0, b0 or c0. The digest holds one line for each input file that the revision's stages read
 # (sources, constraints, layout and synthesis scripts, stage rules, configurations and the kit's cell
 # views), one line for the placed cells of the DEF (name, master, place and orientation), and one line
 # for each GDS layer (every shape of the layer, through the cell hierarchy, with no date or file name).
@@ -35,6 +35,9 @@ A0_FOLDERS = ["constraints", "flow"]
 # B0 reads all of A0's and its own patch, sources copy and configuration
 B0_FILES = ["b0.mk", "eco/b0.patch", "scripts/b0_sources.py", "signoff/nannygai_acq_b0.toml"]
 B0_FOLDERS = ["tb"]
+# C0 reads all of B0's, its own stage rules, sources and layout scripts, and its configurations
+C0_FILES = ["c0.mk", "signoff/nannygai_acq_c0.toml", "signoff/nannygai_acq_c0.limits.toml"]
+C0_FOLDERS = ["c0"]
 
 
 def fail(text):
@@ -69,9 +72,13 @@ def project_inputs(revision):
     files += rtl.stdout.split()
     for folder in A0_FOLDERS:
         files += folder_files(folder)
-    if revision == "b0":
+    if revision in ("b0", "c0"):
         files += B0_FILES
         for folder in B0_FOLDERS:
+            files += folder_files(folder)
+    if revision == "c0":
+        files += C0_FILES
+        for folder in C0_FOLDERS:
             files += folder_files(folder)
     return sorted(set(files))
 
@@ -223,8 +230,8 @@ def read_digest(path):
 
 
 def main():
-    if len(sys.argv) != 6 or sys.argv[1] not in ("write", "check") or sys.argv[2] not in ("a0", "b0"):
-        fail("usage: digest.py write|check a0|b0 GDS DEF DIGEST")
+    if len(sys.argv) != 6 or sys.argv[1] not in ("write", "check") or sys.argv[2] not in ("a0", "b0", "c0"):
+        fail("usage: digest.py write|check a0|b0|c0 GDS DEF DIGEST")
     mode, revision, gds, def_path, digest_path = sys.argv[1:6]
     lines = compute(revision, gds, def_path)
     if mode == "write":
