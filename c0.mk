@@ -167,8 +167,9 @@ C0_COMPARE_INPUTS := $(foreach corner,$(VIEW_CORNERS),$(C0)/views/nannygai_acq_$
     $(C0_BASE_VIEWS)/nannygai_acq_$(corner).lib) $(C0)/views/mean_insertion.txt $(C0)/views/a0_mean_insertion.txt
 C0_COMPARE := python3 scripts/compare_revisions.py --sdc constraints/func.sdc --insertion $(C0_INSERTION_TOLERANCE) \
     --means $(C0)/views/a0_mean_insertion.txt $(C0)/views/mean_insertion.txt
+# It also writes the table of port groups, each group's worst arc against A0's (runs/c0_port_groups.txt).
 c0-compare-views: $(C0_COMPARE_INPUTS)
-	$(C0_COMPARE) $(C0_BASE_VIEWS) $(C0)/views > $(C0)/views/compare_revisions.log 2>&1 \
+	$(C0_COMPARE) --groups $(C0)/views/port_groups.txt $(C0_BASE_VIEWS) $(C0)/views > $(C0)/views/compare_revisions.log 2>&1 \
 	    || { cat $(C0)/views/compare_revisions.log; exit 1; }
 	@cat $(C0)/views/compare_revisions.log
 
