@@ -543,8 +543,55 @@ that reaches an output:
 
 The locked bench observes the block at its ports only, so no run of it can
 see a gate that opens too often; the effect is power alone (about 0.3 to 2
-mW each). The mutants check therefore fails on C0, and stands in
-``signoff/pending`` with this reason.
+mW each).
+
+The sign-off command replaces a mutant that its proof shows to change no
+output, and sets aside one that changes only a RAM's pins while idle or
+reads that no output uses; a survivor is one that neither decides in time.
+Its records of the five survivors, read in the mutants folder of
+c0-signoff-3 and of c0-mutants-p60 (below):
+
+* ``mutants.csv`` gives each the verdict ``survived`` with no run, as for
+  any mutant that no run catches, and says nothing of how its proofs ended.
+* Each mutant that no run catches gets a reachability run on a miter of
+  the outputs, with the macros cut out (``proofs/spreadN.log``), and a
+  sequential equivalence proof (``proofs/proofN.log``), each under
+  ``prlimit --cpu=20`` (their ``.log.cmd`` files). The reachability run
+  decides the proved ones: it ends with ``Property proved`` for mutants 0,
+  8 and 110, which the CSV lists as equivalent.
+* For the survivors, the reachability run ended as follows (the same in
+  both runs). Mutants 2, 19, 20 and 94: an empty log, and the proof began
+  20 s after it, at the CPU limit. Mutant 22: still searching at 9.8 s
+  (c0-signoff-3) and 12.2 s (c0-mutants-p60) of its own time when the limit
+  stopped it. Mutant 24, the twiddle square's bit: ``Output 1 of miter
+  "spread" was asserted in frame 8`` after 0.3 s, a difference at an output
+  in a model where the twiddle table's read data are free inputs.
+* The equivalence proof of each of the five left an empty log, which names
+  no verdict and no difference.
+
+Verdicts: mutants 2, 19, 20, 22 and 94 survive because the proof is
+undecided at its time-out. Mutant 24 survives on a difference that the
+design cannot produce: the square only ever sees the 4,097 values that the
+table holds, and for none of them does the mutant change W**2k (B0 section
+above), while the proof lets the table's output take any value. For
+mutant 2, the reasoning of the B0 section shows that no output can change,
+and for 19, 20 and 22 the list above does. No port can show any of the
+five, so no test at the ports, of the locked bench or an own one, can catch
+them.
+
+One run of the mutants check alone with a larger patience (c0-mutants-p60:
+``signoff run signoff/nannygai_acq_c0.toml --only mutants`` from a copy of
+the project whose C0 configuration sets ``patience = 60`` in place of 4, on
+the layout of c0-signoff-4; nothing else changed) drew the same 30 and 20
+mutants, caught the same 25 and 19, proved the same two and one
+equivalent, set the same one aside, and left the same six survivors
+(5 + 1 in control), with the same ends of their proofs as above. It took
+689 s. Its proof command lines still carry ``prlimit --cpu=20``, the same
+as at patience 4: the patience does not reach the proofs' limit in this
+machine's sign-off command (version 1.6d), so a larger patience cannot
+decide them. This is why the
+mutants row of ``signoff/pending`` starts with ``tool:``, and the
+project's clock-gate bench stands in for the three gate survivors.
 
 The project's own clock-gate bench (``make c0-gate-bench``,
 ``tests/c0_gates/c0_gates_tb.sv``) sees them. It drives each of the five
@@ -561,6 +608,12 @@ with 1,584, 1,646 and 7,291 failed checks. It runs in ``make c0-signoff``
 before the sign-off command. It cannot count for sign-off's mutants check:
 it reaches inside the wrappers, which a bench of that check may not, and an
 extra bench does not count at a release.
+
+The pending row of C0's mutants (``signoff/pending``) therefore reads as a
+tool limitation: the sign-off command cannot decide these survivors on a
+design of this size within a limit that its patience does not change, and
+``make c0-gate-bench`` is the check that stands in for the three gate
+survivors. A release run of C0 fails on this one check.
 
 Assumptions
 -----------

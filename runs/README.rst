@@ -507,6 +507,19 @@ after.
      - 0 (deck)
      - 10,495 cells
      - signoff_c0.txt
+   * - c0-mutants-p60
+     - 4bab15d
+     - the mutants check alone (--only mutants, -j 6) on c0-signoff-4's
+       build, from a copy whose C0 configuration sets patience = 60 in place
+       of 4: same draw, same 25 of 30 and 19 of 20 caught, same survivors;
+       the proofs' CPU limit stays 20 s; 689 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - verification plan, Mutants of C0
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then
