@@ -36,6 +36,7 @@ nannygai_acq_c0,exceptions,15
 nannygai_acq_c0,hold_slack_ns,0.009628
 nannygai_acq_c0,max_delays_ns,10.9766
 nannygai_acq_c0,period_ns,0.976562
+nannygai_acq_c0,power_mw,73.9119
 nannygai_acq_c0,setup_slack_ns,0.055176
 nannygai_acq_c0,synth_cells,53615
 nannygai_acq_c0,timed_endpoints,46705
