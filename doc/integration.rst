@@ -266,9 +266,13 @@ Revision C0
 C0 is a full-mask revision with B0's function, built to draw about a third
 less power (``doc/power.rst``). To firmware C0 is B0: the same register map,
 ID, result words, forward latency, tie rule and OVERRUN flag; B0's bench
-passes on it unchanged. Physically it differs as follows (``make c0-gds``,
-``make c0-views``; records ``runs/c0_clock_gates.rst``,
-``runs/c0_drop_in.rst`` and ``runs/c0_power.rst``):
+passes on it unchanged. It goes into A0's slot, but it is a new layout: its
+port arcs are not A0's, and the chip's timing is to be run again with C0's
+views (``make c0-views``: abstract, netlists, SPEF, SDC and a timing model at
+each of SS, TT and FF, each written in a session of its own and checked
+against flat timing by ``make c0-check-views``). Physically it differs as
+follows (records ``runs/c0_clock_gates.rst``, ``runs/c0_drop_in.rst``,
+``runs/c0_power.rst`` and ``runs/c0_port_groups.txt``):
 
 - Outline, pins and grid: A0's. The outline is computed from A0's netlist,
   every signal pin is placed at A0's place, layer and size
@@ -279,26 +283,65 @@ passes on it unchanged. Physically it differs as follows (``make c0-gds``,
   another; each macro gate hangs on the register tree through a buffer of
   its own, so that the macro is clocked ahead of the registers that drive
   its pins, and a buffer between the clock port and the tree's root centres
-  the mean insertion on A0's. The mean clock arrival at the registers, which
-  the port budgets count from, is within 15 ps of A0's at every corner
-  (``make c0-compare-views``; sign-off's clocks check gives the figures in
-  the README). The models' earliest and latest clock tree paths, which the
-  SRAM clock pins set in both revisions, differ more: 25 to 31 ps
-  earlier than A0's at SS. A chip whose tree was balanced to
-  A0's mean insertion needs no change for C0's.
+  the mean insertion on A0's. Mean clock insertion at the registers, which
+  the port budgets count from: 331.6, 244.9 and 195.9 ps at SS, TT and FF,
+  against A0's 329.7, 246.5 and 199.6 (sign-off's clocks check, c0-signoff-5);
+  on the views, within 15 ps of A0's at each corner (+5.4, +1.9, -0.3 ps,
+  ``make c0-compare-views``). Skew at the registers 29.0 ps (A0 26.8); port
+  skew 12.8 ps (A0 12.9). The models' earliest and latest clock tree paths, which the
+  SRAM clock pins set in both revisions, are 25 to 31 ps earlier than A0's
+  at SS. A chip whose tree was balanced to A0's mean insertion needs no
+  change for C0's.
+- Power and energy on the whole workload run of the B0 bench (sign-off's
+  power check, c0-signoff-5, at TT): 73.9 mW against A0's 110.3, and 26,021
+  nJ against 38,831 over the run's 352.1 us. The static IR drop at that
+  power is 0.90% on VDD and 1.21% on VSS (A0 0.90% and 1.20%); the chip's
+  bumps and grid need no change.
 - Port timing: every port arc meets the specification's budgets against
-  C0's mean clock arrival, which is A0's within the tolerance, so a chip
-  closed to the budgets keeps its slack less at most that tolerance. C0's
-  arcs are not A0's: data arcs are up to 134 ps (SS) worse than A0's, and
-  scan_out leaves up to 249 ps earlier, since the repair and the placement
-  of the port registers differ
-  (``make c0-compare-arcs``, ``runs/c0_drop_in.rst``). A chip that was closed
-  on A0's arcs with less margin than the budgets must be timed again with
-  C0's views.
-- Power: 73.9 mW on the workload run against A0's 110.3 mW (a probe of the
-  power check; ``runs/c0_power.rst``); the worst IR drop at that power is
-  1.21% (VSS) against A0's 1.20%.
+  C0's mean clock arrival. The arcs themselves are not A0's, since the
+  repair and the placement of the port registers differ. The worst arc of
+  each port group at SS, against A0's worst of the same group (ps; for
+  outputs the latest clock-to-output, for inputs the largest setup
+  requirement; + is worse for the chip):
+
+  ============== ===================== ======= ======= ========
+  group          arc                   C0      A0      change
+  ============== ===================== ======= ======= ========
+  fwd_data       clock-to-output, max   661.4   661.2     +0.2
+  fwd_strobe     clock-to-output, max   602.9   477.0   +125.9
+  reg_ack        clock-to-output, max   247.5   258.6    -11.1
+  reg_rdata      clock-to-output, max   287.2   323.5    -36.3
+  result_data    clock-to-output, max   533.6   508.9    +24.7
+  result_valid   clock-to-output, max   487.5   486.1     +1.4
+  scan_out       clock-to-output, max   770.9   855.2    -84.3
+  reg_addr       setup                   62.0    56.6     +5.4
+  reg_req        setup                  311.2   407.0    -95.8
+  reg_wdata      setup                   78.6    58.7    +19.9
+  reg_write      setup                   56.5    42.2    +14.3
+  result_ready   setup                   41.1    25.7    +15.4
+  sample_data    setup                  -78.8   -53.3    -25.5
+  sample_strobe  setup                 -166.1  -156.2     -9.9
+  time_count     setup                   -2.2     9.5    -11.7
+  ============== ===================== ======= ======= ========
+
+  Single arcs moved more than the groups' worst: fwd_data[20] leaves
+  133.7 ps later than its A0 arc, but no later than A0's latest fwd_data bit.
+  fwd_strobe leaves 125.9 ps later than in A0 at SS (89.0 at TT, 68.3 at
+  FF), still before the latest fwd_data bit; both are outputs on clk_core
+  within the east budget, so a receiver closed on A0's arcs with less margin
+  than the budget must be timed again.
+
+  For hold at the receiver, scan_out's earliest arc sets the margin: at FF
+  it is 209.5 ps (A0 248.6), 39.1 ps earlier, and scan_out[4] leaves
+  99.6 ps earlier than its own A0 arc. reg_rdata's earliest at FF is 106.0
+  ps (A0 127.4) and reg_ack's 120.2 ps (A0 127.4). Of the inputs,
+  sample_data needs 16.4 ps more hold at FF (154.1 against 137.7 ps) and
+  time_count 9.1 ps more (145.6 against 136.5).
+
+  The whole table, each group at each corner with the arc that changed most,
+  is ``runs/c0_port_groups.txt`` (from ``make c0-compare-views``);
+  ``make c0-compare-arcs``, which holds every arc to A0's within 15 ps,
+  fails on C0 and is kept as a listed miss.
 - Test: the new clock gates take ``scan_en`` on their test enable and open in
   shift; the 16 chains are stitched anew (935 or 934 flops on clk_core, 80 on
   clk_reg).
-

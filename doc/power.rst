@@ -155,11 +155,47 @@ recorded in ``runs/``.
 Result of step 1
 ----------------
 
-The power check, run alone on C0's layout as committed (probe c0-power-5 on
-c0-layout-7, ``runs/c0_power.rst``), gives 73.9 mW and 26,021 nJ, inside the
-estimate and under both goals, so no further step was needed for power (the
-earlier layout 4 gave 74.0 mW). The SRAMs' internal power fell from 39.4 to
-7.6 mW, the sequential power by 2.5 mW and the clock tree's by 1.1 mW. Sign-off's own power check cannot yet give the
-figure, since the locked limits name a run that the B0 bench does not have
-(``signoff/pending``).
+C0's whole sign-off run c0-signoff-5 (``make c0-signoff
+SIGNOFF_FLAGS=--record`` on c0-layout-7, the layout of the flow as
+committed; ``runs/c0_power.rst``) gives 73.9 mW and 26,021 nJ over 352.1 us
+on the B0 bench's whole workload run, inside the estimate and under both
+goals (85 mW and 29,900 nJ), which its goals check passes; the IR drop at
+that power is 0.90% on VDD and 1.21% on VSS. No further step was needed for
+power. Against A0's release run release-a0-2, in mW:
 
+.. list-table::
+   :header-rows: 1
+
+   * - component
+     - A0
+     - C0
+   * - total
+     - 110.3
+     - 73.9
+   * - internal
+     - 61.3
+     - 26.5
+   * - switching
+     - 13.1
+     - 11.6
+   * - leakage
+     - 1.87
+     - 1.85
+   * - clock
+     - 8.2
+     - 7.1
+   * - sequential
+     - 20.3
+     - 17.8
+   * - combinational
+     - 8.4
+     - 7.4
+   * - macro
+     - 73.4
+     - 41.5
+
+The SRAMs' internal power fell from 39.4 to 7.6 mW, the sequential power by
+2.5 mW and the clock tree's by 1.1 mW. Energy fell from 38,831 to 26,021 nJ.
+Before the lock named the B0 bench's run, the same figures came from probes
+of the power check alone (c0-power-1 to c0-power-5); the last of them, on the
+same layout, gave the same figures.

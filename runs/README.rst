@@ -507,6 +507,20 @@ after.
      - 0 (deck)
      - 10,495 cells
      - signoff_c0.txt
+   * - c0-signoff-5
+     - 4bab15d
+     - whole sign-off of C0 with the corrected lock, --record (make
+       c0-signoff on the clean build of 89777e6, layout 7): SIGNOFF OPEN, 26
+       passed, only mutants open (25 of 30); power 73.9 mW, 26,021 nJ, IR
+       1.21% (VSS), both goals pass; lock not applicable outside the
+       project's folder
+     - +55.2
+     - 0
+     - +9.6 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,495 cells
+     - signoff_c0.txt, c0_power.rst
    * - c0-mutants-p60
      - 4bab15d
      - the mutants check alone (--only mutants, -j 6) on c0-signoff-4's
@@ -519,7 +533,7 @@ after.
      -
      -
      -
-     - verification plan, Mutants of C0
+     - Verification, Mutants of C0
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

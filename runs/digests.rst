@@ -1,8 +1,9 @@
-Digests of the released revisions A0 and B0
-===========================================
+Digests of the released revisions A0, B0 and C0
+===============================================
 
-Later revisions must leave A0 and B0 as released. ``release/a0.digest`` and
-``release/b0.digest`` hold what to compare; they are generated files, written
+Later revisions must leave A0 and B0 (release 1.0) and C0 (release 1.1) as
+released. ``release/a0.digest``, ``release/b0.digest`` and
+``release/c0.digest`` hold what to compare; they are generated files, written
 by ``scripts/digest.py`` through ``make digests``, and ``make signoff`` checks
 them first (``make check-digests``).
 
@@ -17,7 +18,11 @@ What a digest holds
   the A0 configurations (``signoff/nannygai_acq.toml`` with its common,
   limits and power files). B0's digest adds ``b0.mk``, ``eco/b0.patch``, the
   bench under ``tb/`` (which B0's patch changes), ``scripts/b0_sources.py``
-  and ``signoff/nannygai_acq_b0.toml``: 69 and 75 lines.
+  and ``signoff/nannygai_acq_b0.toml``: 69 and 75 lines. C0's adds to B0's
+  its stage rules ``c0.mk``, every file under ``c0/`` (its RTL, layout
+  scripts and A0's pin places) and its configuration and locked limits
+  (``signoff/nannygai_acq_c0.toml``, ``signoff/nannygai_acq_c0.limits.toml``):
+  91 lines.
 - One line for each cell view of the kit that the stages read (technology and
   cell LEFs of the R, L and SL flavors, the three SRAM LEFs and Liberty views,
   the cell Liberty views at SS, TT and FF, the cell GDS, the stream layer
@@ -25,7 +30,8 @@ What a digest holds
   platform folder. The stages read two SIMPLE RVT libraries at FF (dated
   211120 and 250407), since their file pattern matches both; both are listed.
 - One line for the placed cells: the digest of the DEF's components (name,
-  master, status, place, orientation), 235,069 of them.
+  master, status, place, orientation), 235,069 of them in A0 and B0 and
+  227,998 in C0.
 - One line for each GDS layer: every shape of the layer, through the cell
   hierarchy (the top cell's own shapes, sorted, and for each child cell with
   shapes on the layer its name, its own digest on the layer and the sorted
@@ -89,3 +95,15 @@ Runs
 - rep: ``make gds b0-gds`` in a clean clone of ca8a395, about 9 minutes.
 - compare-builds: ``make compare-builds BUILD=rep OTHER=final``, 5 minutes.
 - digest: 25 s a revision (``scripts/digest.py``).
+
+C0's digest
+-----------
+
+``release/c0.digest`` (196 lines: 153 inputs, the placed cells and 42
+layers) was written by ``digest.py write c0`` from the GDS and DEF of the
+clean build of 89777e6 (c0-signoff-4, whose layout equals c0-layout-7) with
+the tree of eb42b49, and checked there (PASS). Seen to fail: with one comment
+line appended to ``c0/flow/cts.tcl`` in a scratch copy, ``digest.py check
+c0`` gave "input c0/flow/cts.tcl: differs" and "FAIL, 1 of 196 lines
+differ", exit 1. A0's and B0's digests were checked against the release
+build of c272d6f after ``digest.py`` learned C0 (both PASS).
