@@ -3,8 +3,10 @@ Integration notes
 
 Nannygai-ACQ is delivered as one flat hard block, ``nannygai_acq``, in two
 revisions, A0 and B0, with the same outline, pins and base layers. A third,
-C0, with B0's function at lower power, is laid out but not released; its
-differences are at the end of these notes. It routes
+C0, with B0's function at lower power and A0's outline and pins, is handed
+over in release 1.1 without SIGNOFF PASS (its mutants check stays open as a
+limitation of the sign-off command); its differences are at the end of these
+notes. It routes
 its signals on M2 to M7 and carries its own supply mesh up to M9. These notes
 tell you what the chip top must provide and which files describe the block.
 The ports, registers and result words are in the interface specification,

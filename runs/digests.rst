@@ -106,4 +106,7 @@ the tree of eb42b49, and checked there (PASS). Seen to fail: with one comment
 line appended to ``c0/flow/cts.tcl`` in a scratch copy, ``digest.py check
 c0`` gave "input c0/flow/cts.tcl: differs" and "FAIL, 1 of 196 lines
 differ", exit 1. A0's and B0's digests were checked against the release
-build of c272d6f after ``digest.py`` learned C0 (both PASS).
+build of c272d6f after ``digest.py`` learned C0 (both PASS). The release 1.1
+build (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+1eb6b87) passed all three digest checks first: A0 131 inputs, B0 137 and C0
+153, with the placed cells and all 42 layers of each equal.
