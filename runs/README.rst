@@ -534,6 +534,39 @@ after.
      -
      -
      - Verification, Mutants of C0
+   * - release-a0-3
+     - 1eb6b87
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (release
+       1.1; digests of A0, B0 and C0 passed): A0 release run, SIGNOFF PASS,
+       29 checks, figures equal to release-a0-2
+     - +86.9
+     - 0
+     - +7.9 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,904 cells
+     - release_1.1.rst
+   * - release-b0-2
+     - 1eb6b87
+     - the same command and build: B0 release run, SIGNOFF PASS, 30 checks
+     - +86.3
+     - 0
+     - +7.9 (shift, FF)
+     -
+     - 0 (deck)
+     - no cell changed
+     - release_1.1.rst
+   * - release-c0-1
+     - 1eb6b87
+     - the same command and build: C0's own checks pass, then its release
+       run: SIGNOFF FAIL on the mutants check alone (tool: row; 25 of 30), 28 checks passed, record and goals among them; make stopped with its exit status; 236 minutes for the whole command
+     - +55.2
+     - 0
+     - +9.6 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,495 cells
+     - release_1.1.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

@@ -8,9 +8,11 @@ correlation, four points per cycle. It is one flat block on ASAP7 with 14
 SRAM macros and about 53,000 standard cells, clocked at 1.024 GHz. Revision A0
 is laid out with spare cells; revision B0 is a metal-only change of it that
 keeps a listed candidate on equal keys unless the new one has the lower code
-phase, and adds a sticky capture-overrun status flag. A0 and B0 are released
-(release 1.0). Revision C0, a full-mask respin with B0's function and gated
-SRAM clocks for power, is laid out but not signed off (see below).
+phase, and adds a sticky capture-overrun status flag. A0 and B0 are signed
+off and released (release 1.0, rebuilt unchanged in release 1.1). Revision
+C0, a full-mask respin with B0's function and gated SRAM clocks for power,
+is built and handed over in release 1.1 but is not signed off: its one open
+check, mutants, fails for a limitation of the sign-off command (see below).
 
 ![Layout of A0](doc/layout.png)
 
@@ -76,7 +78,7 @@ among them; excerpt in `runs/release_b0.txt`). Record: `runs/b0_eco.rst`.
 | bench at revision b0, gate simulation, equivalence with the B0 RTL | pass | pass | sign-off |
 | mutants of the B0 RTL | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors shown to change no output | sign-off |
 
-### Revision C0 (laid out, not signed off)
+### Revision C0
 
 C0 carries B0's function with a clock gate at each SRAM and at each SRAM's
 read-data register, for power (`doc/power.rst`). It has its own sources
@@ -84,34 +86,46 @@ read-data register, for power (`doc/power.rst`). It has its own sources
 (`c0/flow/`), build folder (`build/c0/`) and configuration
 (`signoff/nannygai_acq_c0.toml`, with the locked C0 limits). Its figures
 come from the layout c0-layout-7 (`make c0-gds` of commit 2449a6f, which the
-later commits do not change) and the whole sign-off run c0-signoff-3 on it,
-made by `make c0-signoff SIGNOFF_FLAGS=--record` after C0's own checks
-(excerpt in `runs/signoff_c0.txt`; C0's rows of `runs/signoff.csv`):
-SIGNOFF OPEN, 24 checks passed, and open only what `signoff/pending` lists:
-mutants, power, ir and goals. `make c0-signoff` from a clean clone of
-89777e6 (c0-signoff-4) rebuilt A0 as released and C0 with the same DEF and
-every GDS layer equal, and gave the same verdict and figures. The power figures are from a probe of the power
-check (see the power row), since the locked limits name a run that C0's
-bench does not have.
+later commits do not change) and the whole sign-off run c0-signoff-5 on it,
+made by `make c0-signoff SIGNOFF_FLAGS=--record` at commit 4bab15d, with the
+corrected lock, on a clean build of 89777e6 (excerpt in
+`runs/signoff_c0.txt`; C0's rows of `runs/signoff.csv`): SIGNOFF OPEN, 26
+checks passed, power, ir and both power goals among them, and open only the
+mutants check, whose row in `signoff/pending` starts with `tool:` (below).
+Release 1.1's run of C0, release-c0-1 (`make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of 1eb6b87, `runs/release_1.1.rst`, excerpt
+`runs/release_1.1_c0.txt`), fails on that one check alone: 28 checks
+pass, the record check among them, and mutants fails, since a release run
+cannot pass a pending row. C0 is therefore not SIGNOFF PASS.
 
 | C0 target | limit | measured | run |
 | --- | --- | --- | --- |
-| power on the whole workload run | 85 mW | 73.9 mW (A0 110.3), met in the probe; sign-off's power check finds no run named as the locked limits say, listed as pending | probe c0-power-5 (`runs/c0_power.rst`) |
-| energy of the workload run | 29,900 nJ | 26,021 nJ over 352.1 us (A0 38,831) | probe c0-power-5 |
+| power on the whole workload run (B0 bench) | 85 mW | 73.9 mW (A0 110.3); goals check passes | sign-off (`runs/c0_power.rst`) |
+| energy of the workload run | 29,900 nJ | 26,021 nJ over 352.1 us (A0 38,831); goals check passes | sign-off |
 | core clock at SS | 976.5625 ps | met, setup slack +55.2 ps | sign-off |
 | hold, both modes, FF | no negative slack | +10.7 ps (func), +9.6 ps (shift) | sign-off |
-| static IR drop | 3% | VSS 1.21%, VDD 0.90% at 73.9 mW | probe c0-power-5 |
+| static IR drop, per rail | 3% | VSS 1.21%, VDD 0.90% at 73.9 mW | sign-off |
 | outline and pins | A0's | equal: 314.496 x 243.000 um, all 359 LEF pins | `make c0-compare-views` |
 | mean clock insertion | within 15 ps of A0's | 331.6, 244.9, 195.9 ps at SS, TT, FF (A0 329.7, 246.5, 199.6); on the views +5.4, +1.9, -0.3 ps | sign-off, `make c0-compare-views` (`runs/c0_drop_in.rst`) |
-| port arcs | the specification's budgets | met (sign-off); against A0's own arcs, data arcs up to 134 ps worse at SS and scan_out up to 249 ps earlier, so `make c0-compare-arcs` fails (listed miss) | sign-off, `make c0-compare-arcs` |
+| port arcs | the specification's budgets | met (sign-off); against A0's own arcs, the worst of each group is listed in `runs/c0_port_groups.txt` and the integration notes: fwd_strobe 125.9 ps later at SS, scan_out's earliest 39.1 ps earlier at FF; `make c0-compare-arcs` fails (listed miss) | sign-off, `make c0-compare-views`, `make c0-compare-arcs` |
 | clock skew | 30 ps planned | 29.0 ps at the registers (A0 26.8); port skew 12.8 ps | sign-off |
 | SRAM clock pins | each through its own gate, each macro ahead of its pin registers | 14 of 14; 1,894 read-data registers through their gates; each macro leads its pin registers by 11.1 to 40.1 ps at FF | `make c0-check-sram-gates`, `scripts/sram_clock_lead.tcl` |
 | scan | 16 chains, new gates on scan_en | 935 or 934 flops on clk_core, 80 on clk_reg; shift simulation clean; scan-enable check passes | own checks |
 | spares, SLVT | 3% of cell area within 30 um; at most 35% | 3.41%, 29.6 um; 4.2% | routed design check |
 | DRC, LVS, equivalence, gate simulation, bench at revision b0 | pass | pass | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20; three survivors open gates in extra cycles only, listed as pending; the own clock-gate bench catches all three | sign-off, `make c0-gate-bench` |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20: open, `tool:` row. The five survivors change no output; the command's proofs stop at a 20 s CPU limit that its patience does not change (same at patience 60). The own clock-gate bench fails on each of the three gate survivors and stands in for them | sign-off, c0-mutants-p60, `make c0-gate-bench` |
 
 ## Status
+
+Release 1.1 (`runs/release_1.1.rst`): one `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit 1eb6b87 (236
+minutes) checked the digests of A0, B0 and C0 (all equal), rebuilt the three
+to GDS, ran every own script of all three, and ran each release run on that
+build: A0 SIGNOFF PASS (release-a0-3, 29 checks) and B0 SIGNOFF PASS
+(release-b0-2, 30 checks), with every recorded figure equal to release
+1.0's; C0 fails on the mutants check alone (release-c0-1, 28 checks
+passed), beside its ordinary run c0-signoff-5, SIGNOFF OPEN with only that
+row open. `release/c0.digest` now holds C0 as released.
 
 Release 1.0 of A0 and B0 is signed off (`runs/release_1.0.rst`): the one
 `make signoff SIGNOFF_FLAGS=--release` of commit c272d6f, from a clean clone,
@@ -147,16 +161,20 @@ This round closed the open items of the earlier sign-off at their causes:
 - Worst paths of each mode are listed in `runs/worst_paths_a0.txt` and
   `runs/worst_paths_b0.txt`, with a record in `runs/worst_paths.rst`.
 
-Revision C0 is laid out but not signed off (table above): its power is
-73.9 mW against the goal of 85, but the locked C0 limits name the A0
-bench's workload run (`test=workload`), while C0 is judged by the B0 bench,
-whose run is `test=workload,revision=b0`; so sign-off's power, ir and goals
-checks cannot pick their run. That limit misstates the requirements and
-stands in `signoff/pending`. Three mutants of C0's gate logic survive the
-locked bench, which sees only the ports (doc/verification.rst, Mutants of
-C0), so the mutants check is one short of its bar and stands there too. C0
-is a drop-in for A0 in outline, pins, grid and mean clock insertion; its
-port arcs meet the budgets but are not A0's arcs (`runs/c0_drop_in.rst`).
+Revision C0 (table above) meets every target but one: power 73.9 mW and
+energy 26,021 nJ against goals of 85 mW and 29,900 nJ, from sign-off's own
+power check now that the locked limits name the B0 bench's workload run. The
+mutants check catches 25 of 30 against a bar of 26. Its five survivors
+change no output (doc/verification.rst, Mutants of C0), and the sign-off
+command leaves them undecided: its proofs stop at a 20 s CPU limit that
+`patience` does not change (patience 60 gave the same, c0-mutants-p60). The
+mutants row of `signoff/pending` therefore starts with `tool:`, and the own
+clock-gate bench (`make c0-gate-bench`), which fails on each of the three
+gate survivors, stands in for them. C0 is a drop-in for A0 in outline, pins,
+grid and mean clock insertion; its port arcs meet the budgets but are not
+A0's arcs (`runs/c0_port_groups.txt`, `runs/c0_drop_in.rst`), so
+`make c0-compare-arcs` stays a listed miss and the chip's timing is to be
+run again with C0's views (doc/integration.rst).
 The layout picture of C0 is `doc/layout_c0.png` (`make c0-picture`,
 generated).
 
@@ -199,17 +217,18 @@ hand-off views (LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC).
 (outline, pins, mean clock insertion), its gate check and its sign-off;
 `make c0-compare-arcs` also holds its port arcs to A0's, which C0 fails.
 `make c0-gate-bench` checks the SRAM clock gates of C0's wrappers cycle by
-cycle.
-`make signoff` ends with C0's.
+cycle. `make c0-compare-views` also writes the table of port groups
+(`runs/c0_port_groups.txt` is a copy of it).
 `make signoff` runs the unit benches, the own scripts, the view checks and
-the sign-off command for A0 and then for B0 (`make b0-signoff`);
-`SIGNOFF_FLAGS=--record` or `--release` passes that option to both sign-off
-runs. `make signoff` first checks the release digests of A0 and B0
+the sign-off command for A0, then for B0 (`make b0-signoff`), then C0's own
+checks and its sign-off (`make c0-signoff`);
+`SIGNOFF_FLAGS=--record` or `--release` passes that option to each sign-off
+run. `make signoff` first checks the release digests of A0, B0 and C0
 (`make check-digests`: every input that their stages read, their placed cells
-and every GDS layer, against `release/a0.digest` and `release/b0.digest`,
-which `make digests` writes from a clean build; record in `runs/digests.rst`),
-and `make compare-builds OTHER=<build folder>` compares the GDS of two builds
-layer by layer. `make worst-paths` lists the worst paths of the last runs, and
+and every GDS layer, against `release/a0.digest`, `release/b0.digest` and
+`release/c0.digest`, which `make digests` writes from a clean build; record
+in `runs/digests.rst`), and `make compare-builds OTHER=<build folder>`
+compares the GDS of A0, B0 and C0 of two builds layer by layer. `make worst-paths` lists the worst paths of the last runs, and
 `make ir-trial GRID=... POWER_REPORT=...` estimates the drop of a grid variant.
 
 Make `build/` a link to a folder outside the checkout before the first run,
@@ -237,7 +256,7 @@ its Python module (`$PYTHON_EXE`), and Python 3 with NumPy.
 | `c0/` | C0's RTL (laid over B0's sources), layout scripts and A0's pin places |
 | `flow/` | layout stages (Tcl), floorplan geometry, GDS merge and picture (Python) |
 | `scripts/` | stage stamps, log checks, own checks (floorplan and scan targets, tie, scan enable, views, release digests), power sources, analyses (drop map, clock arrivals, worst paths, IR trial, DRC windows) |
-| `release/` | digests of the released revisions (generated by `make digests`) |
+| `release/` | digests of the released revisions A0, B0 and C0 (generated by `make digests`) |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | table of runs and records of the runs that decided something |
 | `eco/` | the B0 source patch and how the B0 sources are made |
