@@ -5,6 +5,7 @@ include b0.mk
 include views.mk
 include tests/units/units.mk
 include c0.mk
+include d0.mk
 
 ROOT := $(CURDIR)
 BUILD := build

@@ -1,0 +1,187 @@
+# Revision D0: C0 at a core clock of 1.2288 GHz
+# D0 has its own sources, constraints, synthesis script, stages and build folder; it reads the scripts of the
+# earlier revisions but changes none.
+
+# Leave the default goal to the Makefile
+d0_default_goal := $(.DEFAULT_GOAL)
+
+include tools/d0.mk
+
+BUILD ?= build
+B0 ?= $(BUILD)/b0
+C0 ?= $(BUILD)/c0
+
+D0 := $(BUILD)/d0
+D0_RTL_DIR ?= d0/rtl
+D0_RTL := $(sort $(wildcard $(D0_RTL_DIR)/*.sv))
+D0_SDC := d0/constraints/func.sdc
+D0_SHIFT_SDC := d0/constraints/shift.sdc
+D0_SYNTH_FLAVORS ?= $(SYNTH_FLAVORS)
+
+.PHONY: d0-sources d0-bench d0-synth d0-floorplan d0-place d0-cts d0-global-route d0-route d0-eco d0-gds
+
+# C0's sources, with D0's RTL files in place of those of the same name and D0's design file
+$(D0)/inputs.sha: $(C0)/src/design.json d0/design.json FORCE
+	@$(STAMP) $@ $(C0)/src/design.json d0/design.json $(D0_RTL)
+
+$(D0)/src/design.json: $(D0)/inputs.sha
+	rm -rf $(D0)/src
+	mkdir -p $(D0)/src
+	cp -r $(C0)/src/rtl $(C0)/src/tb $(D0)/src/
+	cp d0/design.json $(D0)/src/design.json
+	$(if $(D0_RTL),cp $(D0_RTL) $(D0)/src/rtl/)
+
+$(D0)/design.json: $(D0)/src/design.json scripts/b0_sources.py
+	python3 scripts/b0_sources.py $(D0)/src/design.json $(D0)/src $@
+
+d0-sources: $(D0)/design.json
+
+# Locked testbench on D0's sources at D0's period
+d0-bench: $(D0)/design.json
+	signoff run signoff/nannygai_acq_d0.toml -D build=$(BUILD) --only design,bench -j 6 --out $(D0)/signoff/bench
+
+# Synthesis of the D0 sources under D0's constraints
+$(D0)/synth/inputs.sha: $(D0)/design.json FORCE
+	@$(STAMP) $@ $(D0)/design.json $$(python3 scripts/design_files.py $(D0)/design.json) \
+	    flow/cells/clock_gate.v flow/cells/tie_high.v flow/cells/tie_low.v tools/d0_synth.tcl $(D0_SDC)
+
+$(D0)/synth/nannygai_acq.v: $(D0)/synth/inputs.sha
+	@echo "synthesis of revision D0: $$(python3 scripts/design_files.py $(D0)/design.json | wc -w) RTL files"
+	$(D0_SYNTHESIZE) $(ROOT) $(abspath $(D0)/synth) "$(D0_SYNTH_FLAVORS)" $$(python3 scripts/design_files.py $(D0)/design.json) \
+	    > $(D0)/synth/synth.log 2>&1 || (tail -30 $(D0)/synth/synth.log; exit 1)
+	@grep -E "^(cells|area|registers|worst|total)" $(D0)/synth/synth.log || true
+
+d0-synth: $(D0)/synth/nannygai_acq.v
+
+# Floorplan, pins, taps, grid and scan flops
+# The plan is A0's, computed from A0's netlist, so that D0 keeps A0's outline, macros and pins.
+$(D0)/floorplan/inputs.sha: $(D0)/synth/nannygai_acq.v $(BUILD)/synth/nannygai_acq.v FORCE
+	@$(STAMP) $@ $< $(BUILD)/synth/nannygai_acq.v flow/floorplan.py d0/flow/floorplan.tcl c0/a0_pins.tcl flow/setup.tcl \
+	    flow/pdn.tcl flow/scan_swap.tcl $(D0_SDC)
+
+$(D0)/floorplan/floorplan.odb: $(D0)/floorplan/inputs.sha
+	python3 flow/floorplan.py $(BUILD)/synth/nannygai_acq.v $(D0)/floorplan/plan.tcl
+	PLAN=$(D0)/floorplan/plan.tcl STAGE_DIR=$(D0)/floorplan NETLIST=$(D0)/synth/nannygai_acq.v \
+	    $(LAYOUT) d0/flow/floorplan.tcl > $(D0)/floorplan/floorplan.log 2>&1 || (tail -30 $(D0)/floorplan/floorplan.log; exit 1)
+	@python3 scripts/log_check.py $(D0)/floorplan/floorplan.log
+
+d0-floorplan: $(D0)/floorplan/floorplan.odb
+
+# Global placement, spares, scan chains and legalization
+$(D0)/place/inputs.sha: $(D0)/floorplan/floorplan.odb FORCE
+	@$(STAMP) $@ $< d0/flow/place.tcl flow/setup.tcl flow/spares.tcl flow/scan_stitch.tcl $(D0_SDC)
+
+$(D0)/place/place.odb: $(D0)/place/inputs.sha
+	PLAN=$(D0)/floorplan/plan.tcl STAGE_DIR=$(D0)/place INPUT=$(D0)/floorplan/floorplan.odb \
+	    $(LAYOUT) d0/flow/place.tcl > $(D0)/place/place.log 2>&1 || (tail -30 $(D0)/place/place.log; exit 1)
+	@python3 scripts/log_check.py $(D0)/place/place.log
+	@grep -E "^(worst slack|tns)" $(D0)/place/place.log
+
+d0-place: $(D0)/place/place.odb
+
+# Clock tree and repair at both corners
+$(D0)/cts/inputs.sha: $(D0)/place/place.odb FORCE
+	@$(STAMP) $@ $< d0/flow/cts.tcl d0/flow/shift_hold.tcl flow/setup.tcl $(D0_SDC) $(D0_SHIFT_SDC)
+
+$(D0)/cts/cts.odb: $(D0)/cts/inputs.sha
+	STAGE_DIR=$(D0)/cts INPUT=$(D0)/place/place.odb \
+	    $(LAYOUT) d0/flow/cts.tcl > $(D0)/cts/cts.log 2>&1 || (tail -30 $(D0)/cts/cts.log; exit 1)
+	@python3 scripts/log_check.py $(D0)/cts/cts.log
+	@grep -E "^(worst slack|tns)" $(D0)/cts/cts.log | tail -3
+	INPUT=$(D0)/cts/cts_func.odb OUTPUT=$(D0)/cts/cts.odb \
+	    $(LAYOUT) d0/flow/shift_hold.tcl > $(D0)/cts/shift_hold.log 2>&1 || (tail -30 $(D0)/cts/shift_hold.log; exit 1)
+	@python3 scripts/log_check.py $(D0)/cts/shift_hold.log
+	@grep -E "^(worst slack|tns)" $(D0)/cts/shift_hold.log | tail -3
+
+d0-cts: $(D0)/cts/cts.odb
+
+# Global routing
+$(D0)/grt/inputs.sha: $(D0)/cts/cts.odb FORCE
+	@$(STAMP) $@ $< d0/flow/global_route.tcl flow/setup.tcl $(D0_SDC)
+
+$(D0)/grt/global_route.odb: $(D0)/grt/inputs.sha
+	STAGE_DIR=$(D0)/grt INPUT=$(D0)/cts/cts.odb \
+	    $(LAYOUT) d0/flow/global_route.tcl > $(D0)/grt/grt.log 2>&1 || (tail -30 $(D0)/grt/grt.log; exit 1)
+	@python3 scripts/log_check.py $(D0)/grt/grt.log
+	@grep -E "^(worst slack|tns)" $(D0)/grt/grt.log | tail -4
+
+d0-global-route: $(D0)/grt/global_route.odb
+
+# Detailed routing, fill and final views
+$(D0)/route/inputs.sha: $(D0)/grt/global_route.odb FORCE
+	@$(STAMP) $@ $< d0/flow/detail_route.tcl flow/setup.tcl $(D0_SDC)
+
+$(D0)/route/route.odb: $(D0)/route/inputs.sha
+	STAGE_DIR=$(D0)/route INPUT=$(D0)/grt/global_route.odb \
+	    $(LAYOUT) d0/flow/detail_route.tcl > $(D0)/route/route.log 2>&1 || (tail -30 $(D0)/route/route.log; exit 1)
+	@python3 scripts/log_check.py $(D0)/route/route.log
+	@grep -E "^(worst slack|tns)" $(D0)/route/route.log | tail -3
+
+d0-route: $(D0)/route/route.odb
+
+# Hold ECO on the routed design, in both modes
+$(D0)/eco/inputs.sha: $(D0)/route/route.odb FORCE
+	@$(STAMP) $@ $< d0/flow/eco_hold.tcl flow/setup.tcl $(D0_SDC) $(D0_SHIFT_SDC)
+
+$(D0)/eco/eco.odb: $(D0)/eco/inputs.sha
+	STAGE_DIR=$(D0)/eco INPUT=$(D0)/route/route.odb \
+	    $(LAYOUT) d0/flow/eco_hold.tcl > $(D0)/eco/eco.log 2>&1 || (tail -30 $(D0)/eco/eco.log; exit 1)
+	@python3 scripts/log_check.py $(D0)/eco/eco.log
+	@grep -E "^eco (func|shift) (before|after)" $(D0)/eco/eco.log
+
+d0-eco: $(D0)/eco/eco.odb
+
+# GDS and the files of sign-off
+$(D0)/final/nannygai_acq.gds: $(D0)/eco/eco.odb flow/gds.py
+	mkdir -p $(D0)/final
+	cp $(D0)/eco/nannygai_acq.def $(D0)/eco/nannygai_acq.v $(D0)/final/
+	DEF=$(D0)/final/nannygai_acq.def GDS=$@ $(PYTHON_KLAYOUT) flow/gds.py
+
+d0-gds: $(D0)/final/nannygai_acq.gds
+
+# Equivalence of the RTL with the synthesized and the placed netlist
+.PHONY: d0-equivalence
+d0-equivalence: $(D0)/place/place.odb
+	$(EQUIVALENCE) $(D0)/synth/nannygai_acq.v $(D0)/place/place.v $(D0)/equivalence \
+	    $$(python3 scripts/design_files.py $(D0)/design.json)
+
+# Own checks of D0, with A0's and C0's scripts
+.PHONY: d0-check-floorplan d0-check-final d0-check-scan-enable d0-check-sram-gates d0-scan-shift d0-four-state d0-signoff
+d0-check-floorplan: $(D0)/place/place.odb
+	CHECK_DIR=$(abspath $(D0)/place) $(LAYOUT) scripts/check_floorplan.tcl > $(D0)/place/check_floorplan.log 2>&1 \
+	    || (cat $(D0)/place/check_floorplan.log; exit 1)
+	@grep -E "^check" $(D0)/place/check_floorplan.log
+
+d0-check-final: $(D0)/eco/eco.odb
+	CHECK_DIR=$(abspath $(D0)/place) CHECK_DB=$(abspath $(D0)/eco/eco.odb) \
+	    $(LAYOUT) scripts/check_floorplan.tcl > $(D0)/eco/check_final.log 2>&1 || (cat $(D0)/eco/check_final.log; exit 1)
+	@grep -E "^check" $(D0)/eco/check_final.log
+
+d0-check-scan-enable: $(D0)/eco/eco.odb
+	CHECK_DB=$(abspath $(D0)/eco/eco.odb) $(LAYOUT) scripts/check_scan_enable.tcl > $(D0)/eco/check_scan_enable.log 2>&1 \
+	    || (grep -E "^(check|bad)" $(D0)/eco/check_scan_enable.log || tail -20 $(D0)/eco/check_scan_enable.log; exit 1)
+	@grep -E "^(scan flops|check)" $(D0)/eco/check_scan_enable.log
+
+d0-check-sram-gates: $(D0)/eco/eco.odb
+	CHECK_DB=$(abspath $(D0)/eco/eco.odb) $(LAYOUT) scripts/check_sram_gates.tcl > $(D0)/check_sram_gates.log 2>&1 \
+	    || (grep -E "^(check|bad|fault)" $(D0)/check_sram_gates.log || tail -20 $(D0)/check_sram_gates.log; exit 1)
+	@grep -E "^check" $(D0)/check_sram_gates.log
+
+d0-scan-shift: $(D0)/final/nannygai_acq.gds
+	scripts/scan_shift.sh $(D0)/final/nannygai_acq.v $(D0)/place/scan_chains.txt $(D0)/scan
+
+d0-four-state: $(D0)/final/nannygai_acq.gds
+	$(FOUR_STATE) $(D0)/final/nannygai_acq.v $(D0)/four_state
+
+# Sign-off of D0 with its own configuration
+d0-signoff: d0-check-floorplan d0-check-final d0-check-scan-enable d0-check-sram-gates d0-scan-shift d0-four-state
+	signoff run signoff/nannygai_acq_d0.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(D0)/signoff/full
+
+# Layout picture of D0 after the clock tree and global routing
+.PHONY: d0-picture
+$(D0)/grt/layout.png: $(D0)/grt/global_route.odb
+	DEF=$(D0)/grt/global_route.def IMAGE=$(abspath $@) $(PYTHON_KLAYOUT) flow/picture.py
+
+d0-picture: $(D0)/grt/layout.png
+
+.DEFAULT_GOAL := $(d0_default_goal)
