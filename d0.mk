@@ -145,9 +145,32 @@ d0-equivalence: $(D0)/place/place.odb
 	$(EQUIVALENCE) $(D0)/synth/nannygai_acq.v $(D0)/place/place.v $(D0)/equivalence \
 	    $$(python3 scripts/design_files.py $(D0)/design.json)
 
+# Setup endpoints of the placed design under D0_ENDPOINT_BOUND, by unit and by start and end register
+# group, and the cell density of the datapath band against its 50% plan
+.PHONY: d0-endpoints d0-band-density
+D0_ENDPOINT_BOUND ?= 0
+d0-endpoints: $(D0)/place/place.odb
+	CHECK_DB=$(abspath $(D0)/place/place.odb) CHECK_SDC=$(abspath $(D0_SDC)) CHECK_OUT=$(abspath $(D0)/place/endpoints.tsv) \
+	    SLACK_BOUND=$(D0_ENDPOINT_BOUND) $(LAYOUT) scripts/failing_endpoints.tcl > $(D0)/place/endpoints.log 2>&1 \
+	    || (tail -20 $(D0)/place/endpoints.log; exit 1)
+	@grep -E "^(failing|worst slack|tns)" $(D0)/place/endpoints.log
+	python3 scripts/slack_by_unit.py $(D0)/place/endpoints.tsv $(D0_ENDPOINT_BOUND)
+
+d0-band-density: $(D0)/place/place.odb
+	PLAN=$(abspath $(D0)/floorplan/plan.tcl) CHECK_DB=$(abspath $(D0)/place/place.odb) \
+	    $(LAYOUT) scripts/band_density.tcl > $(D0)/place/band_density.log 2>&1 || (grep -E "^check" $(D0)/place/band_density.log \
+	    || tail -20 $(D0)/place/band_density.log; exit 1)
+	@grep -E "^(check|channel|capture)" $(D0)/place/band_density.log
+
+# Threshold flavors of a stage's layout and the leakage that SLVT costs (D0_VT_DEF names the layout)
+.PHONY: d0-vt-share
+D0_VT_DEF ?= $(D0)/final/nannygai_acq.def
+d0-vt-share: $(D0_VT_DEF)
+	python3 scripts/vt_share.py $(D0_VT_DEF)
+
 # Own checks of D0, with A0's and C0's scripts
 .PHONY: d0-check-floorplan d0-check-final d0-check-scan-enable d0-check-sram-gates d0-scan-shift d0-four-state d0-signoff
-d0-check-floorplan: $(D0)/place/place.odb
+d0-check-floorplan: $(D0)/place/place.odb d0-band-density
 	CHECK_DIR=$(abspath $(D0)/place) $(LAYOUT) scripts/check_floorplan.tcl > $(D0)/place/check_floorplan.log 2>&1 \
 	    || (cat $(D0)/place/check_floorplan.log; exit 1)
 	@grep -E "^check" $(D0)/place/check_floorplan.log
