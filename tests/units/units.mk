@@ -5,7 +5,7 @@ units_default_goal := $(.DEFAULT_GOAL)
 
 BUILD ?= build
 UNITS_THREADS ?= 4
-UNITS_BENCHES := detector fft front d0_candidates d0_result
+UNITS_BENCHES := detector fft front d0_fft d0_candidates d0_result
 
 .PHONY: units
 
@@ -27,6 +27,7 @@ units:
 	      detector) python3 tests/units/detector/run_tests.py --build $(abspath $(BUILD))/units/detector ;; \
 	      fft) BUILD=$(abspath $(BUILD))/units/fft THREADS=$(UNITS_THREADS) tests/units/fft/run_fft_tests.sh ;; \
 	      front) BUILD=$(abspath $(BUILD))/units/front THREADS=$(UNITS_THREADS) tests/units/front/run_units.sh ;; \
+	      d0_fft) BUILD=$(abspath $(BUILD))/units/d0_fft THREADS=$(UNITS_THREADS) FFT_RTL_OVERLAY=d0/rtl tests/units/fft/run_fft_tests.sh ;; \
 	      d0_candidates) BUILD=$(abspath $(BUILD))/units/d0_candidates THREADS=$(UNITS_THREADS) tests/units/d0_candidates/run_tests.sh ;; \
 	      d0_result) BUILD=$(abspath $(BUILD))/units/d0_result THREADS=$(UNITS_THREADS) tests/units/d0_result/run_result_tests.sh ;; \
 	    esac; \

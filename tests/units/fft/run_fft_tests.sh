@@ -13,6 +13,26 @@ RTL="rtl/fft_control.sv rtl/bank_crossbar.sv rtl/butterfly.sv rtl/twiddle_produc
      rtl/complex_multiplier.sv rtl/sram_bank.sv rtl/sram_spectrum.sv rtl/sram_twiddle.sv"
 MODELS="$HERE/models/fakeram_256x128.sv $HERE/models/fakeram7_256x256.sv $HERE/models/fakeram7_2048x39.sv"
 
+# Take the files of FFT_RTL_OVERLAY in place of the rtl/ files of the same name (d0/rtl for revision D0)
+OVERLAY=${FFT_RTL_OVERLAY:-}
+if [ -n "$OVERLAY" ]; then
+  if [ ! -d "$OVERLAY" ]; then
+    echo "FAIL overlay folder $OVERLAY not found"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  OVERLAY=$(cd "$OVERLAY" && pwd)
+  chosen=""
+  for file in $RTL; do
+    if [ -f "$OVERLAY/$(basename "$file")" ]; then
+      file="$OVERLAY/$(basename "$file")"
+      echo "using $file"
+    fi
+    chosen="$chosen $file"
+  done
+  RTL=$chosen
+fi
+
 passed=0
 failed=0
 
