@@ -190,6 +190,23 @@ d0-check-sram-gates: $(D0)/eco/eco.odb
 	    || (grep -E "^(check|bad|fault)" $(D0)/check_sram_gates.log || tail -20 $(D0)/check_sram_gates.log; exit 1)
 	@grep -E "^check" $(D0)/check_sram_gates.log
 
+# Setup slack into the control registers of the routed design, at least 100 ps at SS
+.PHONY: d0-check-control-slack d0-sram-clock-lead
+d0-check-control-slack: $(D0)/eco/eco.odb
+	CHECK_DB=$(abspath $(D0)/eco/eco.odb) FUNC_SDC=$(abspath $(D0_SDC)) \
+	    $(LAYOUT) scripts/control_slack.tcl > $(D0)/eco/control_slack.log 2>&1 \
+	    || (grep -E "^(check|control)" $(D0)/eco/control_slack.log || tail -20 $(D0)/eco/control_slack.log; exit 1)
+	@grep -E "^(check|control)" $(D0)/eco/control_slack.log
+
+# Clock lead of each SRAM over its pin registers, and its pins' slack, at FF and SS (an analysis, as for C0)
+d0-sram-clock-lead: $(D0)/eco/eco.odb
+	for corner in fast slow; do \
+	    CORNER=$$corner CHECK_DB=$(abspath $(D0)/eco/eco.odb) FUNC_SDC=$(abspath $(D0_SDC)) \
+	        $(LAYOUT) scripts/sram_clock_lead.tcl > $(D0)/eco/sram_clock_lead_$$corner.log 2>&1 \
+	        || { tail -20 $(D0)/eco/sram_clock_lead_$$corner.log; exit 1; }; \
+	done
+	@grep -h -v -E "^\[|^$$" $(D0)/eco/sram_clock_lead_fast.log | tail -20
+
 d0-scan-shift: $(D0)/final/nannygai_acq.gds
 	scripts/scan_shift.sh $(D0)/final/nannygai_acq.v $(D0)/place/scan_chains.txt $(D0)/scan
 
@@ -197,8 +214,81 @@ d0-four-state: $(D0)/final/nannygai_acq.gds
 	$(FOUR_STATE) $(D0)/final/nannygai_acq.v $(D0)/four_state
 
 # Sign-off of D0 with its own configuration
-d0-signoff: d0-check-floorplan d0-check-final d0-check-scan-enable d0-check-sram-gates d0-scan-shift d0-four-state
+d0-signoff: d0-check-floorplan d0-check-final d0-check-scan-enable d0-check-sram-gates d0-check-control-slack \
+	    d0-scan-shift d0-four-state d0-check-views c0-gate-bench
 	signoff run signoff/nannygai_acq_d0.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(D0)/signoff/full
+
+# Hand-off views, as A0's (views.mk) with D0's constraints and view script
+.PHONY: d0-views d0-check-views d0-compare-views
+D0_VIEWS := $(D0)/views
+$(D0_VIEWS)/inputs.sha: $(D0)/eco/eco.odb FORCE
+	@$(STAMP) $@ $(D0)/eco/eco.odb d0/flow/views.tcl flow/setup.tcl $(D0_SDC) $(D0_SHIFT_SDC)
+
+$(D0_VIEWS)/nannygai_acq.spef: $(D0_VIEWS)/inputs.sha
+	mkdir -p $(D0_VIEWS)/run
+	VIEWS=$(abspath $(D0_VIEWS)) VIEW=layout INPUT=$(abspath $(D0)/eco/eco.odb) \
+	    $(LAYOUT) d0/flow/views.tcl > $(D0_VIEWS)/run/layout.log 2>&1 || (tail -30 $(D0_VIEWS)/run/layout.log; exit 1)
+	@python3 scripts/log_check.py $(D0_VIEWS)/run/layout.log
+
+$(D0_VIEWS)/run/model.sdc: $(D0_VIEWS)/inputs.sha
+	mkdir -p $(D0_VIEWS)/run
+	grep -v set_driving_cell $(D0_SDC) > $@
+
+# Timing model of one corner, each in a session of its own
+$(D0_VIEWS)/nannygai_acq_%.lib: $(D0_VIEWS)/nannygai_acq.spef $(D0_VIEWS)/run/model.sdc
+	VIEWS=$(abspath $(D0_VIEWS)) VIEW=$* INPUT=$(abspath $(D0)/eco/eco.odb) MODEL_SDC=$(abspath $(D0_VIEWS))/run/model.sdc \
+	    $(LAYOUT) d0/flow/views.tcl > $(D0_VIEWS)/run/$*.log 2>&1 || (tail -30 $(D0_VIEWS)/run/$*.log; exit 1)
+	@python3 scripts/log_check.py $(D0_VIEWS)/run/$*.log
+
+d0-views: $(foreach corner,$(VIEW_CORNERS),$(D0_VIEWS)/nannygai_acq_$(corner).lib)
+
+# Flat port timing at each corner against the models, and the abstract's pins against the DEF
+d0-check-views: d0-views
+	mkdir -p $(D0_VIEWS)/check
+	for corner in $(VIEW_CORNERS); do \
+	    echo "check views: flat timing at $$corner"; \
+	    FUNC_SDC=$(abspath $(D0_SDC)) CHECK_CORNER=$$corner CHECK_DB=$(abspath $(D0)/eco/eco.odb) \
+	        CHECK_TABLE=$(abspath $(D0_VIEWS))/check/$$corner.txt \
+	        $(LAYOUT) scripts/check_views.tcl > $(D0_VIEWS)/check/$$corner.log 2>&1 \
+	        || { tail -20 $(D0_VIEWS)/check/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_views.py --lef $(D0_VIEWS)/nannygai_acq.lef --def $(D0)/eco/nannygai_acq.def --sdc $(D0_SDC) \
+	    --tolerance $(VIEW_TOLERANCE) $(foreach corner,$(VIEW_CORNERS),$(corner):$(D0_VIEWS)/nannygai_acq_$(corner).lib:$(D0_VIEWS)/check/$(corner).txt) \
+	    > $(D0_VIEWS)/check/check_views.log 2>&1 || { cat $(D0_VIEWS)/check/check_views.log; exit 1; }
+	@cat $(D0_VIEWS)/check/check_views.log
+
+# Outline and pins against A0's, and every port group against C0's
+# D0's mean insertion is printed, not judged: the chip is timed anew at D0's clock with D0's views. The group
+# table (runs/d0_port_groups.txt) gives each group's worst arc at each corner against C0's.
+D0_A0_VIEWS ?= $(BUILD)/views
+D0_C0_VIEWS ?= $(C0)/views
+define d0_mean_insertion
+	rm -f $(2).tmp
+	for corner in $(VIEW_CORNERS); do \
+	    FUNC_SDC=$(abspath $(3)) VIEWS=$(abspath $(1)) CORNER=$$corner $(LAYOUT) scripts/mean_insertion.tcl > $(2).$$corner.log 2>&1 \
+	        || { tail -20 $(2).$$corner.log; exit 1; }; \
+	    grep "^mean insertion" $(2).$$corner.log >> $(2).tmp; \
+	done
+	mv $(2).tmp $(2)
+endef
+$(D0_VIEWS)/mean_insertion.txt: $(D0_VIEWS)/nannygai_acq.spef scripts/mean_insertion.tcl $(D0_SDC)
+	$(call d0_mean_insertion,$(D0_VIEWS),$@,$(D0_SDC))
+$(D0_VIEWS)/c0_mean_insertion.txt: $(D0_C0_VIEWS)/nannygai_acq.spef scripts/mean_insertion.tcl constraints/func.sdc
+	mkdir -p $(D0_VIEWS)
+	$(call d0_mean_insertion,$(D0_C0_VIEWS),$@,constraints/func.sdc)
+$(D0_VIEWS)/a0_mean_insertion.txt: $(D0_A0_VIEWS)/nannygai_acq.spef scripts/mean_insertion.tcl constraints/func.sdc
+	mkdir -p $(D0_VIEWS)
+	$(call d0_mean_insertion,$(D0_A0_VIEWS),$@,constraints/func.sdc)
+
+d0-compare-views: d0-views $(D0_VIEWS)/mean_insertion.txt $(D0_VIEWS)/a0_mean_insertion.txt $(D0_VIEWS)/c0_mean_insertion.txt \
+	    $(foreach corner,$(VIEW_CORNERS),$(D0_A0_VIEWS)/nannygai_acq_$(corner).lib $(D0_C0_VIEWS)/nannygai_acq_$(corner).lib)
+	python3 scripts/compare_revisions.py --sdc $(D0_SDC) --means $(D0_VIEWS)/a0_mean_insertion.txt $(D0_VIEWS)/mean_insertion.txt \
+	    $(D0_A0_VIEWS) $(D0_VIEWS) > $(D0_VIEWS)/compare_a0.log 2>&1 || { cat $(D0_VIEWS)/compare_a0.log; exit 1; }
+	@cat $(D0_VIEWS)/compare_a0.log
+	python3 scripts/compare_revisions.py --sdc $(D0_SDC) --base-name C0 --groups $(D0_VIEWS)/port_groups.txt \
+	    --means $(D0_VIEWS)/c0_mean_insertion.txt $(D0_VIEWS)/mean_insertion.txt \
+	    $(D0_C0_VIEWS) $(D0_VIEWS) > $(D0_VIEWS)/compare_c0.log 2>&1 || { cat $(D0_VIEWS)/compare_c0.log; exit 1; }
+	@cat $(D0_VIEWS)/compare_c0.log
 
 # Layout picture of D0 after the clock tree and global routing
 .PHONY: d0-picture

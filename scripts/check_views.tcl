@@ -25,12 +25,14 @@ load_parasitics
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # Read the functional constraints without input drivers
-set stream [open $::env(ROOT)/constraints/func.sdc]
+# FUNC_SDC names a revision's own constraints (D0's); the default is A0's.
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "$::env(ROOT)/constraints/func.sdc"}]
+set stream [open $func_sdc]
 set text [read $stream]
 close $stream
 set dropped [regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]
 if {!$dropped} {
-    error "check views: constraints/func.sdc has no set_driving_cell line to drop"
+    error "check views: $func_sdc has no set_driving_cell line to drop"
 }
 set sdc [file rootname $table].sdc
 set stream [open $sdc w]

@@ -38,6 +38,10 @@ B0_FOLDERS = ["tb"]
 # C0 reads all of B0's, its own stage rules, sources and layout scripts, and its configurations
 C0_FILES = ["c0.mk", "signoff/nannygai_acq_c0.toml", "signoff/nannygai_acq_c0.limits.toml"]
 C0_FOLDERS = ["c0"]
+D0_FILES = ["d0.mk", "tools/d0.mk", "tools/d0_synth.tcl", "signoff/nannygai_acq_d0.toml",
+            "signoff/nannygai_acq_d0.limits.toml", "signoff/nannygai_acq_d0.common.toml"]
+D0_FOLDERS = ["d0"]
+REVISIONS = ("a0", "b0", "c0", "d0")
 
 
 def fail(text):
@@ -72,13 +76,17 @@ def project_inputs(revision):
     files += rtl.stdout.split()
     for folder in A0_FOLDERS:
         files += folder_files(folder)
-    if revision in ("b0", "c0"):
+    if revision in ("b0", "c0", "d0"):
         files += B0_FILES
         for folder in B0_FOLDERS:
             files += folder_files(folder)
-    if revision == "c0":
+    if revision in ("c0", "d0"):
         files += C0_FILES
         for folder in C0_FOLDERS:
+            files += folder_files(folder)
+    if revision == "d0":
+        files += D0_FILES
+        for folder in D0_FOLDERS:
             files += folder_files(folder)
     return sorted(set(files))
 
@@ -205,6 +213,8 @@ def compute(revision, gds, def_path):
         lines[f"input {name}"] = file_sha(name)
     for name, path in kit_inputs():
         lines[f"kit {name}"] = file_sha(path)
+    if gds is None:
+        return lines
     count, sha = def_cells(def_path)
     lines["cells"] = f"{count} {sha}"
     for layer, count, sha in gds_layers(gds):
@@ -230,9 +240,14 @@ def read_digest(path):
 
 
 def main():
-    if len(sys.argv) != 6 or sys.argv[1] not in ("write", "check") or sys.argv[2] not in ("a0", "b0", "c0"):
-        fail("usage: digest.py write|check a0|b0|c0 GDS DEF DIGEST")
-    mode, revision, gds, def_path, digest_path = sys.argv[1:6]
+    # The inputs mode compares the inputs and kit files alone, for a revision that is not rebuilt
+    if len(sys.argv) == 4 and sys.argv[1] == "inputs" and sys.argv[2] in REVISIONS:
+        mode, revision, digest_path = sys.argv[1:4]
+        gds = def_path = None
+    elif len(sys.argv) == 6 and sys.argv[1] in ("write", "check") and sys.argv[2] in REVISIONS:
+        mode, revision, gds, def_path, digest_path = sys.argv[1:6]
+    else:
+        fail("usage: digest.py write|check a0|b0|c0|d0 GDS DEF DIGEST, or digest.py inputs a0|b0|c0|d0 DIGEST")
     lines = compute(revision, gds, def_path)
     if mode == "write":
         with open(digest_path, "w") as handle:
@@ -244,6 +259,8 @@ def main():
         print(f"digest: {revision}: wrote {len(lines)} lines to {digest_path}")
         return 0
     expected = read_digest(digest_path)
+    if mode == "inputs":
+        expected = {key: value for key, value in expected.items() if key.startswith(("input ", "kit "))}
     differences = []
     names = layer_names()
     for key in sorted(set(expected) | set(lines)):
@@ -261,6 +278,10 @@ def main():
     if differences:
         print(f"digest: {revision}: FAIL, {len(differences)} of {len(set(expected) | set(lines))} lines differ")
         return 1
+    if mode == "inputs":
+        print(f"digest: {revision}: PASS, {inputs} inputs equal the release (placed cells and layers not rebuilt "
+              f"here, so not compared)")
+        return 0
     print(f"digest: {revision}: PASS, {inputs} inputs, the placed cells and {layers} layers equal the release")
     return 0
 

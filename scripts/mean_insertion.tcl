@@ -24,7 +24,8 @@ read_verilog $::env(VIEWS)/nannygai_acq.v
 link_design nannygai_acq
 read_spef $::env(VIEWS)/nannygai_acq.spef
 set ::clock_tree_built 1
-read_sdc $::env(ROOT)/constraints/func.sdc
+# FUNC_SDC names a revision's own constraints (D0's); the default is A0's.
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "$::env(ROOT)/constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 foreach clock {clk_core clk_reg} {
     set mean [mean_clock_arrival $clock]

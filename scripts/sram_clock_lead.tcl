@@ -9,7 +9,7 @@
 set corners [list $::env(CORNER)]
 source $::env(ROOT)/flow/setup.tcl
 read_db $::env(CHECK_DB)
-read_sdc $::env(ROOT)/constraints/func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "$::env(ROOT)/constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 source $::platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules

@@ -47,9 +47,9 @@ def read_components(def_path):
             if line.startswith("END COMPONENTS"):
                 break
             if inside:
-                match = re.match(r"\s*-\s+\S+\s+(\S+)", line)
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
                 if match:
-                    masters.append(match.group(1))
+                    masters.append((match.group(1), match.group(2)))
     if not masters:
         fail(f"no components in {def_path}")
     return masters
@@ -67,7 +67,8 @@ def main():
     totals = {key: [0, 0.0, 0.0] for key in SUFFIX}
     twin_leakage = 0.0
     logic = 0
-    for master in masters:
+    units = {}
+    for name, master in masters:
         match = re.search(r"_ASAP7_75t_(R|L|SL)$", master)
         if not match:
             continue
@@ -82,6 +83,9 @@ def main():
         totals[flavor][1] += area
         totals[flavor][2] += leakage
         if flavor == "SL":
+            unit = re.match(r"(u_\w+|\w+?)[.\[$]", name.replace("\\", ""))
+            unit = unit.group(1) if unit and unit.group(1).startswith("u_") else "added by the flow"
+            units[unit] = units.get(unit, 0) + 1
             twin = master[:-2] + "L"
             if twin not in library:
                 fail(f"no LVT twin of {master}")
@@ -91,6 +95,8 @@ def main():
     for flavor, (count, area, leakage) in totals.items():
         print(f"vt {SUFFIX[flavor]}: {count} cells ({100.0 * count / logic:.1f}%), {area:.1f} um2, "
               f"leakage {leakage * 1e-6:.1f} uW")
+    for unit, count in sorted(units.items(), key=lambda item: -item[1]):
+        print(f"vt SLVT in {unit}: {count} cells")
     cost = (totals["SL"][2] - twin_leakage) * 1e-6
     print(f"vt SLVT cost: {cost:.1f} uW of leakage at TT over the same cells in LVT")
 
