@@ -83,3 +83,20 @@ Each exception below stands in the SDC with its reason above it.
 
 The sign-off command lists the clock-domain crossings with their schemes in
 ``signoff/nannygai_acq.toml``.
+
+Revision D0
+-----------
+
+D0 has SDC files of its own, ``d0/constraints/func.sdc`` and
+``d0/constraints/shift.sdc``, so that the files that the released revisions'
+digests hold stay as they are. They are C0's constraints with clk_core at
+813.802 ps in mode func (1.2288 GHz); uncertainty, derates, port budgets in
+ns and the shift mode's clocks are unchanged. The crossing bound between
+clk_core and clk_reg and the bound from the reset ports stay at 976.5625 ps,
+restated in ns: the register port's handshake samples the held address and
+data two cycles after they settle in either clock, and a reset port reaches
+only the first stage of its synchronizer, so neither depends on the core
+period. The exceptions are C0's with the same reasons and proofs; the
+false path to the SI pins is proved on D0's routed netlist by
+``make d0-check-scan-enable`` (15,235 scan flops: 14,831 SE pins from
+scan_en, 404 tied low).

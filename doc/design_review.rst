@@ -307,3 +307,77 @@ fixes were made.
      - high
      - A bin's block exponent starts from its replica's exponent.
      - Bench run ``noise``; model test of the extreme inputs' exponents.
+
+Review of the D0 revision plan
+------------------------------
+
+The plan for D0, the 1.2288 GHz speed grade of C0 (architecture, "Revision
+D0: the 1.2288 GHz speed grade"), was reviewed for what breaks at limits,
+mode changes and budgets before D0's work began. Its five findings, D1 to D5,
+are taken here with the run or test that shows each closed. The runs are
+listed in the table of runs (runs folder).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 6 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - The core period lived only in files that A0, B0 and C0 share and
+       their release digests hold (functional SDC, synthesis script,
+       design file): left alone, D0 would be built at 976.6 ps; edited, the
+       released revisions' digest checks fail.
+     - high
+     - D0 has its own functional and shift SDC at 813.802 ps (crossing and
+       reset bounds restated unchanged in ns), its own synthesis script and
+       its own design file with clk_core at 0.813802 ns (``d0/``,
+       ``tools/d0_synth.tcl``).
+     - ``make check-digest-inputs`` (every input of A0, B0 and C0 against
+       release 1.1's digests) passes on the commits that add D0; D0's
+       sign-off run d0-signoff-1 reports period_ns 0.8138 and its bench log
+       prints clk_core's period from the command line as 0.8138020 ns.
+   * - D2
+     - result_ready ran through 12 cells into the side-peak resolver's
+       state; at 813.8 ps with 490 ps outside the block it would fail, and a
+       plain register on ready breaks the valid/ready transfer.
+     - high
+     - A two-entry skid buffer at the east pins (``d0/rtl/result_stream.sv``):
+       result_ready drives one register and the buffer's select; the
+       resolver sees a registered ready.
+     - Placed timing from result_ready in D0's freeze run (runs/d0_layout.rst);
+       the locked bench's backpressure runs at revision b0 at D0's period;
+       unit bench ``tests/units/d0_result`` against C0's stream (fails on a
+       dropped skid entry).
+   * - D3
+     - The insertion loop's planned first lever was already used: the new
+       candidate's key, tie bit and phase come from flops.
+     - medium
+     - Look-ahead compare (``d0/rtl/candidate_list.sv``): the next
+       candidate's nine compares one cycle ahead, registered and carried with
+       their entries, selected in the loop by the current load and shift.
+       Which peaks survive and B0's tie rule are unchanged.
+     - Unit bench ``tests/units/d0_candidates``: C0's list beside D0's on
+       16 million cycles of random candidates with many equal keys and equal
+       phases, the whole list compared every cycle; it fails on a wrong tie
+       rule, a wrong phase compare and a wrong head. D0's setup into the list
+       at SS in the freeze run and in sign-off.
+   * - D4
+     - B0's kind of spare-cell change (13 gates into the status read) would
+       fail by about 75 ps at 813.8 ps.
+     - medium
+     - The control registers' read data and status-flag logic keep at least
+       100 ps of setup slack at SS.
+     - ``make d0-check-control-slack`` on the routed design (fails on a
+       200 ps bar).
+   * - D5
+     - The power estimate scaled the fixed SRAM power with the clock, and an
+       inherited average power goal would have been judged against it.
+     - medium
+     - D0's only power goal is the workload energy (29,900 nJ); average
+       power is reported.
+     - Sign-off power and goals on the workload run at revision b0
+       (d0-signoff-1, runs/d0_power.rst).

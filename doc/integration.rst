@@ -347,3 +347,87 @@ follows (records ``runs/c0_clock_gates.rst``, ``runs/c0_drop_in.rst``,
 - Test: the new clock gates take ``scan_en`` on their test enable and open in
   shift; the 16 chains are stitched anew (935 or 934 flops on clk_core, 80 on
   clk_reg).
+
+Revision D0
+~~~~~~~~~~~
+
+D0 is C0 at a core clock of 1.2288 GHz (clk_core 813.802 ps, 300 times the
+sample rate), for a shorter time to first fix. To firmware it is C0 and B0:
+the same register map, ID, result words, forward latency of 3 cycles, tie
+rule and OVERRUN flag; the B0 bench passes on it at D0's period. A search
+takes 59,824 cycles per bin and hypothesis (C0 59,796), 48.7 us at 1.2288
+GHz against C0's 58.4 us at 1.024 GHz. D0 goes into A0's slot
+(outline and all 359 pins equal to A0's, ``make d0-compare-views``), but
+the chip's clock must run at 1.2288 GHz at D0's slot, and the chip's timing
+is to be run with D0's views (``make d0-views``: abstract, netlists, SPEF,
+SDC of both modes and timing models at SS, TT and FF, each written in a
+session of its own from D0's constraints; ``make d0-check-views`` finds them
+within 0.74 ps of flat timing). Records: ``runs/d0_layout.rst``,
+``runs/d0_power.rst`` and ``runs/d0_port_groups.txt``; sign-off run
+d0-signoff-1.
+
+- Clock: the port budgets in ns are C0's (west 440 ps, east 390 and 490 ps
+  outside the block), so the block's share of each period is 162.8 ps smaller
+  at every clk_core port: 373.8, 423.8 and 323.8 ps inside. D0 keeps C0's
+  tree structure (a gate and a buffer of its own for each SRAM, a buffer
+  between the clock port and the root). Mean clock insertion at the port
+  registers, from which the budgets count (sign-off's clocks check,
+  d0-signoff-1): 375.6, 280.8 and 227.0 ps at SS, TT and FF, against C0's
+  331.6, 244.9 and 195.9; on the views 374.7, 279.5 and 225.6 ps, +45.7,
+  +37.2 and +32.2 ps on C0's. Skew at the registers 27.6 ps (plan 30; C0
+  29.0); port skew 14.0 ps at SS (C0 12.8). A chip whose tree was balanced
+  to C0's mean insertion must move D0's clock 46 ps earlier at SS, or time
+  the ports with D0's views as they are.
+- Power and energy on the whole workload run of the B0 bench (sign-off's
+  power check, at TT): 85.0 mW (C0 73.9) and 25,116 nJ over 295.3 us (C0
+  26,021 nJ over 352.1 us; goal 29,900 nJ). The static IR drop at that power
+  is 1.11% on VDD and 1.17% on VSS, so the chip's bumps and grid need no
+  change.
+- Port timing: every port arc meets the budgets at D0's period against
+  D0's mean clock arrival (sign-off's slack check: worst input setup +24.5
+  ps from result_ready, worst output setup +121.5 ps at result_data[57],
+  output hold +44.2 ps at FF). The worst arc of each group on the views,
+  against C0's (ps, counted from the clock port, so D0's later insertion is
+  in them; for outputs the latest clock-to-output at SS and the earliest at
+  FF, for inputs the largest setup requirement at SS and the largest hold
+  requirement at FF; + is worse for the chip):
+
+  ============== =================== ======= ======= ======= ======= ========
+  group          figure              D0 SS   C0 SS   change  D0 FF   C0 FF
+  ============== =================== ======= ======= ======= ======= ========
+  fwd_data       clock-to-output      595.1   661.4   -66.3   287.0   307.4
+  fwd_strobe     clock-to-output      549.8   602.9   -53.1   294.1   324.3
+  reg_ack        clock-to-output      340.2   247.5   +92.7   160.3   120.2
+  reg_rdata      clock-to-output      351.2   287.2   +64.0   131.7   106.0
+  result_data    clock-to-output      534.8   533.6    +1.3   268.3   247.2
+  result_valid   clock-to-output      495.2   487.5    +7.7   275.4   254.7
+  scan_out       clock-to-output      699.4   770.9   -71.4   189.6   209.5
+  reg_addr       setup / hold         108.2    62.0   +46.2    19.8    18.7
+  reg_req        setup / hold         393.5   311.2   +82.3    17.8    17.0
+  reg_wdata      setup / hold         101.8    78.6   +23.2    22.0    22.7
+  reg_write      setup / hold          66.4    56.5    +9.9    14.0    12.4
+  result_ready   setup / hold        -127.7    41.1  -168.8   174.8   131.0
+  sample_data    setup / hold         -78.8   -78.8    -0.0   164.8   154.1
+  sample_strobe  setup / hold        -123.3  -166.1   +42.9   144.8   149.8
+  time_count     setup / hold         -87.1    -2.2   -84.9   168.2   145.6
+  ============== =================== ======= ======= ======= ======= ========
+
+  The FF columns are the earliest clock-to-output of each output group and
+  the largest hold requirement of each input group. result_ready now
+  drives only the skid buffer's registers and select, so its setup
+  requirement fell by 168.8 ps; every clk_core output leaves earlier at SS
+  than C0's except result_data and result_valid (+1.3 and +7.7 ps). At FF,
+  scan_out's earliest arc is 189.6 ps (C0 209.5), 19.9 ps earlier, and
+  result_ready's hold requirement is 43.8 ps larger. The register port's
+  arcs moved by up to 92.7 ps at SS against a 3.5 ns budget. The whole
+  table, each group at each corner with the arc that changed most, is
+  ``runs/d0_port_groups.txt`` (from ``make d0-compare-views``, which holds
+  the outline and pins to A0's and prints the means).
+- Spare cells: 101 groups, 3.52% of cell area, every cell within 28.5 um,
+  four scan flops in each. The control registers' read data and
+  status-flag logic keep 166.1 ps of setup slack at SS on the routed design
+  (``make d0-check-control-slack``, at least 100 ps), so a metal-only
+  change of B0's kind (13 gates into the status read) fits within the
+  period.
+- Test: 15 chains of 983 or 984 flops on clk_core and one of 80 on clk_reg,
+  stitched anew; the shift simulation through all 16 chains is clean.

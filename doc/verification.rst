@@ -615,6 +615,87 @@ design of this size within a limit that its patience does not change, and
 ``make c0-gate-bench`` is the check that stands in for the three gate
 survivors. A release run of C0 fails on this one check.
 
+Mutants of D0
+~~~~~~~~~~~~~
+
+D0's draw is a new one on D0's RTL (C0's files with D0's six in place of
+those of the same name). It was read in the mutants folder of the mutants
+check alone (d0-mutants-1: ``signoff run signoff/nannygai_acq_d0.toml
+--only mutants -j 4``, 607 s) and of the whole sign-off d0-signoff-1. The
+draw over all modules holds 33 mutants: 3 proved equivalent and replaced
+(0, 1 and 9), 25 of the other 30 caught, one short of the bar of 26. The
+draw in control logic holds 22: one proved equivalent (110), one set aside
+by rule (100, a RAM's idle pins), 19 of the other 20 caught (bar 14).
+
+Every mutant drawn in D0's own files is caught or proved equivalent:
+twiddle_product (2), spectrum_multiplier (3), candidate_list (6, 97, 98),
+butterfly (13, 103), result_stream (28) and fft_control (91, 93, 102, 111
+caught; 1 equivalent). The six survivors are C0's six, in files that D0
+does not change, with the same changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - D0 mutant
+     - C0 mutant
+     - change
+     - end of the reachability run (``proofs/spreadN.log``)
+   * - 4
+     - 2
+     - detector, ``pending_age[q] + 3'd1`` with bit 0 of the constant
+       inverted
+     - empty log; the proof started at the CPU limit
+   * - 19
+     - 19
+     - a bank's ``~write_enable`` stuck at 1 in ``read_pending``
+     - still searching at 6.7 s of its own time
+   * - 20
+     - 20
+     - a spectrum memory's ``write_enable`` stuck at 0 in ``read_pending``
+     - still searching at 6.2 s
+   * - 22
+     - 22
+     - a capture memory's ``read_pending`` stuck at 1
+     - still searching at 17.7 s
+   * - 24
+     - 24
+     - the twiddle square's ``re_low_im_low[4]`` stuck at 1
+     - ``Output 1 of miter "spread" was asserted in frame 10`` after 0.11 s
+   * - 94 (control)
+     - 94
+     - ``u_core_reset.rst_n`` stuck at 1 in ``~rst_n`` where it feeds the
+       noise floor's reset
+     - ``Output 0 of miter "spread" was asserted in frame 3`` after 1.42 s
+       (C0's run left this log empty)
+
+The equivalence proof of each (``proofs/proofN.log``) left an empty log,
+under ``prlimit --cpu=20`` as in C0. ``mutants.csv`` gives each the verdict
+``survived`` with no run. The arguments of the sections above hold
+unchanged, since every file they rest on is C0's: the detector's pending
+maxima and the noise floor (``detector.sv``, ``noise_floor.sv``,
+``reset_sync.sv``), the twiddle square (``complex_square.sv``, which sees
+only the table's 4,097 values; the frame-10 difference needs the table's
+read data free) and the SRAM wrappers (``sram_bank.sv``,
+``sram_spectrum.sv``, ``sram_capture.sv``). The reset survivor acts only
+with ``test_mode`` at 1 and touches only the floor's six pipeline flags,
+which follow the reset ``power_valid`` and so are 0 within seven cycles.
+The frame-3 difference is the check's own finding on its reduced model,
+with macros and instances cut out and every register starting at zero;
+no output is named in the log. D0's candidate list feeds the floor
+nothing, and the skid buffer does not pass on a floor word of a search
+that a reset ends. No port can therefore show any of the six, and no test
+at the ports can catch them. The own clock-gate bench (``make
+c0-gate-bench``) runs on the same three wrappers and fails on each of the
+three gate survivors; ``make d0-signoff`` runs it before the sign-off
+command. D0's mutants row of ``signoff/pending`` therefore starts with
+``tool:``, as C0's does, and a release run of D0 fails on this check.
+
+C0's ``tool:`` row was tried again (c0-mutants-2: the mutants check alone,
+``--only mutants -j 6``, on a new build of the same C0 sources, 477 s,
+command version 1.6d as before): the same
+draw, 25 of 30 and the same six survivors, with the proofs still under
+``prlimit --cpu=20``.
+
 Assumptions
 -----------
 

@@ -567,6 +567,97 @@ after.
      - 0 (deck)
      - 10,495 cells
      - release_1.1.rst
+   * - d0-base
+     - e6bfcb0
+     - D0's baseline: C0's RTL synthesized under D0's constraints (813.802
+       ps) and laid out with D0's stages to GDS (``make d0-gds`` with an
+       empty D0_RTL_DIR); placed -71.0 ps, TNS -266.1, 12 failing endpoints
+       in four units; +14.9 after the tree, +13.6 at global route
+     - +21.3
+     - 0
+     - +10.9 (func), +15.0 (shift)
+     - 0
+     -
+     - 57,736 cells (synthesis)
+     - d0_first_netlist.rst
+   * - d0-twiddle-trial
+     - (overlay)
+     - placement with a reworked twiddle unit (its square and cube
+       multipliers, in a D0_RTL_DIR overlay that was not committed): the
+       twiddle paths fell from +20.7 to -38.5 ps at placement, so the
+       change was not taken and D0 keeps C0's twiddle unit
+     - -38.5 (placed)
+     -
+     -
+     -
+     -
+     -
+     - d0_layout.rst
+   * - d0-layout-1
+     - e49f105
+     - D0's RTL freeze laid out to GDS (``make d0-gds``): placed -29.3 ps
+       (bar -40.7), TNS -62.7, 7 endpoints; +8.7 after the tree, +11.0 at
+       global route, overflow 0; hold ECO 35 cells; bench at revision b0
+       passes, 59,824 cycles per bin
+     - +16.5
+     - 0
+     - +10.1 (shift, FF), +14.5 (func)
+     - 0
+     - 0 (router)
+     - 60,504 cells (synthesis)
+     - d0_layout.rst
+   * - d0-layout-2
+     - f44c405
+     - the same on a new build folder after a machine restart: every
+       stage's figures equal d0-layout-1's
+     - +16.5
+     - 0
+     - +10.1 (shift, FF), +14.5 (func)
+     - 0
+     - 0 (router)
+     - 60,504 cells (synthesis)
+     - d0_layout.rst
+   * - c0-mutants-2
+     - f44c405
+     - C0's mutants check alone again (``--only mutants -j 6``, 477 s),
+       command 1.6d: the same draw, 25 of 30 and 19 of 20, the same six
+       survivors; proofs still under a 20 s CPU limit
+     -
+     -
+     -
+     -
+     -
+     -
+     - Verification, Mutants of D0
+   * - d0-mutants-1
+     - f44c405
+     - D0's mutants check alone (``--only mutants -j 4``, 607 s): a new
+       draw on D0's RTL, 25 of 30 and 19 of 20 caught; the six survivors
+       are C0's, in files D0 leaves as C0's; every mutant in D0's own files
+       caught or proved equivalent
+     -
+     -
+     -
+     -
+     -
+     -
+     - Verification, Mutants of D0
+   * - d0-signoff-1
+     - f44c405
+     - ``make d0-signoff SIGNOFF_FLAGS=--record`` on d0-layout-2, with D0's
+       mutants row added to ``signoff/pending`` (own checks first: floorplan
+       and band density, routed design, scan enable, SRAM gates, control
+       slack 166.1 ps, scan shift, four-state, view checks, clock-gate
+       bench): SIGNOFF OPEN, 27 passed, only mutants open (tool: row, 25 of
+       30); power 85.0 mW, 25,116 nJ, IR 1.11%/1.17%, all three goals pass;
+       period_ns 0.8138; 39 minutes for the sign-off command
+     - +24.5
+     - 0
+     - +7.4 (shift, FF)
+     -
+     - 0 (deck)
+     - 11,446 cells
+     - signoff_d0.txt, d0_power.rst, worst_paths_d0.txt
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

@@ -110,3 +110,19 @@ build of c272d6f after ``digest.py`` learned C0 (both PASS). The release 1.1
 build (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
 1eb6b87) passed all three digest checks first: A0 131 inputs, B0 137 and C0
 153, with the placed cells and all 42 layers of each equal.
+
+D0's digest
+-----------
+
+``release/d0.digest`` (219 lines: 176 inputs, the placed cells and 42
+layers) was written by ``digest.py write d0`` from the GDS and DEF of
+d0-layout-2 (the build that d0-signoff-1 judged), with D0's stage rules as
+committed beside it, and checked there (PASS). Seen to fail: with one comment
+line appended to ``d0/flow/place.tcl``, and then to
+``d0/rtl/butterfly.sv``, ``digest.py check d0`` gave "input ... differs" and
+"FAIL, 1 of 219 lines differ", exit 1; restored, it passed again.
+``make signoff`` checks all four digests (``make check-digests``).
+Release 1.2 rebuilds D0 alone (``make d0-release``): there ``make
+check-digest-inputs`` compares the inputs of A0, B0 and C0 with their
+digests (131, 137 and 153 inputs, all equal on the commits that add D0),
+and D0's rebuilt GDS and DEF are checked against ``release/d0.digest``.

@@ -41,3 +41,17 @@ nannygai_acq_c0,setup_slack_ns,0.055176
 nannygai_acq_c0,synth_cells,53615
 nannygai_acq_c0,timed_endpoints,46705
 nannygai_acq_c0,wire_length_um,700441
+nannygai_acq_d0,bench_cycles_per_bin,59824
+nannygai_acq_d0,cell_area_um2,11446.4
+nannygai_acq_d0,core_area_um2,74032.8
+nannygai_acq_d0,die_area_um2,76422.5
+nannygai_acq_d0,excepted_endpoints,16327
+nannygai_acq_d0,exceptions,15
+nannygai_acq_d0,hold_slack_ns,0.007445
+nannygai_acq_d0,max_delays_ns,10.9766
+nannygai_acq_d0,period_ns,0.813802
+nannygai_acq_d0,power_mw,85.0368
+nannygai_acq_d0,setup_slack_ns,0.024533
+nannygai_acq_d0,synth_cells,60490
+nannygai_acq_d0,timed_endpoints,48889
+nannygai_acq_d0,wire_length_um,733508

@@ -1,0 +1,139 @@
+D0 layout: the freeze run and its closure
+=========================================
+
+D0's RTL (``d0/rtl/``: result stream, candidate list, butterfly, twiddle
+products, spectrum multiplier and FFT control) laid out with D0's stages at
+813.802 ps on A0's outline and pins. The run d0-layout-1 (``make d0-gds`` of
+commit e49f105, the RTL freeze) and d0-layout-2 (``make d0-gds`` of commit
+f44c405 on a new build folder, 4 threads; the stages' inputs are the same)
+gave the same figures at every stage; the figures below are read from
+d0-layout-2's logs, and the sign-off figures from d0-signoff-1 on it.
+
+Synthesis: 60,504 cells, 14,831 registers, 38,567 um2 (C0's RTL at D0's
+period, run d0-base: 57,736 cells). The added cells are the register stages
+of the butterfly products, the spectrum multiplier and the look-ahead
+compare, and their wider repair.
+
+Stage by stage
+--------------
+
+Setup at SS and hold at FF, ps, from the flow's own reports (placement with
+ideal clocks, the tree and global route on estimated wires, routing on
+extracted wires).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - TNS
+     - hold
+     - note
+   * - placement
+     - -29.3
+     - -62.7
+     -
+     - 7 endpoints under 0 (d0-base: -71.0, -266.1, 12 endpoints)
+   * - clock tree and repair
+     - +8.7
+     - 0
+     - +8.2 (func), +15.0 (shift)
+     - before repair -66.9 / -62.5 (propagated clocks, no repair yet)
+   * - global route and repair
+     - +11.0
+     - 0
+     - +16.3
+     - overflow 0 after the router's iterations (346, 48, 1, 0 tracks)
+   * - detailed route
+     - +16.5
+     - 0
+     - +14.7
+     - 0 router violations
+   * - hold ECO
+     - +16.5
+     - 0
+     - +14.5 (func), +10.1 (shift)
+     - 35 new or resized cells, 70 nets routed again, 0 router violations
+
+The freeze bar is 5% of the period, -40.7 ps at placement. The failing
+endpoints at placement (``make d0-endpoints``), grouped by start and end:
+
+.. code-block:: text
+
+   7 endpoints under 0 ps
+   unit                         endpoints  worst ps
+   u_butterfly                          3     -29.3
+   scan_out                             1     -10.8
+   u_twiddle                            3      -6.7
+
+    worst ps endpoints  start -> end
+       -29.3         1  u_butterfly.gen_product[*].product.third[*][*] -> u_butterfly.gen_product[*].product.real_sum[*]
+       -10.8         1  u_sample_port.forward_east_data[*] -> scan_out[*]
+        -7.5         1  u_fft_control.pass_inverse -> u_butterfly.term_re[*][*]
+        -6.7         1  u_twiddle.square.sum[*] -> u_twiddle.square.sum_low_difference_low[*]
+        -4.5         1  u_twiddle.square.square_re[*] -> u_twiddle.cube.high_low[*][*]
+        -3.3         1  u_butterfly.gen_product[*].product.third[*][*] -> u_butterfly.gen_product[*].product.real_carry[*]
+        -0.7         1  u_twiddle.square.difference[*] -> u_twiddle.square.sum_low_difference_high[*]
+
+The clock tree's repair closes all seven: no endpoint of the placed run
+needed another RTL stage.
+
+Paths that the plan named
+-------------------------
+
+From ``make d0-endpoints D0_ENDPOINT_BOUND=120`` on the placed design (ideal
+clocks), against the baseline d0-base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - D0 placed (ps)
+     - d0-base placed (ps)
+   * - from result_ready (finding D2): into the stream's output and skid
+       registers
+     - +96.5 (64 endpoints, ``result_ready -> u_result_stream.result_data``);
+       no path from result_ready reaches the resolver
+     - +55.0 into ``u_peak_resolver.state``
+   * - the insertion loop (finding D3): ``list.order_above`` into the entries
+     - +75.0 (``entry_payload``), +75.4 (``entry_phase_inverted``), +82.7
+       (``entry_key``)
+     - +60.5 into ``u_detector.list``
+   * - the look-ahead compare, outside the loop: peak key and phase into the
+       registered compares
+     - +20.1 (``peak_power -> list.key_above``), +29.4
+       (``peak_phase -> list.order_above``)
+     - (not present)
+   * - into the control registers (finding D4)
+     - +166.1 on the routed design (``make d0-check-control-slack``, from
+       ``u_register_bridge.access_valid`` into ``access_read_data``), bar 100
+     - +178.9 at placement
+
+Resources
+---------
+
+- SLVT: synthesis maps to RVT and LVT only (the synthesis flavors of the
+  Makefile). SLVT enters only where the repair after the clock tree and at
+  global route (``repair_timing -setup``) swaps the cells of a path that
+  fails setup; placement repairs only slew and capacitance. On the final
+  layout SLVT is 3,994 of 72,307 standard cells (5.5%; 4.0% at placement,
+  from repair_design's sizing), 3,506 of them cells that the flow added (buffers
+  and resized repair cells); the others lie in the twiddle unit (159), the
+  butterfly (137), the result stream (50), the spectrum multiplier (32) and
+  ten units with 24 or fewer. They cost 25.2 uW of leakage at TT over the
+  same cells in LVT (``make d0-vt-share``; all SLVT leakage 27.9 uW). The
+  limit is 35%.
+- Datapath band: 23.1% of its area in cells at placement against the plan's
+  50% (``make d0-band-density``; channels 14.1% to 24.1%).
+- Spares: 101 groups, 3.52% of cell area on the final layout, farthest cell
+  28.5 um, four scan flops in each (routed design check).
+- Scan: 15 chains of 983 or 984 flops on clk_core and one of 80 on clk_reg;
+  scan enable: 15,235 scan flops, 14,831 SE pins from scan_en, 404 spare
+  flops tied low (``make d0-check-scan-enable``).
+- SRAM clock gates: 14 of 14 macros through their own gates, 1,894
+  read-data registers through theirs (``make d0-check-sram-gates``). Each
+  macro's clock leads its pin registers by 14.7 to 52.4 ps at FF, with its
+  input hold met by 17.6 ps or more (``make d0-sram-clock-lead``).
+
+The picture, ``doc/layout_d0.png`` (``make d0-picture``, generated), shows
+the layout after the clock tree and global routing.

@@ -13,6 +13,8 @@ off and released (release 1.0, rebuilt unchanged in release 1.1). Revision
 C0, a full-mask respin with B0's function and gated SRAM clocks for power,
 is built and handed over in release 1.1 but is not signed off: its one open
 check, mutants, fails for a limitation of the sign-off command (see below).
+Revision D0 is C0 at a core clock of 1.2288 GHz; it meets every target at
+that clock and is open on the same mutants check, for the same reason.
 
 ![Layout of A0](doc/layout.png)
 
@@ -115,7 +117,68 @@ cannot pass a pending row. C0 is therefore not SIGNOFF PASS.
 | DRC, LVS, equivalence, gate simulation, bench at revision b0 | pass | pass | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20: open, `tool:` row. The five survivors change no output; the command's proofs stop at a 20 s CPU limit that its patience does not change (same at patience 60). The own clock-gate bench fails on each of the three gate survivors and stands in for them | sign-off, c0-mutants-p60, `make c0-gate-bench` |
 
+### Revision D0
+
+D0 is C0 at a core clock of 1.2288 GHz (clk_core 813.802 ps, 300 times the
+sample rate), at the same slow corner, uncertainty and OCV, with B0's
+function, C0's SRAM clock gates and every other target of C0. It has its own
+constraints (`d0/constraints/`), synthesis script, design file, RTL
+(`d0/rtl/`, laid over C0's sources), stage rules (`d0.mk`), layout scripts
+(`d0/flow/`), build folder (`build/d0/`) and configuration
+(`signoff/nannygai_acq_d0.toml`, with the locked D0 limits), so that the
+released revisions' files stay as their digests hold them. Its baseline
+(run d0-base, C0's RTL at D0's clock) placed at -71.0 ps
+(`runs/d0_first_netlist.rst`); register stages in the butterfly products
+and the spectrum multiplier, a skid buffer on result_ready and a look-ahead
+compare in the candidate list brought placement to -29.3 ps, inside the
+freeze bar of -40.7 ps (5% of the period). **D0's RTL froze at commit
+e49f105**; later RTL changes need a reason from a report, a review or a
+failing test.
+
+The figures below come from the layout d0-layout-2 (`make d0-gds` at
+commit f44c405, whose figures equal d0-layout-1's at the freeze; record
+`runs/d0_layout.rst`) and the whole sign-off run d0-signoff-1 on it
+(`make d0-signoff SIGNOFF_FLAGS=--record`, excerpt `runs/signoff_d0.txt`,
+D0's rows of `runs/signoff.csv`): SIGNOFF OPEN, 27 checks passed, goals,
+power and ir among them; open only the mutants check, whose row in
+`signoff/pending` starts with `tool:`. D0 is therefore not SIGNOFF PASS.
+
+| D0 target | limit | measured | run |
+| --- | --- | --- | --- |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 813.802 ps | met, setup slack +24.5 ps (result_ready into the skid buffer) | d0-signoff-1 |
+| hold at FF, 8 ps uncertainty | no negative slack | +16.0 ps (func), +7.4 ps (shift) | d0-signoff-1 |
+| cycles per bin and hypothesis | 64,000 (goal) | 59,824 (C0 59,796): 48.7 us | d0-signoff-1, goals |
+| workload energy (B0 bench) | 29,900 nJ (goal) | 25,116 nJ over 295.3 us (C0 26,021) | d0-signoff-1, goals (`runs/d0_power.rst`) |
+| average power on the workload | reported, no goal | 85.0 mW (C0 73.9; plan's estimate about 82) | d0-signoff-1 |
+| die area | 76,500 um2 (goal) | 76,422.5 um2, A0's outline | d0-signoff-1, goals |
+| outline and pins | A0's | equal: 314.496 x 243.000 um, all 359 LEF pins | `make d0-compare-views` |
+| static IR drop, per rail | 3% | VDD 1.11%, VSS 1.17% at 85.0 mW | d0-signoff-1 |
+| result_ready (finding D2) | registered ready at the resolver; valid/ready rules | +96.5 ps into the skid buffer at placement (no path to the resolver); +24.5 ps at sign-off; backpressure runs pass at revision b0; `tests/units/d0_result` | d0-layout-2, d0-signoff-1 |
+| insertion loop (finding D3) | one cycle; C0's list contents and tie rule | loop +75.0 ps at placement; 16 million cycles beside C0's list, fails on a wrong tie rule (`tests/units/d0_candidates`) | d0-layout-2, `make units` |
+| control registers' setup (finding D4) | 100 ps at SS | 166.1 ps | `make d0-check-control-slack` |
+| clock tree | 30 ps skew planned; C0's SRAM clock lead | skew 27.6 ps; mean insertion 375.6, 280.8, 227.0 ps at SS, TT, FF (C0 331.6, 244.9, 195.9; listed); 14 of 14 SRAM gates, each macro 14.7 to 52.4 ps ahead of its pin registers at FF | d0-signoff-1, `make d0-check-sram-gates`, `make d0-sram-clock-lead` |
+| port arcs | the specification's budgets in ns | met; each group's worst arc against C0's in `runs/d0_port_groups.txt` and the integration notes | d0-signoff-1, `make d0-compare-views` |
+| SLVT cells | 35% at most | 5.5%, all from the repair of setup after the tree and at global route; 25.2 uW of leakage at TT over LVT | routed design check, `make d0-vt-share` |
+| datapath band density | 50% planned | 23.1% at placement | `make d0-band-density` |
+| spare groups | 3% of cell area, every cell within 30 um, scan flops in each | 3.52%, 28.5 um, 101 groups with four scan flops | routed design check |
+| scan | 16 chains, full scan | 983 or 984 flops on clk_core, 80 on clk_reg; shift simulation clean; scan enable proved (14,831 from scan_en, 404 tied low) | own checks |
+| control outputs after reset, four-state | never unknown | none unknown in 2,008 cycles | four-state script |
+| DRC, LVS, equivalence, gate simulation, bench at revision b0, coverage | pass | pass; lines 99.8%, branches 99.4% | d0-signoff-1, `make d0-equivalence` |
+| mutants, a new draw on D0's RTL | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20: open, `tool:` row. The survivors are C0's, in files D0 does not change, and change no output; every mutant in D0's own files is caught or proved equivalent | d0-signoff-1, d0-mutants-1 |
+| hand-off views | LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC | built; within 0.74 ps of flat timing, LEF pins equal the DEF's | `make d0-check-views` |
+
+The layout picture of D0 is `doc/layout_d0.png` (`make d0-picture`,
+generated). The worst paths of each mode are in `runs/worst_paths_d0.txt`
+(`make d0-worst-paths`).
+
 ## Status
+
+Revision D0 (table above): every target is met at 1.2288 GHz, setup +24.5
+ps and hold +7.4 ps (shift) at sign-off, 59,824 cycles per bin, 25,116 nJ
+on the workload, 85.0 mW; its whole sign-off d0-signoff-1 is SIGNOFF OPEN
+with the mutants row alone open (`tool:`, as C0's). The findings of the
+review of the D0 plan, D1 to D5, are closed by the runs and tests named in
+the design review record (doc/design_review.rst).
 
 Release 1.1 (`runs/release_1.1.rst`): one `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone of commit 1eb6b87 (236
@@ -217,16 +280,26 @@ hand-off views (LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC).
 (outline, pins, mean clock insertion), its gate check and its sign-off;
 `make c0-compare-arcs` also holds its port arcs to A0's, which C0 fails.
 `make c0-gate-bench` checks the SRAM clock gates of C0's wrappers cycle by
-cycle. `make c0-compare-views` also writes the table of port groups
+cycle. `make d0-gds` builds revision D0 into `build/d0/`, and `make
+d0-views`, `make d0-check-views`, `make d0-compare-views`, `make
+d0-check-control-slack`, `make d0-sram-clock-lead`, `make d0-vt-share`,
+`make d0-endpoints`, `make d0-worst-paths`, `make d0-power-breakdown` and
+`make d0-signoff` give its views, their checks and comparisons with A0 and
+C0, its own analyses and its sign-off. `make d0-release` is the release of
+D0 alone: it checks the inputs of A0, B0 and C0 against their digests
+(`make check-digest-inputs`), rebuilds D0, checks it against
+`release/d0.digest`, and runs the unit benches and D0's own checks and
+sign-off. `make c0-compare-views` also writes the table of port groups
 (`runs/c0_port_groups.txt` is a copy of it).
 `make signoff` runs the unit benches, the own scripts, the view checks and
 the sign-off command for A0, then for B0 (`make b0-signoff`), then C0's own
-checks and its sign-off (`make c0-signoff`);
+checks and its sign-off (`make c0-signoff`), then D0's view comparison and
+its own checks and sign-off (`make d0-signoff`);
 `SIGNOFF_FLAGS=--record` or `--release` passes that option to each sign-off
-run. `make signoff` first checks the release digests of A0, B0 and C0
+run. `make signoff` first checks the release digests of A0, B0, C0 and D0
 (`make check-digests`: every input that their stages read, their placed cells
-and every GDS layer, against `release/a0.digest`, `release/b0.digest` and
-`release/c0.digest`, which `make digests` writes from a clean build; record
+and every GDS layer, against `release/a0.digest`, `release/b0.digest`,
+`release/c0.digest` and `release/d0.digest`, which `make digests` writes from a clean build; record
 in `runs/digests.rst`), and `make compare-builds OTHER=<build folder>`
 compares the GDS of A0, B0 and C0 of two builds layer by layer. `make worst-paths` lists the worst paths of the last runs, and
 `make ir-trial GRID=... POWER_REPORT=...` estimates the drop of a grid variant.
@@ -252,11 +325,12 @@ its Python module (`$PYTHON_EXE`), and Python 3 with NumPy.
 | `tests/cases/` | testbench cases generated by `tests/cases/generate.py` |
 | `tests/units/` | unit benches of the RTL groups |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
-| `a0.mk`, `b0.mk`, `views.mk`, `c0.mk` | stage rules of A0, B0, the hand-off views and C0 |
+| `a0.mk`, `b0.mk`, `views.mk`, `c0.mk`, `d0.mk` | stage rules of A0, B0, the hand-off views, C0 and D0 |
 | `c0/` | C0's RTL (laid over B0's sources), layout scripts and A0's pin places |
+| `d0/` | D0's RTL (laid over C0's sources), constraints at 813.802 ps, design file and layout scripts |
 | `flow/` | layout stages (Tcl), floorplan geometry, GDS merge and picture (Python) |
 | `scripts/` | stage stamps, log checks, own checks (floorplan and scan targets, tie, scan enable, views, release digests), power sources, analyses (drop map, clock arrivals, worst paths, IR trial, DRC windows) |
-| `release/` | digests of the released revisions A0, B0 and C0 (generated by `make digests`) |
+| `release/` | digests of the released revisions A0, B0, C0 and D0 (generated by `make digests`) |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | table of runs and records of the runs that decided something |
 | `eco/` | the B0 source patch and how the B0 sources are made |
