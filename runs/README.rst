@@ -658,6 +658,21 @@ after.
      - 0 (deck)
      - 11,446 cells
      - signoff_d0.txt, d0_power.rst, worst_paths_d0.txt
+   * - release-d0-1
+     - b7ee743
+     - ``make d0-release SIGNOFF_FLAGS=--release`` from a clean clone
+       (release 1.2): inputs of A0, B0 and C0 equal to their digests (not
+       rebuilt), D0 rebuilt equal to its digest, unit benches and D0's own
+       checks pass, then D0's release run: SIGNOFF FAIL on the mutants check
+       alone (tool: row; 25 of 30), 28 checks passed, lock, record and goals
+       among them; 53 minutes for the whole command
+     - +24.5
+     - 0
+     - +7.4 (shift, FF)
+     -
+     - 0 (deck)
+     - 11,446 cells
+     - release_1.2.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

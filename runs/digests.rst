@@ -126,3 +126,10 @@ Release 1.2 rebuilds D0 alone (``make d0-release``): there ``make
 check-digest-inputs`` compares the inputs of A0, B0 and C0 with their
 digests (131, 137 and 153 inputs, all equal on the commits that add D0),
 and D0's rebuilt GDS and DEF are checked against ``release/d0.digest``.
+
+On the build folder of d0-layout-2, made anew after a machine restart
+(commits f44c405 to b7ee743, whose differences lie outside every digest's
+inputs except D0's stage rules, which ``release/d0.digest`` holds as
+committed), ``make check-digests`` rebuilt A0's, B0's and C0's GDS and
+passed for all four: A0 131 inputs, B0 137, C0 153 and D0 176, with the
+placed cells and all 42 layers of each equal to their digests.

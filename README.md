@@ -141,7 +141,10 @@ commit f44c405, whose figures equal d0-layout-1's at the freeze; record
 (`make d0-signoff SIGNOFF_FLAGS=--record`, excerpt `runs/signoff_d0.txt`,
 D0's rows of `runs/signoff.csv`): SIGNOFF OPEN, 27 checks passed, goals,
 power and ir among them; open only the mutants check, whose row in
-`signoff/pending` starts with `tool:`. D0 is therefore not SIGNOFF PASS.
+`signoff/pending` starts with `tool:`. Release 1.2's run of D0,
+release-d0-1 on a rebuild from a clean clone of b7ee743, gave the same
+figures and fails on that one check alone (28 checks passed, record and
+goals among them). D0 is therefore not SIGNOFF PASS.
 
 | D0 target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -167,6 +170,16 @@ power and ir among them; open only the mutants check, whose row in
 | mutants, a new draw on D0's RTL | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20: open, `tool:` row. The survivors are C0's, in files D0 does not change, and change no output; every mutant in D0's own files is caught or proved equivalent | d0-signoff-1, d0-mutants-1 |
 | hand-off views | LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC | built; within 0.74 ps of flat timing, LEF pins equal the DEF's | `make d0-check-views` |
 
+Cycles per bin and hypothesis after each RTL change (the locked bench's
+workload run at revision b0 at D0's period; bar 64,000), and the twiddle
+table fill against the bench's 60,000-cycle watchdog:
+
+| RTL | commit | cycles per bin | placed worst slack |
+| --- | --- | --- | --- |
+| C0's RTL (d0-base) | e6bfcb0 | 59,796 | -71.0 ps |
+| skid buffer on result_ready, look-ahead compare in the list | 319c80f | 59,796 | not placed alone |
+| register stages in the butterfly products and the spectrum multiplier, one cycle of twiddle lead (the freeze) | e49f105 | 59,824 (twiddle fill 40,965 cycles, FFT unit bench) | -29.3 ps (d0-layout-1) |
+
 The layout picture of D0 is `doc/layout_d0.png` (`make d0-picture`,
 generated). The worst paths of each mode are in `runs/worst_paths_d0.txt`
 (`make d0-worst-paths`).
@@ -178,7 +191,14 @@ ps and hold +7.4 ps (shift) at sign-off, 59,824 cycles per bin, 25,116 nJ
 on the workload, 85.0 mW; its whole sign-off d0-signoff-1 is SIGNOFF OPEN
 with the mutants row alone open (`tool:`, as C0's). The findings of the
 review of the D0 plan, D1 to D5, are closed by the runs and tests named in
-the design review record (doc/design_review.rst).
+the design review record (doc/design_review.rst). Release 1.2
+(`runs/release_1.2.rst`): one `make d0-release SIGNOFF_FLAGS=--release` from
+a clean clone of commit b7ee743 (53 minutes) checked the inputs of A0, B0 and
+C0 against their digests (all equal to release 1.1's; the three were not
+rebuilt in 1.2), rebuilt D0 from RTL to GDS equal to `release/d0.digest`,
+ran the unit benches and D0's own checks, and ran D0's release run
+release-d0-1: SIGNOFF FAIL on the mutants check alone, 28 checks passed,
+lock, record and goals among them (excerpt `runs/release_1.2_d0.txt`).
 
 Release 1.1 (`runs/release_1.1.rst`): one `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone of commit 1eb6b87 (236
@@ -240,6 +260,13 @@ A0's arcs (`runs/c0_port_groups.txt`, `runs/c0_drop_in.rst`), so
 run again with C0's views (doc/integration.rst).
 The layout picture of C0 is `doc/layout_c0.png` (`make c0-picture`,
 generated).
+
+D0's mean clock insertion is 375.6 ps at SS (C0 331.6, A0 329.7, plan
+300): D0 keeps C0's tree, whose buffer between the clock port and the root
+(about 16 ps at SS) was there to centre C0's insertion on A0's; the rest
+of the 44 ps over C0 was not traced to its cause. It is listed; the port budgets
+count from the mean arrival, and the chip's clock is balanced anew for D0
+(doc/integration.rst).
 
 Weaknesses kept: copies of one peak in neighboring bins and the other
 hypothesis still fill the list until the resolver merges them (design review
