@@ -360,6 +360,46 @@ detector and FFT scripts also repeat this on every run with their own
 altered expectations (four altered case files, four ``+break`` runs), and
 count those as checks. The front-end script has no such run.
 
+Unit benches of D0
+~~~~~~~~~~~~~~~~~~
+
+``make units`` also runs three benches of D0's RTL, each in its own folder:
+
+* ``d0_fft``: the FFT unit bench (``tests/units/fft/run_fft_tests.sh``) with
+  ``FFT_RTL_OVERLAY=d0/rtl``, which takes D0's butterfly, twiddle products,
+  spectrum multiplier and FFT control in place of the files of the same
+  name. Its vectors are the same, since D0's stages change when a value
+  arrives, not the value. It passes 36 checks. With a copy of D0's files whose
+  twiddle lead is 2 cycles in place of 1, it fails 15 of 36.
+* ``d0_candidates`` (``tests/units/d0_candidates/run_tests.sh``): C0's
+  candidate list and D0's side by side on the same stimulus, eight seeds of
+  2,000,000 cycles each in five stimulus modes (bursts, sparse, gaps, list
+  rotation and mixed), with keys drawn from a few values so that equal keys
+  and equal phases are frequent, both tie bits, clears and rotations. It
+  compares every entry of the two lists in every cycle, allowing D0's one
+  cycle of latency. It passes 9 of 9 (eight seeds and the build).
+  ``CANDIDATES_FAULT=tie`` (the tie bit selects the other rule), ``phase``
+  (equal keys ordered by the higher phase) and ``head`` (only the compare
+  with the current candidate takes the other rule) each fail 8 of 9.
+* ``d0_result`` (``tests/units/d0_result/run_result_tests.sh``): C0's result
+  stream and D0's side by side, fed the same words under seven patterns of
+  result_ready (always, low, toggling, toggling late, long stalls, random,
+  mostly high) and three of offered words, four seeds. It checks that the
+  words leave in the same order and with the same contents, that valid
+  holds with its word until taken, that results_done follows the last word,
+  that a reset empties the skid entry, and that D0's word_ready never
+  follows result_ready within a cycle (a probe shows that C0's does). It
+  passes 501 of 501 checks. The faults
+  ``D0_RESULT_FAULT=drop_skid`` (the skid entry never fills),
+  ``registered_ready`` (ready registered plainly, with no skid entry),
+  ``combinational_ready`` (result_ready reaches word_ready) and
+  ``overwrite_held`` (the output register loads while held) fail 164, 215,
+  210 and 116 of 501.
+
+The figures are from runs of each script on commit 62a4d15, with and
+without each fault; ``make units`` in the release 1.2 build passed all six
+benches.
+
 Run times
 ---------
 
