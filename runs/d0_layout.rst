@@ -113,12 +113,12 @@ Resources
 ---------
 
 - SLVT: synthesis maps to RVT and LVT only (the synthesis flavors of the
-  Makefile). SLVT enters only where the repair after the clock tree and at
-  global route (``repair_timing -setup``) swaps the cells of a path that
-  fails setup; placement repairs only slew and capacitance. On the final
-  layout SLVT is 3,994 of 72,307 standard cells (5.5%; 4.0% at placement,
-  from repair_design's sizing), 3,506 of them cells that the flow added (buffers
-  and resized repair cells); the others lie in the twiddle unit (159), the
+  Makefile). SLVT enters only where the flow's repair picks it: the repair
+  of slew and capacitance at placement (``repair_design``; 4.0% of the cells
+  at placement) and the setup repair after the clock tree and at global
+  route (``repair_timing -setup``) on the paths that fail setup. On the
+  final layout SLVT is 3,994 of 72,307 standard cells (5.5%), 3,506 of them
+  cells that the flow added (buffers and repair cells); the others lie in the twiddle unit (159), the
   butterfly (137), the result stream (50), the spectrum multiplier (32) and
   ten units with 24 or fewer. They cost 25.2 uW of leakage at TT over the
   same cells in LVT (``make d0-vt-share``; all SLVT leakage 27.9 uW). The

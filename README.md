@@ -161,7 +161,7 @@ goals among them). D0 is therefore not SIGNOFF PASS.
 | control registers' setup (finding D4) | 100 ps at SS | 166.1 ps | `make d0-check-control-slack` |
 | clock tree | 30 ps skew planned; C0's SRAM clock lead | skew 27.6 ps; mean insertion 375.6, 280.8, 227.0 ps at SS, TT, FF (C0 331.6, 244.9, 195.9; listed); 14 of 14 SRAM gates, each macro 14.7 to 52.4 ps ahead of its pin registers at FF | d0-signoff-1, `make d0-check-sram-gates`, `make d0-sram-clock-lead` |
 | port arcs | the specification's budgets in ns | met; each group's worst arc against C0's in `runs/d0_port_groups.txt` and the integration notes | d0-signoff-1, `make d0-compare-views` |
-| SLVT cells | 35% at most | 5.5%, all from the repair of setup after the tree and at global route; 25.2 uW of leakage at TT over LVT | routed design check, `make d0-vt-share` |
+| SLVT cells | 35% at most | 5.5%, all chosen by the flow's repair (slew and load at placement, setup after the tree and at global route), none by synthesis; 25.2 uW of leakage at TT over LVT | routed design check, `make d0-vt-share` |
 | datapath band density | 50% planned | 23.1% at placement | `make d0-band-density` |
 | spare groups | 3% of cell area, every cell within 30 um, scan flops in each | 3.52%, 28.5 um, 101 groups with four scan flops | routed design check |
 | scan | 16 chains, full scan | 983 or 984 flops on clk_core, 80 on clk_reg; shift simulation clean; scan enable proved (14,831 from scan_en, 404 tied low) | own checks |
