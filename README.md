@@ -263,8 +263,12 @@ generated).
 
 D0's mean clock insertion is 375.6 ps at SS (C0 331.6, A0 329.7, plan
 300): D0 keeps C0's tree, whose buffer between the clock port and the root
-(about 16 ps at SS) was there to centre C0's insertion on A0's; the rest
-of the 44 ps over C0 was not traced to its cause. It is listed; the port budgets
+(about 18 ps at SS) was there to centre C0's insertion on A0's, and the
+tree builder gave D0 a deeper tree: the clock path to the sample port's
+registers passes 14 buffers in D0 against 11 in C0 (ten levels below the
+root against six), read with OpenSTA's expanded clock path on the SS views
+of both builds of this round; the build's settings of the tree are C0's.
+It is listed; the port budgets
 count from the mean arrival, and the chip's clock is balanced anew for D0
 (doc/integration.rst).
 
