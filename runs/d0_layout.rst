@@ -109,6 +109,114 @@ clocks), against the baseline d0-base:
        ``u_register_bridge.access_valid`` into ``access_read_data``), bar 100
      - +178.9 at placement
 
+Finding D2 at sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The paths from result_ready keep the least setup slack of the sign-off,
++24.5 ps into ``u_result_stream.results_done`` (d0-signoff-1, SS setup
+report), where placement gave +96.5 ps into ``result_data[54]`` and +115.5 ps
+into ``results_done`` (d0-layout-2). Both stages read the same SDC, in which
+the 490 ps input delay of result_ready is counted from the mean clock arrival
+(``at_mean_arrival clk_core``). With ideal clocks at placement that is the
+clock edge itself. At sign-off it is the clock pin of the register nearest
+the mean insertion of 375.6 ps, ``u_butterfly.twiddle_difference[2][12]``.
+
+.. list-table:: Setup terms of the result_ready paths at SS, ps
+   :header-rows: 1
+
+   * - term
+     - placement, ``result_data[54]`` (d0-layout-2)
+     - placement, ``results_done`` (d0-layout-2)
+     - sign-off, ``results_done`` (d0-signoff-1)
+   * - clock at the reference register, late
+     - 0 (ideal)
+     - 0 (ideal)
+     - 402.9
+   * - input delay
+     - 490.0
+     - 490.0
+     - 490.0
+   * - data path cells
+     - 150.5
+     - 110.2
+     - 159.4
+   * - data path wires
+     - 5.2
+     - 4.8
+     - 2.2
+   * - capture edge
+     - 813.8
+     - 813.8
+     - 813.8
+   * - clock at the capture register, early
+     - 0 (ideal)
+     - 0 (ideal)
+     - 342.8
+   * - uncertainty
+     - 30.0
+     - 30.0
+     - 30.0
+   * - setup time (slew at D)
+     - 41.6 (18.1)
+     - 63.3 (113.7)
+     - 47.6 (91.9)
+   * - slack
+     - +96.5
+     - +115.5
+     - +24.5
+
+Against the placement worst, the 72.0 ps are 60.1 ps of clock, 8.9 ps more
+in cells, 3.0 ps less in wires and 6.0 ps more setup time. On the one
+endpoint ``results_done`` the loss is 91.0 ps. The clock takes 60.1 ps and
+the cells 49.2 ps, of which 57.8 ps are two hold buffers (``hold11607``,
+``hold11608``) that the hold repair after the clock tree put between the
+input buffer and the AND4 gate. The AND4 gate is about 8 ps faster on its
+extracted load (5.4 fF against an estimate of 6.8 fF), and its sharper edge
+takes 15.7 ps off the setup time. ``result_data[54]`` falls from +96.5 to
++45.1 ps in the sign-off's slack list, with 58.7 ps of clock and a 39.4 ps
+hold buffer (``hold11413``) in its path. The sign-off report shows the clock
+terms directly:
+
+.. code-block:: text
+
+                       0.0301    0.0015    0.4029 ^ u_butterfly.twiddle_difference[2][12]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+                                 0.4900    0.8929 ^ input external delay
+        1    0.6924    0.0115    0.0252    0.9385 ^ hold11607/Y (BUFx2_ASAP7_75t_R)
+        1    0.6409    0.0136    0.0327    0.9713 ^ hold11608/Y (BUFx4_ASAP7_75t_R)
+                       0.0257    0.0005    1.1566 ^ u_result_stream.results_done$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0000    1.1266   clock reconvergence pessimism
+                                           0.0245   slack (MET)
+
+The insertion delay itself cancels, because the port's budget moves with the
+clock. The spread between early and late clock arrival does not. The setup
+check takes the reference register's late arrival (402.9 ps) against the
+capture register's early arrival (342.8 ps), and no reconvergence pessimism
+is given back, although both clock paths share the tree down to
+``clkbuf_0_clk_core``. Of the 60.1 ps, 4.9 ps is the capture register
+sitting below the mean (370.7 against 375.6 ps, midway between early and
+late) and 55.2 ps is the early and late split at the two registers. Without
+the SDC's derates of 0.95 and 1.05 the difference is 22.9 ps (5.0 ps between
+the registers and 17.9 ps from the library's low and high pin capacitances
+for early and late), so the derates account for 37.2 ps. The same spread
+works against hold through the zero minimum input delay, which is why the
+repair padded this path (hold slack +21.1 ps into ``results_done`` at FF,
+d0-signoff-1), and the padding then costs setup again. Placement with ideal
+clocks shows neither. A later revision that keeps the 490 ps budget on
+result_ready loses the early and late spread of its own tree on these paths
+in the same way (60.1 ps on D0's tree), so you should read their placement
+slack with that much held back.
+
+The placement columns come from a re-time of d0-layout-2's placed database
+on the flow's placement estimates, which gives the same slacks as ``make
+d0-endpoints``. The sign-off column takes its clock arrivals, setup time and
+slack from d0-signoff-1's SS setup report. Its split into cells and wires,
+the early and late arrivals and the figures without derates come from the
+routed database (``build/d0/eco/eco.odb``) timed on d0-signoff-1's SS
+parasitics with the reference register that sign-off chose, which gives the
+same +24.5 ps. The layout tool picks another register as nearest the mean
+(``u_butterfly.gen_product[1].product.product_re[6]``, 404.4 ps late) and
+then reports +23.1 ps. Nothing was rebuilt for these figures.
+
 Resources
 ---------
 
