@@ -55,7 +55,7 @@ since the build reproduces that layout exactly (`runs/digests.rst`).
 | cells | about 50,000 at POINTS_PER_CYCLE = 4 | 53,408 synthesized, 69,978 placed with buffers, taps and spares | sign-off |
 | line and branch coverage | 90% | 99.8% and 99.4% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors shown to change no output | sign-off |
-| equivalence of the RTL with the synthesized and placed netlists | proved | proved in CI (`make equivalence`) and by sign-off's equiv and rtl checks | equivalence run, sign-off |
+| equivalence of the RTL with the synthesized and placed netlists | proved | the project's proof (`make equivalence`, run in CI) proves the RTL equal to the synthesized netlist and that netlist equal to the placed one; sign-off's equiv check proves the final netlist equal to the synthesized one; sign-off's rtl check compares the RTL with the netlist but is not a full proof, since 990 of its 44,466 compare points rest on 20,000 random cycles (383 of 46,773 in D0's run); all three with scan_en and test_mode at 0 | equivalence run, sign-off |
 | scan chains | 16, one clock each, balanced | 15 of 933 or 934 flops on clk_core, 1 of 80 on clk_reg; shift simulation clean | scan shift script |
 | scan enable behind the SI false path | every SE pin follows scan_en | 14,076 from scan_en, 360 spare flops tied low | scan-enable check |
 | control outputs after reset, four-state | never unknown | none unknown in 2,008 cycles | four-state script |
