@@ -7,6 +7,15 @@ read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$stage/place.
 set block [ord::get_db_block]
 set failures 0
 
+# Read the revision's targets
+# A revision with an outline or place script of its own names a targets file in CHECK_TARGETS; without one
+# the targets are A0's, which B0, C0 and D0 keep.
+set target_utilization 0.53
+set target_place_script flow/place.tcl
+if {[info exists ::env(CHECK_TARGETS)]} {
+    source $::env(CHECK_TARGETS)
+}
+
 proc verdict {name ok detail} {
     puts "check $name: [expr {$ok ? "PASS" : "FAIL"}] $detail"
     if {!$ok} {
@@ -25,8 +34,20 @@ set core_height [microns [$core dy]]
 set aspect [expr {$core_width / $core_height}]
 verdict outline [expr {abs($aspect - 1.3) < 0.01 && $core_width > $core_height}] \
     "core [format %.2f $core_width] x [format %.2f $core_height] um, aspect [format %.3f $aspect]"
-verdict utilization [expr {abs($floorplan_utilization - 0.53) < 0.005}] \
-    "starting utilization [format %.1f [expr {100 * $floorplan_utilization}]]% (target 53%)"
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+verdict utilization [expr {abs($floorplan_utilization - $target_utilization) < 0.005}] \
+    "starting utilization [format %.1f [expr {100 * $floorplan_utilization}]]% (target [format %.1f [expr {100 * $target_utilization}]]%),\
+    placed cells [format %.0f $placed_area] um2 in [format %.0f $row_area] um2 of rows ([format %.1f [expr {100 * $placed_area / $row_area}]]%)"
 
 # Macros by role, orientation and keep-out
 set macros {}
@@ -270,9 +291,9 @@ set slvt_share [expr {100.0 * $slvt / $cells}]
 verdict slvt [expr {$slvt_share <= 35.0}] "[format %.1f $slvt_share]% SLVT cells"
 
 # Routing layers of the flow
-set settings [read [open $::env(ROOT)/flow/place.tcl]]
+set settings [read [open $::env(ROOT)/$target_place_script]]
 verdict routing_layers [regexp {set_routing_layers -signal M2-M7 -clock M5-M7} $settings] \
-    "signals on M2 to M7 (M1 for pin access), clocks on M5 to M7, supplies on M8 and M9 above"
+    "$target_place_script: signals on M2 to M7 (M1 for pin access), clocks on M5 to M7, supplies on M8 and M9 above"
 
 puts "check summary: $failures failed"
 if {$failures} {
