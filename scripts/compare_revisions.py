@@ -20,6 +20,8 @@
 # each figure: the group's worst arc in both revisions (the largest setup or hold requirement, the latest
 # clock-to-output maximum, the earliest clock-to-output minimum), their difference, and the arc that changed
 # most against A0's. The table is printed only; it judges nothing.
+# With --other-outline (E0, which is not a drop-in), the outline and the pins' places are printed only, and the
+# pins' names, directions and uses are still judged.
 # --base-name names another base revision in the messages (D0's table of port groups against C0's), and
 # without --insertion the mean insertion is printed only, as for D0, whose chip is timed anew at its clock.
 
@@ -83,6 +85,7 @@ def main():
     parser.add_argument("--arcs", type=float, help="ps; arcs are only printed without it")
     parser.add_argument("--extremes", type=float, help="ps; clock tree paths are only printed without it")
     parser.add_argument("--groups", help="file for the table of port groups")
+    parser.add_argument("--other-outline", action="store_true", help="outline and pin places printed only")
     parser.add_argument("base")
     parser.add_argument("new")
     args = parser.parse_args()
@@ -98,15 +101,23 @@ def main():
     # Outline and pins
     base_pins, base_size, _ = lef_pins(os.path.join(args.base, "nannygai_acq.lef"), UNITS)
     new_pins, new_size, _ = lef_pins(os.path.join(args.new, "nannygai_acq.lef"), UNITS)
-    if base_size != new_size:
+    if base_size != new_size and not args.other_outline:
         problems.append(f"outline {new_size} against {base_size} (nm)")
+    moved = 0
     for name in sorted(set(base_pins) | set(new_pins)):
         if name not in new_pins:
             problems.append(f"pin {name}: missing")
         elif name not in base_pins:
             problems.append(f"pin {name}: added")
+        elif base_pins[name][:2] != new_pins[name][:2]:
+            problems.append(f"pin {name}: direction or use differs")
         elif base_pins[name] != new_pins[name]:
-            problems.append(f"pin {name}: direction, use or shapes differ")
+            moved += 1
+            if not args.other_outline:
+                problems.append(f"pin {name}: shapes differ")
+    if args.other_outline:
+        print(f"compare revisions: outline {base_size[0] / UNITS:.3f} x {base_size[1] / UNITS:.3f} um in {args.base_name}, "
+              f"{moved} pins placed elsewhere (printed only)")
     print(f"compare revisions: outline {new_size[0] / UNITS:.3f} x {new_size[1] / UNITS:.3f} um, "
           f"{len(new_pins)} pins against {len(base_pins)}")
 
@@ -184,7 +195,8 @@ def main():
         judged.append(f"clock tree paths within {args.extremes:g} ps")
     if args.arcs is not None:
         judged.append(f"arcs at most {args.arcs:g} ps worse than {args.base_name}'s")
-    print(f"compare revisions: {verdict}, {len(problems)} problems (outline and pins equal, {', '.join(judged)})")
+    shape = "pin names, directions and uses equal" if args.other_outline else "outline and pins equal"
+    print(f"compare revisions: {verdict}, {len(problems)} problems ({shape}, {', '.join(judged)})")
     return 1 if problems else 0
 
 
