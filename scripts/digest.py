@@ -3,7 +3,7 @@
 # Usage: digest.py write REVISION GDS DEF DIGEST
 #        digest.py check REVISION GDS DEF DIGEST
 #
-# REVISION is a0, b0 or c0. The digest holds one line for each input file that the revision's stages read
+# REVISION is a0, b0, c0, d0 or e0. The digest holds one line for each input file that the revision's stages read
 # (sources, constraints, layout and synthesis scripts, stage rules, configurations and the kit's cell
 # views), one line for the placed cells of the DEF (name, master, place and orientation), and one line
 # for each GDS layer (every shape of the layer, through the cell hierarchy, with no date or file name).
@@ -41,7 +41,11 @@ C0_FOLDERS = ["c0"]
 D0_FILES = ["d0.mk", "tools/d0.mk", "tools/d0_synth.tcl", "signoff/nannygai_acq_d0.toml",
             "signoff/nannygai_acq_d0.limits.toml", "signoff/nannygai_acq_d0.common.toml"]
 D0_FOLDERS = ["d0"]
-REVISIONS = ("a0", "b0", "c0", "d0")
+# E0 reads all of C0's, its own stage rules and scripts, and its configuration and power sources
+E0_FILES = ["e0.mk", "signoff/nannygai_acq_e0.toml", "signoff/nannygai_acq_e0.limits.toml",
+            "signoff/nannygai_acq_e0.power.toml"]
+E0_FOLDERS = ["e0"]
+REVISIONS = ("a0", "b0", "c0", "d0", "e0")
 
 
 def fail(text):
@@ -76,17 +80,21 @@ def project_inputs(revision):
     files += rtl.stdout.split()
     for folder in A0_FOLDERS:
         files += folder_files(folder)
-    if revision in ("b0", "c0", "d0"):
+    if revision in ("b0", "c0", "d0", "e0"):
         files += B0_FILES
         for folder in B0_FOLDERS:
             files += folder_files(folder)
-    if revision in ("c0", "d0"):
+    if revision in ("c0", "d0", "e0"):
         files += C0_FILES
         for folder in C0_FOLDERS:
             files += folder_files(folder)
     if revision == "d0":
         files += D0_FILES
         for folder in D0_FOLDERS:
+            files += folder_files(folder)
+    if revision == "e0":
+        files += E0_FILES
+        for folder in E0_FOLDERS:
             files += folder_files(folder)
     return sorted(set(files))
 
