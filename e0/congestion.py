@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+# Congestion map per layer from route guides
+import os
+import re
+import struct
+import sys
+import zlib
+
+LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+VERTICAL = {"M3", "M5", "M7"}
+PITCH = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
+# The share of each layer's tracks that global routing may use (e0/flow/global_route.tcl)
+ADJUSTMENT = {"M2": 0.5, "M3": 0.3, "M4": 0.15, "M5": 0.15, "M6": 0.15, "M7": 0.15}
+# Guides are summed in tiles of ten by ten gcells
+TILE = 10
+SCALE = 10
+
+
+def read_guides(path):
+    nets = {}
+    name = None
+    boxes = []
+    with open(path) as guides:
+        for line in guides:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "(":
+                boxes = []
+            elif words[0] == ")":
+                nets[name] = boxes
+            elif len(words) == 5:
+                boxes.append((int(words[0]), int(words[1]), int(words[2]), int(words[3]), words[4]))
+            elif len(words) == 1:
+                name = words[0]
+            else:
+                sys.exit(f"congestion: unparsed guide line: {line.strip()}")
+    if not nets:
+        sys.exit(f"congestion: no guides in {path}")
+    return nets
+
+
+def read_plan(path):
+    text = open(path).read()
+    values = {}
+    for name in ("floorplan_die", "floorplan_band", "floorplan_capture_channel", "floorplan_twiddle_channel",
+                 "floorplan_spectrum_channel", "floorplan_code_channel", "floorplan_east_strip"):
+        found = re.search(r"set %s \{([^}]*)\}" % name, text)
+        if not found:
+            sys.exit(f"congestion: no {name} in {path}")
+        values[name] = tuple(float(value) for value in found.group(1).split())
+    channels = re.search(r"set floorplan_channels \{(.*?)\n\}", text, re.S)
+    values["floorplan_channels"] = [tuple(map(float, box.split())) for box in re.findall(r"\{([^{}]+)\}", channels.group(1))]
+    return values
+
+
+def png(path, width, height, rows):
+    raw = b"".join(b"\x00" + bytes(row) for row in rows)
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                  + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def colour(ratio):
+    # White at no use, yellow at half, red at full, black above full
+    if ratio > 1.0:
+        return (0, 0, 0)
+    if ratio <= 0.5:
+        return (255, 255, int(255 * (1 - 2 * ratio)))
+    return (255, int(255 * (2 - 2 * ratio)), 0)
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit("usage: congestion.py GUIDES PLAN.tcl IMAGE.png REPORT.txt")
+    guide_path, plan_path, image_path, report_path = sys.argv[1:]
+    nets = read_guides(guide_path)
+    plan = read_plan(plan_path)
+    unit = 1000
+    sizes = sorted({box[2] - box[0] for boxes in nets.values() for box in boxes} |
+                   {box[3] - box[1] for boxes in nets.values() for box in boxes})
+    gcell = sizes[0] * TILE
+    die = plan["floorplan_die"]
+    columns = int(die[2] * unit // gcell) + 1
+    rows = int(die[3] * unit // gcell) + 1
+    print(f"congestion: {len(nets)} nets, tiles of {gcell / unit:.3f} um, {columns} x {rows}")
+
+    # Wire length of each guide along its layer's direction, tile by tile, against the length of the tracks
+    # that global routing may use there
+    demand = {layer: [[0.0] * columns for _ in range(rows)] for layer in LAYERS}
+    for boxes in nets.values():
+        for x0, y0, x1, y1, layer in boxes:
+            if layer not in demand:
+                continue
+            for row in range(y0 // gcell, min(rows, (y1 + gcell - 1) // gcell)):
+                for column in range(x0 // gcell, min(columns, (x1 + gcell - 1) // gcell)):
+                    if layer in VERTICAL:
+                        length = min(y1, (row + 1) * gcell) - max(y0, row * gcell)
+                    else:
+                        length = min(x1, (column + 1) * gcell) - max(x0, column * gcell)
+                    demand[layer][row][column] += length / unit
+
+    def ratio(layer, row, column):
+        tracks = gcell / unit / PITCH[layer] * (1 - ADJUSTMENT[layer])
+        return demand[layer][row][column] / (tracks * gcell / unit)
+
+    regions = [("band", plan["floorplan_band"])]
+    regions += [(f"bank channel {index}", box) for index, box in enumerate(plan["floorplan_channels"])]
+    regions += [("capture channel", plan["floorplan_capture_channel"]), ("twiddle channel", plan["floorplan_twiddle_channel"]),
+                ("spectrum channel", plan["floorplan_spectrum_channel"]), ("code channel", plan["floorplan_code_channel"]),
+                ("east strip", plan["floorplan_east_strip"])]
+    lines = [f"# Generated by e0/congestion.py from {os.path.basename(guide_path)}: guide length in each {gcell / unit:.2f} um "
+             f"tile and layer, against the length of the tracks that global routing may use there"]
+    lines.append(f"{'layer':6s} {'mean':>6s} {'max':>6s} {'>80%':>6s} {'>100%':>6s}   mean per region")
+    for layer in LAYERS:
+        values = [ratio(layer, row, column) for row in range(rows) for column in range(columns)]
+        used = [value for value in values if value > 0]
+        over80 = sum(1 for value in values if value > 0.8)
+        over100 = sum(1 for value in values if value > 1.0)
+        parts = []
+        for name, (x0, y0, x1, y1) in regions:
+            cells = [ratio(layer, row, column) for row in range(int(y0 * unit // gcell), int(y1 * unit // gcell))
+                     for column in range(int(x0 * unit // gcell), int(x1 * unit // gcell))]
+            parts.append(f"{name} {100 * sum(cells) / max(1, len(cells)):.0f}%")
+        lines.append(f"{layer:6s} {100 * sum(used) / max(1, len(used)):5.1f}% {100 * max(values):5.0f}% {over80:6d} {over100:6d}   "
+                     + ", ".join(parts))
+    with open(report_path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+    # Draw the six layers side by side, three to a row, north up
+    gap = 4
+    width = 3 * columns * SCALE + 2 * gap
+    height = 2 * rows * SCALE + gap
+    image = [[255] * (3 * width) for _ in range(height)]
+    for index, layer in enumerate(LAYERS):
+        left = (index % 3) * (columns * SCALE + gap)
+        top = (index // 3) * (rows * SCALE + gap)
+        for row in range(rows):
+            for column in range(columns):
+                red, green, blue = colour(ratio(layer, row, column))
+                for dy in range(SCALE):
+                    y = top + (rows - 1 - row) * SCALE + dy
+                    for dx in range(SCALE):
+                        x = 3 * (left + column * SCALE + dx)
+                        image[y][x:x + 3] = [red, green, blue]
+    png(image_path, width, height, image)
+    print(f"congestion: wrote {image_path} (M2, M3, M4 above, M5, M6, M7 below)")
+
+
+if __name__ == "__main__":
+    main()
