@@ -55,3 +55,17 @@ nannygai_acq_d0,setup_slack_ns,0.024533
 nannygai_acq_d0,synth_cells,60490
 nannygai_acq_d0,timed_endpoints,48889
 nannygai_acq_d0,wire_length_um,733508
+nannygai_acq_e0,bench_cycles_per_bin,59796
+nannygai_acq_e0,cell_area_um2,10517.2
+nannygai_acq_e0,core_area_um2,61724.8
+nannygai_acq_e0,die_area_um2,63908.5
+nannygai_acq_e0,excepted_endpoints,15587
+nannygai_acq_e0,exceptions,15
+nannygai_acq_e0,hold_slack_ns,0.007043
+nannygai_acq_e0,max_delays_ns,10.9766
+nannygai_acq_e0,period_ns,0.976562
+nannygai_acq_e0,power_mw,74.541
+nannygai_acq_e0,setup_slack_ns,0.048016
+nannygai_acq_e0,synth_cells,53615
+nannygai_acq_e0,timed_endpoints,46705
+nannygai_acq_e0,wire_length_um,693062
