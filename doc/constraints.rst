@@ -100,3 +100,14 @@ period. The exceptions are C0's with the same reasons and proofs; the
 false path to the SI pins is proved on D0's routed netlist by
 ``make d0-check-scan-enable`` (15,235 scan flops: 14,831 SE pins from
 scan_en, 404 tied low).
+
+Revision E0
+-----------
+
+E0 reads C0's constraints, ``constraints/func.sdc`` and
+``constraints/shift.sdc``, unchanged: the same clocks, uncertainty, derates,
+port budgets and exceptions, with the same reasons and proofs. The port
+budgets count from E0's own mean clock arrival, so E0's smaller outline
+changes none of them. The false path to the SI pins is proved on E0's
+routed netlist by ``make e0-check-scan-enable`` (14,451 scan flops: 14,091
+SE pins from scan_en, 360 tied low).

@@ -381,3 +381,79 @@ listed in the table of runs (runs folder).
        power is reported.
      - Sign-off power and goals on the workload run at revision b0
        (d0-signoff-1, runs/d0_power.rst).
+
+Review of the E0 revision plan
+------------------------------
+
+The plan for E0, C0 in a smaller outline (architecture, "Revision E0: the
+smaller outline"), was reviewed before E0's work began. Its five findings,
+E1 to E5, are taken here with the run or check that shows each closed. The
+runs are listed in the table of runs (runs folder).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 6 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A pin strip closed to two halos leaves row segments of 2 um between
+       the die edge and capture macro 0's halo, too short to take M5 straps
+       of both nets, so their rails and taps stay unconnected; any channel
+       under 9.4 um has the same fault.
+     - high
+     - The pin strip closes to one halo, and no channel between macros is
+       narrower than two halos and one M5 strap pitch (9.4 um): the capture
+       and twiddle channels are 10 um, the gaps at macro backs 4 um with no
+       row. ``e0/floorplan.py`` fails on a gap that would leave a shorter
+       row segment.
+     - The placement stage's power-grid check on E0 (every shape of VDD and
+       VSS connected, e0-layout-2) and the channel table of
+       runs/e0_floorplan.rst.
+   * - E2
+     - The IR check of C0 and D0 reads power sources written from A0's
+       routed DEF, partly outside E0's die, and rewriting that file breaks
+       the released digests.
+     - high
+     - E0 has its own power sources file (``signoff/nannygai_acq_e0.power.toml``,
+       ``make e0-power-sources``) from E0's routed DEF by A0's bump rule,
+       read only by E0's configuration; A0's file is unchanged. The estimate
+       comes from an IR trial on E0's first placed grid.
+     - ``make e0-ir-trial`` on e0-layout-1's placement (1.07% VDD, 1.21%
+       VSS) and E0's sign-off ir check (e0-signoff-1), with the sites per
+       rail in runs/e0_power.rst.
+   * - E3
+     - The floorplan and scan target check accepted only 53% utilization,
+       read A0's place script for the routing layers and ran in CI on A0
+       alone.
+     - medium
+     - The check takes a revision's targets file (``e0/targets.tcl``: 63.5%
+       and E0's place script) and prints the placed cells' share of the
+       rows; without one the targets stay A0's.
+     - ``make e0-check-floorplan`` and ``e0-check-final`` pass on E0 (in
+       E0's sign-off rule), ``make ci`` runs it on E0's placement, and it
+       fails on E0 with A0's 53% target; A0's, C0's and D0's checks pass
+       as before.
+   * - E4
+     - The digest script walks flow/, constraints/, tb/ and c0/, so an E0
+       file there would break the released digests.
+     - high
+     - Every E0 file lives in ``e0/`` or beside it (``e0.mk``, E0's
+       configuration, limits and power sources in ``signoff/``) and in E0's
+       own digest entry; E0 reads C0's sources and constraints unchanged
+       and holds no RTL.
+     - ``make check-digests`` passes for A0, B0, C0, D0 and E0 after E0
+       lands; ``release/e0.digest`` fails on a changed E0 input
+       (``e0/density_plan.tcl``).
+   * - E5
+     - At 65% and 63,000 um2 the core could be at most 281.2 um wide, and
+       370 um2 of added flops would have pushed the die over the goal.
+     - high
+     - The outline is fixed from the 64,000 um2 goal; the pin strip and
+       field gap give 10 um, the capture and twiddle channels 8 um, which
+       leaves 2.80 um of reserve.
+     - The width budget in runs/e0_floorplan.rst and the goals check of
+       e0-signoff-1 (die_area_um2 63,908.5 against 64,000).

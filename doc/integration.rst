@@ -431,3 +431,90 @@ d0-signoff-1.
   period.
 - Test: 15 chains of 983 or 984 flops on clk_core and one of 80 on clk_reg,
   stitched anew; the shift simulation through all 16 chains is clean.
+
+Revision E0
+~~~~~~~~~~~
+
+E0 is C0 in a smaller block, for a chip whose die must shrink: C0's RTL,
+netlist, constraints and clock (1.024 GHz), in a die of 287.604 by 222.210
+um (63,908.5 um2, 16.4% under A0's). To firmware it is C0 and B0: the same
+register map, ID, result words, forward latency of 3 cycles, tie rule and
+59,796 cycles per bin. E0 is not a drop-in for A0: the chip's floorplan is
+redrawn for the smaller die, and the chip's timing is to be run with E0's
+views (``make e0-views``: abstract, netlists, SPEF, SDC of both modes and
+timing models at SS, TT and FF, each written in a session of its own;
+``make e0-check-views`` finds them within 1.14 ps of flat timing). Records:
+``runs/e0_floorplan.rst``, ``runs/e0_layout.rst``, ``runs/e0_power.rst``
+and ``runs/e0_port_groups.txt``; sign-off run e0-signoff-1.
+
+- Outline and pins: every bus keeps A0's edge, layer and order along the
+  edge, at E0's places (``make e0-compare-views`` holds the 359 pins' names,
+  directions and uses to C0's and prints the rest).
+
+  ====== ============ ================================ ===========================================
+  edge   pins, layer  span (um from the die's corner)  buses, in order
+  ====== ============ ================================ ===========================================
+  west   113, M4      y 83.484 to 141.084              time_count, sample_data, sample_strobe
+  east   131, M4      y 90.156 to 147.228              result_data, result_ready, result_valid,
+                                                       fwd_data, fwd_strobe
+  south  113, M5      x 14.412 to 251.436              scan_in, test_mode, scan_out, scan_en,
+                                                       rst_core_n, clk_core (x 143.820), rst_reg_n,
+                                                       clk_reg, the register port
+  ====== ============ ================================ ===========================================
+
+- Clock: the tree has no buffer between the clock port and the root.
+  Mean clock insertion at the registers, from which the port budgets count
+  (sign-off's clocks check, e0-signoff-1): 314.9 ps at SS; on the views
+  314.6, 234.6 and 189.8 ps at SS, TT and FF, against C0's 329.0, 242.3 and
+  193.4 (-14.4, -7.7 and -3.6 ps; plan 300 at SS). Skew at the registers
+  19.4 ps (plan 30; C0 29.0); port skew 9.2 ps at SS (C0 12.8). clk_reg's mean
+  insertion is 124.0, 90.9 and 71.8 ps (C0 103.0, 73.1 and 56.7).
+- Power and energy on the whole workload run of the B0 bench (sign-off's
+  power check, at TT): 74.5 mW (C0 73.9) and 26,242 nJ over 352.1 us (C0
+  26,021). The static IR drop is 1.27% on VDD and 1.38% on VSS, fed from the
+  chip's bump lattice at 50 um with 30 bumps a rail over E0's die
+  (``signoff/nannygai_acq_e0.power.toml``); a chip that places E0 elsewhere on
+  the lattice must feed the M9 straps at least as densely.
+- Port timing: every port arc meets the budgets against E0's mean clock
+  arrival (sign-off's slack check: worst input setup +93.3 ps from
+  result_ready, +144.6 ps from time_count, +213.7 ps from sample_data; input
+  hold at FF at least +11.3 ps, at reg_wdata). The worst arc of each group
+  on the views, against C0's (ps, counted from the clock port, so the
+  insertion is in them; for outputs the latest clock-to-output at SS and the
+  earliest at FF, for inputs the largest setup requirement at SS and the
+  largest hold requirement at FF; + is worse for the chip):
+
+  ============== =================== ======= ======= ======= ======= ========
+  group          figure              E0 SS   C0 SS   change  E0 FF   C0 FF
+  ============== =================== ======= ======= ======= ======= ========
+  fwd_data       clock-to-output       658.7   661.4    -2.7   252.7    307.4
+  fwd_strobe     clock-to-output       567.7   602.9   -35.2   318.3    324.3
+  reg_ack        clock-to-output       342.3   247.5   +94.8   168.8    120.2
+  reg_rdata      clock-to-output       415.3   287.2  +128.1   144.2    106.0
+  result_data    clock-to-output       486.8   533.6   -46.8   244.1    247.2
+  result_valid   clock-to-output       472.1   487.5   -15.4   248.2    254.7
+  scan_out       clock-to-output       792.5   770.9   +21.6   245.0    209.5
+  reg_addr       setup / hold          162.1    62.0  +100.0    31.5     18.7
+  reg_req        setup / hold          418.1   311.2  +106.8    -4.5     17.0
+  reg_wdata      setup / hold          186.9    78.6  +108.3    41.7     22.7
+  reg_write      setup / hold          139.0    56.5   +82.5    -8.7     12.4
+  result_ready   setup / hold           40.1    41.1    -1.0   136.1    131.0
+  sample_data    setup / hold          -59.5   -78.8   +19.3   143.7    154.1
+  sample_strobe  setup / hold          -35.6  -166.1  +130.5   101.8    149.8
+  time_count     setup / hold            4.3    -2.2    +6.5   155.2    145.6
+  ============== =================== ======= ======= ======= ======= ========
+
+  The clk_core outputs leave no later than C0's at SS. At FF, fwd_data's
+  earliest arc is 252.7 ps (C0 307.4), 54.7 ps earlier, which the chip's
+  hold at the forward port must allow for; sample_strobe needs 130.5 ps more
+  setup at SS, still 35.6 ps inside the edge. The register port's arcs move
+  by up to 128.1 ps at SS against its 3.5 ns budget, with clk_reg's tree
+  21 ps later than C0's. The whole table, each group at each corner with
+  the arc that changed most, is ``runs/e0_port_groups.txt``.
+- Spare cells: 90 groups, 3.41% of cell area, every cell within 25.0 um,
+  four scan flops in each. The control registers' read data and
+  status-flag logic keep 195.0 ps of setup slack at SS on the routed design
+  (``make e0-check-control-slack``, at least 100 ps), so a metal-only change
+  of B0's kind fits within the period.
+- Test: 15 chains of 934 or 935 flops on clk_core and one of 80 on clk_reg;
+  the shift simulation through all 16 chains is clean.

@@ -736,6 +736,58 @@ command version 1.6d as before): the same
 draw, 25 of 30 and the same six survivors, with the proofs still under
 ``prlimit --cpu=20``.
 
+Mutants of E0
+~~~~~~~~~~~~~
+
+E0 holds no RTL of its own: its design file, sources, bench and mutant draw
+are C0's. Its draw was read in the mutants folder of the whole sign-off
+e0-signoff-1 (``mutants/mutants.csv`` and every survivor's
+``proofs/spreadN.log`` and ``proofs/proofN.log``). It is C0's draw with C0's
+numbers: over all modules 0 and 8 proved equivalent and replaced, 25 of the
+other 30 caught (bar 26); in control logic 110 proved equivalent, 100 set
+aside by rule (a RAM's idle pins), 19 of the other 20 caught (bar 14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - end of the reachability run (``proofs/spreadN.log``)
+   * - 2
+     - detector, ``pending_age[q] + 3'd1`` with bit 0 of the constant
+       inverted
+     - empty log; the proof started at the CPU limit
+   * - 19
+     - a bank's ``~write_enable`` stuck at 1 in ``read_pending``
+     - empty log
+   * - 20
+     - a spectrum memory's ``write_enable`` stuck at 0 in ``read_pending``
+     - empty log
+   * - 22
+     - a capture memory's ``read_pending`` stuck at 1
+     - still searching at 15.4 s of its own time
+   * - 24
+     - the twiddle square's ``re_low_im_low[4]`` stuck at 1
+     - ``Output 1 of miter "spread" was asserted in frame 8`` after 0.13 s
+   * - 94 (control)
+     - ``u_core_reset.rst_n`` stuck at 1 in ``~rst_n`` where it feeds the
+       noise floor's reset
+     - ``Output 0 of miter "spread" was asserted in frame 3`` after 1.38 s
+
+The equivalence proof of each left an empty log under ``prlimit --cpu=20``,
+and ``mutants.csv`` gives each the verdict ``survived`` with no run. The
+survivors are C0's, in the same files, so the arguments of the C0 and D0
+sections hold unchanged: no port can show any of the six, and no test at
+the ports, in the locked bench or outside it, can catch them. The frame-8
+and frame-3 differences come from the check's reduced model, with the
+twiddle table's read data free and every register starting at zero, as
+read for D0. The own clock-gate bench (``make c0-gate-bench``) fails on
+each of the three gate survivors and runs in ``make e0-signoff`` before the
+sign-off command. E0's mutants row of ``signoff/pending`` therefore starts
+with ``tool:``, as C0's does; its first text named the detector survivor by
+D0's number (4), and was corrected to C0's (2) after e0-signoff-1. A
+release run of E0 fails on this check.
+
 Assumptions
 -----------
 

@@ -673,6 +673,75 @@ after.
      - 0 (deck)
      - 11,446 cells
      - release_1.2.rst
+   * - e0-layout-1
+     - b9fbc2a with C0's tree settings
+     - E0's floorplan (die 63,908.5 um2, core 283.3 x 217.9 um, starting
+       utilization 63.6%) laid out to GDS on C0's netlist: placed -13.7 ps,
+       TNS -32.6; every region under its density plan; both nets' grids
+       connected; tree 388 to 404 ps with BUFx4 in it; +16.3 at global
+       route, overflow 0
+     - +27.5
+     - 0
+     - +10.3 (shift, FF), +11.5 (func)
+     - 0
+     - 0 (router)
+     - 9,454 (cells after scan, C0's netlist)
+     - e0_floorplan.rst
+   * - e0-tree-trials
+     - b9fbc2a
+     - the tree stage alone on e0-layout-1's placement, three settings:
+       BUFx4 out of the buffer list 325 to 334 ps (795 buffers), clusters of
+       40 over 60 um 372 to 389 ps, a skew bound of 30 ps unchanged at 388
+       to 404 ps (1,040 buffers)
+     - +29.2 (BUFx4 out)
+     - 0
+     - +8.7 (func)
+     -
+     -
+     -
+     - e0_layout.rst
+   * - e0-ir-trial-1
+     - b9fbc2a
+     - ``make e0-ir-trial`` on e0-layout-1's placement with the instance
+       powers of d0-signoff-1 (85.0 mW, 50,930 instances matched by name):
+       E0's grid and bumps give 1.07% on VDD and 1.21% on VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     - e0_power.rst
+   * - e0-layout-2
+     - b9fbc2a
+     - the same with BUFx4 out of the tree: tree 325 to 334 ps, +29.2
+       after its repair, +19.1 at global route with overflow 0, 0 router
+       violations, hold ECO 4 buffers; rerun from the commit's floorplan
+       gave an equal placement, so no stage after it was redone
+     - +35.2
+     - 0
+     - +10.5 (shift, FF), +10.9 (func)
+     - 0
+     - 0 (router)
+     - 9,454 (cells after scan, C0's netlist)
+     - e0_floorplan.rst, e0_layout.rst
+   * - e0-signoff-1
+     - b9fbc2a
+     - ``make e0-signoff SIGNOFF_FLAGS=--record`` on e0-layout-2, with E0's
+       mutants row in ``signoff/pending`` (own checks first: floorplan
+       targets and region densities, routed design, scan enable, SRAM
+       gates, control slack 195.0 ps, scan shift, four-state, view checks
+       within 1.14 ps, clock-gate bench): SIGNOFF OPEN, 27 passed, only
+       mutants open (tool: row, C0's draw, 25 of 30); die 63,908 um2, 74.5
+       mW, 26,242 nJ, IR 1.27%/1.38%, all four goals pass; mean insertion
+       314.9 ps, skew 19.4 ps; 40 minutes for the whole command
+     - +48.0
+     - 0
+     - +7.0 (shift, FF), +11.3 (func)
+     -
+     - 0 (deck)
+     - 10,517 cells
+     - signoff_e0.txt, e0_layout.rst, e0_power.rst, worst_paths_e0.txt
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

@@ -133,3 +133,26 @@ inputs except D0's stage rules, which ``release/d0.digest`` holds as
 committed), ``make check-digests`` rebuilt A0's, B0's and C0's GDS and
 passed for all four: A0 131 inputs, B0 137, C0 153 and D0 176, with the
 placed cells and all 42 layers of each equal to their digests.
+
+E0's digest
+-----------
+
+``release/e0.digest`` (215 lines: 172 inputs, the placed cells and 42
+layers) was written by ``digest.py write e0`` from the GDS and DEF of
+e0-layout-2 (the build that e0-signoff-1 judged) and checked there (PASS).
+Its inputs are C0's (A0's files and folders, B0's and C0's) with E0's stage
+rules (``e0.mk``), its folder (``e0/``), its configuration, locked limits
+and power sources; E0 adds no file to the folders that the other digests
+walk. Seen to fail: with one density in ``e0/density_plan.tcl`` changed,
+``digest.py check e0`` gave "input e0/density_plan.tcl: differs" and "FAIL,
+1 of 215 lines differ", exit 1; restored, it passed again. ``make signoff``
+checks all five digests (``make check-digests``), and ``make e0-release``
+compares the inputs of A0, B0, C0 and D0 with their digests
+(``DIGEST_INPUTS="a0 b0 c0 d0" make check-digest-inputs``) and checks E0's
+rebuilt GDS and DEF against ``release/e0.digest``.
+
+On the build folder of e0-layout-2, after E0's commits (up to cd3098e),
+``make check-digests`` passed for all five: A0 131 inputs, B0 137, C0 153,
+D0 176 and E0 172, with the placed cells and all 42 layers of each equal to
+their digests. A0's GDS was merged again from its routed DEF first, equal to
+its digest.
