@@ -137,7 +137,7 @@ Channel widths
 Each width comes from what C0's netlist puts in the channel: the macro pins
 it takes, the registers on those pins, and the routing tracks that C0's
 routed layout used across it (``make e0-c0-channels``, which reads C0's
-placed and routed design). The tracks count the nets that cross the
+placed and routed design; its output is ``runs/e0_c0_channels.txt``). The tracks count the nets that cross the
 channel's midline on the vertical layers M3, M5 and M7 (36, 48 and 64 nm
 pitch, about 64 tracks per um together), since the pins' nets leave the
 channel along it, and the macros block M1 to M4 only. A channel is never
