@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+# Keep the import from writing a bytecode cache into flow/, which the released revisions' digests walk
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from floorplan import CELL_LEFS, MACROS, PLATFORM, lef_sizes  # noqa: E402
 
