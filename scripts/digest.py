@@ -64,8 +64,10 @@ def file_sha(path):
 
 
 def folder_files(folder):
+    # Python's bytecode caches are no input: a run may leave them beside a script that another one imports
     found = []
-    for base, _, names in os.walk(folder):
+    for base, folders, names in os.walk(folder):
+        folders[:] = [name for name in folders if name != "__pycache__"]
         found += [os.path.join(base, name) for name in names]
     if not found:
         fail(f"no files in {folder}")
