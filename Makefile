@@ -153,6 +153,19 @@ e0-release: $(E0)/final/nannygai_acq.gds
 	$(MAKE) BUILD=$(BUILD) units
 	$(MAKE) BUILD=$(BUILD) e0-signoff
 
+# Copy of E0's abstract and timing models for the chip (release/e0_views/, committed)
+# The SPEF, netlists and SDC stay in the build folder. The first line of each file, the writing tool's stamp,
+# is left out, so that only tools/ names the tools.
+.PHONY: e0-handoff
+E0_HANDOFF := release/e0_views
+e0-handoff: e0-views
+	mkdir -p $(E0_HANDOFF)
+	for file in nannygai_acq.lef nannygai_acq_ss.lib nannygai_acq_tt.lib nannygai_acq_ff.lib; do \
+	    head -1 $(E0)/views/$$file | grep -q "generated-by" || { echo "e0 handoff: no stamp line in $$file"; exit 1; }; \
+	    tail -n +2 $(E0)/views/$$file > $(E0_HANDOFF)/$$file; \
+	done
+	@ls -l $(E0_HANDOFF)
+
 # Worst paths of the last whole sign-off runs of A0 and B0
 .PHONY: worst-paths
 worst-paths:

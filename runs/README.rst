@@ -742,6 +742,22 @@ after.
      - 0 (deck)
      - 10,517 cells
      - signoff_e0.txt, e0_layout.rst, e0_power.rst, worst_paths_e0.txt
+   * - release-e0-1
+     - c2513bf
+     - ``make e0-release SIGNOFF_FLAGS=--release`` from a clean clone
+       (release 1.3): E0 rebuilt from C0's RTL with every stage's figures
+       equal to e0-layout-2's and equal to its digest, inputs of A0, B0, C0
+       and D0 equal to their digests (not rebuilt), unit benches and E0's
+       own checks pass, then E0's release run: SIGNOFF FAIL on the mutants
+       check alone (tool: row; 25 of 30), 28 checks passed, lock, record
+       and goals among them; 49 minutes for the whole command
+     - +48.0
+     - 0
+     - +7.0 (shift, FF)
+     -
+     - 0 (deck)
+     - 10,517 cells
+     - release_1.3.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

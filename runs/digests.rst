@@ -137,7 +137,7 @@ placed cells and all 42 layers of each equal to their digests.
 E0's digest
 -----------
 
-``release/e0.digest`` (215 lines: 172 inputs, the placed cells and 42
+``release/e0.digest`` (212 lines: 169 inputs, the placed cells and 42
 layers) was written by ``digest.py write e0`` from the GDS and DEF of
 e0-layout-2 (the build that e0-signoff-1 judged) and checked there (PASS).
 Its inputs are C0's (A0's files and folders, B0's and C0's) with E0's stage
@@ -145,14 +145,26 @@ rules (``e0.mk``), its folder (``e0/``), its configuration, locked limits
 and power sources; E0 adds no file to the folders that the other digests
 walk. Seen to fail: with one density in ``e0/density_plan.tcl`` changed,
 ``digest.py check e0`` gave "input e0/density_plan.tcl: differs" and "FAIL,
-1 of 215 lines differ", exit 1; restored, it passed again. ``make signoff``
+1 of 215 lines differ" (the digest then held 215 lines), exit 1; restored,
+it passed again. ``make signoff``
 checks all five digests (``make check-digests``), and ``make e0-release``
 compares the inputs of A0, B0, C0 and D0 with their digests
 (``DIGEST_INPUTS="a0 b0 c0 d0" make check-digest-inputs``) and checks E0's
 rebuilt GDS and DEF against ``release/e0.digest``.
 
 On the build folder of e0-layout-2, after E0's commits (up to cd3098e),
-``make check-digests`` passed for all five: A0 131 inputs, B0 137, C0 153,
-D0 176 and E0 172, with the placed cells and all 42 layers of each equal to
-their digests. A0's GDS was merged again from its routed DEF first, equal to
-its digest.
+``make check-digests`` passed for all five, and again at c2513bf: A0 131
+inputs, B0 137, C0 153, D0 176 and E0 169, with the placed cells and all 42
+layers of each equal to their digests. A0's GDS was merged again from its
+routed DEF first, equal to its digest.
+
+Two faults of the first release attempts of E0 were found by these checks.
+A clean clone built E0 without ``PYTHONDONTWRITEBYTECODE``, and
+``e0/floorplan.py``'s import of ``flow/floorplan.py`` left
+``flow/__pycache__`` in a folder that A0's to D0's digests walk, so
+``check-digest-inputs`` failed for all four ("in this build, not in the
+digest"). E0's scripts now write no bytecode cache (b0d2e2b). Then E0's own
+digest held three ``e0/__pycache__`` files from a byte-compile in the
+working tree, which the clean build lacked; ``digest.py`` now skips
+bytecode caches in the folders it walks (97708a9), which no earlier digest
+held, and E0's digest was written again (c2513bf).
