@@ -15,6 +15,9 @@ is built and handed over in release 1.1 but is not signed off: its one open
 check, mutants, fails for a limitation of the sign-off command (see below).
 Revision D0 is C0 at a core clock of 1.2288 GHz; it meets every target at
 that clock and is open on the same mutants check, for the same reason.
+Revision E0 is C0 in a die 16% smaller (63,908.5 um2 at 1.3:1) for a chip
+whose die must shrink; it meets every target of C0 there and is open on the
+same check.
 
 ![Layout of A0](doc/layout.png)
 
@@ -184,7 +187,87 @@ The layout picture of D0 is `doc/layout_d0.png` (`make d0-picture`,
 generated). The worst paths of each mode are in `runs/worst_paths_d0.txt`
 (`make d0-worst-paths`).
 
+
+### Revision E0
+
+E0 places C0's netlist, with C0's constraints at 1.024 GHz, in a die of
+287.604 by 222.210 um, fixed from the die goal of 64,000 um2 and not from
+the cell area. It has its own floorplan and pin plan (`e0/floorplan.py`),
+density plan, clock tree settings and layout scripts (`e0/`), stage rules
+(`e0.mk`), build folder (`build/e0/`), configuration
+(`signoff/nannygai_acq_e0.toml`, with the locked E0 limits) and power
+sources, and reads C0's sources and constraints as they are. The macro row
+keeps A0's order from west to east in 283.3 um instead of 298.4: the pin
+strip closes to one halo, the field gap to two, and the capture and twiddle
+channels to 10 um, leaving 2.80 um of reserve (`runs/e0_floorplan.rst`).
+The first arrangement met the die goal with no global-route overflow.
+E0 is not a drop-in for A0: the chip's floorplan is redrawn for it, and its
+timing is run with E0's views (doc/integration.rst, Revision E0).
+
+The figures below come from the layout e0-layout-2 (`make e0-gds` at
+commit b9fbc2a; records `runs/e0_floorplan.rst`, `runs/e0_layout.rst`) and
+the whole sign-off run e0-signoff-1 on it (`make e0-signoff
+SIGNOFF_FLAGS=--record`, excerpt `runs/signoff_e0.txt`, E0's rows of
+`runs/signoff.csv`): SIGNOFF OPEN, 27 checks passed, goals, power and ir
+among them; open only the mutants check, whose row in `signoff/pending`
+starts with `tool:`, as C0's. E0 is therefore not SIGNOFF PASS.
+
+| E0 target | limit | measured | run |
+| --- | --- | --- | --- |
+| die area, 1.3:1, long side east-west | 64,000 um2 (goal) | 63,908.5 um2 (287.604 x 222.210 um), core 283.284 x 217.890 um | e0-signoff-1, goals |
+| starting utilization | from the die goal, about 63.5% | 63.6% (A0 53.0%); placed cells fill 41.7% of the rows | `make e0-check-floorplan` |
+| width budget (finding E5) | 298.4 um of A0's row into 283.3 um, 2 um of reserve | 10 um from the pin strip and field gap, 8 um from the capture and twiddle channels, 2.80 um reserve | `runs/e0_floorplan.rst` |
+| channels (finding E1) | none under 9.4 um, no row segment at the die edge | narrowest 10.0 um; gaps at macro backs 4 um with no row; every grid shape connected at placement | `e0/floorplan.py`, e0-layout-2 |
+| region density at placement | band 45%, bank channels 45%, capture and twiddle channels 50%, spectrum and code channels 60%, east strip 50% | 29.9%, 30.8 to 31.5%, 36.0% and 33.1%, 39.0% and 43.2%, 33.5% | `make e0-density` |
+| global route | no overflow | 0; congestion map per layer `doc/congestion_e0.png` | e0-layout-2, `make e0-congestion` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 976.6 ps | met, setup slack +48.0 ps (the twiddle square); placed -13.7 ps with ideal clocks | e0-signoff-1 |
+| hold at FF, 8 ps uncertainty | no negative slack | +11.3 ps (func), +7.0 ps (shift) | e0-signoff-1 |
+| clock tree | 300 ps insertion, 30 ps skew planned; no root delay buffer; C0's SRAM clock lead | mean insertion 314.9 ps at SS (views 314.6, 234.6, 189.8 ps at SS, TT, FF; C0 329.0, 242.3, 193.4; 15 ps over plan, listed); skew 19.4 ps; 14 of 14 SRAM gates, each macro 23.2 to 45.9 ps ahead of its pin registers at FF | e0-signoff-1, `make e0-compare-views`, `make e0-sram-clock-lead` |
+| static IR drop, per rail (finding E2) | 3% | VDD 1.27%, VSS 1.38% at 74.5 mW, from E0's own sources (30 bumps a rail); IR trial on the first placed grid 1.07% and 1.21% | e0-signoff-1, e0-ir-trial-1 (`runs/e0_power.rst`) |
+| power on the workload | 85 mW (goal) | 74.5 mW (C0 73.9; estimate about 72) | e0-signoff-1, goals |
+| workload energy (B0 bench) | 29,900 nJ (goal) | 26,242 nJ over 352.1 us (C0 26,021; estimate about 25,500) | e0-signoff-1, goals |
+| cycles per bin and hypothesis | 64,000 (goal) | 59,796 | e0-signoff-1, goals |
+| port arcs | the specification's budgets | met; worst input setup +93.3 ps (result_ready); each group's worst arc against C0's in `runs/e0_port_groups.txt` and the integration notes | e0-signoff-1, `make e0-compare-views` |
+| SLVT cells | 35% at most | 3.8%, 15.7 uW of leakage at TT over LVT (3.7% at placement) | routed design check, `make e0-vt-share` |
+| spare groups | 3% of cell area, every cell within 30 um, scan flops in each | 3.41%, 25.0 um, 90 groups with four scan flops | routed design check |
+| control registers' setup | 100 ps at SS | 195.0 ps | `make e0-check-control-slack` |
+| floorplan and scan targets (finding E3) | E0's own targets | pass on the placed and the routed design and in CI; fails with A0's 53% target | `make e0-check-floorplan`, `make e0-check-final` |
+| scan | 16 chains, full scan | 934 or 935 flops on clk_core, 80 on clk_reg; shift simulation clean; 14,091 SE pins from scan_en, 360 tied low | own checks |
+| control outputs after reset, four-state | never unknown | none unknown in 2,008 cycles | four-state script |
+| DRC, LVS, equivalence, gate simulation, bench at revision b0, coverage | pass | pass; lines 99.8%, branches 99.4% | e0-signoff-1 |
+| mutants (C0's draw) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20: open, `tool:` row, C0's survivors, none visible at a port | e0-signoff-1 |
+| digests (finding E4) | A0 to D0 unchanged | `make check-digests` passes for A0, B0, C0, D0 and E0; `release/e0.digest` fails on a changed E0 input | `runs/digests.rst` |
+| hand-off views | LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC | built; within 1.14 ps of flat timing, LEF pins equal the DEF's | `make e0-check-views` |
+
+The layout picture of E0 is `doc/layout_e0.png` (`make e0-picture`,
+generated) and its congestion map per layer `doc/congestion_e0.png` (`make
+e0-congestion`, generated). The worst paths of each mode are in
+`runs/worst_paths_e0.txt` (`make e0-worst-paths`).
+
+![Layout of E0](doc/layout_e0.png)
+
 ## Status
+
+Revision E0 (table above): C0 in a die of 63,908.5 um2 at 1.3:1, the goal
+64,000; every target of C0 is met there, setup +48.0 ps and hold +7.0 ps
+(shift) at sign-off, 74.5 mW and 26,242 nJ on the workload, IR drop 1.27%
+and 1.38%; its whole sign-off e0-signoff-1 (layout of commit b9fbc2a) is
+SIGNOFF OPEN with the mutants row alone open (`tool:`, C0's draw and
+survivors, with C0's clock-gate bench standing in). The findings of the
+review of the E0 plan, E1 to E5, are closed by the runs and checks named in
+the design review record (doc/design_review.rst). Listed weaknesses: E0's
+mean clock insertion is 314.9 ps at SS against the plan's 300 (the tree
+balances its gated groups with fanout-of-one levels; runs/e0_layout.rst),
+and its power and energy are 2.5 mW and 740 nJ over the plan's estimates,
+which counted on shorter wires (runs/e0_power.rst). Release 1.3
+(`runs/release_1.3.rst`): one `make e0-release SIGNOFF_FLAGS=--release` from
+a clean clone of commit c2513bf (49 minutes) rebuilt E0 from C0's RTL to GDS
+equal to `release/e0.digest`, checked the inputs of A0, B0, C0 and D0
+against their digests (all equal; the four were not rebuilt in 1.3), ran
+the unit benches and E0's own checks, and ran E0's release run
+release-e0-1: SIGNOFF FAIL on the mutants check alone, 28 checks passed,
+lock, record and goals among them (excerpt `runs/release_1.3_e0.txt`). E0's
+abstract and timing models as released are in `release/e0_views/`.
 
 Revision D0 (table above): every target is met at 1.2288 GHz, setup +24.5
 ps and hold +7.4 ps (shift) at sign-off, 59,824 cycles per bin, 25,116 nJ
@@ -299,8 +382,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
 checks, synthesis, the floorplan and placement stages, the floorplan and scan
-target check, the early sign-off run on the placed DEF, and the equivalence
-of the RTL with the synthesized and the placed netlists. `make` alone builds
+target check, the early sign-off run on the placed DEF, the equivalence
+of the RTL with the synthesized and the placed netlists, and E0's
+floorplan and scan target check and region densities on E0's placement. `make` alone builds
 through placement and the layout picture; `make gds` continues through the
 clock tree, routing, the hold ECO and the GDS, and `make views` writes the
 hand-off views (LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC).
@@ -321,16 +405,29 @@ D0 alone: it checks the inputs of A0, B0 and C0 against their digests
 (`make check-digest-inputs`), rebuilds D0, checks it against
 `release/d0.digest`, and runs the unit benches and D0's own checks and
 sign-off. `make c0-compare-views` also writes the table of port groups
-(`runs/c0_port_groups.txt` is a copy of it).
+(`runs/c0_port_groups.txt` is a copy of it). `make e0-gds` builds revision
+E0 from C0's netlist into `build/e0/`, and `make e0-density`, `make
+e0-congestion`, `make e0-picture`, `make e0-views`, `make e0-check-views`,
+`make e0-compare-views`, `make e0-check-control-slack`, `make
+e0-sram-clock-lead`, `make e0-vt-share`, `make e0-ir-trial`, `make
+e0-power-sources`, `make e0-c0-channels`, `make e0-worst-paths`, `make
+e0-power-breakdown` and `make e0-signoff` give its region densities,
+congestion map, picture, views, their checks and comparison with C0, its own
+analyses, its power sources and its sign-off. `make e0-release` is the
+release of E0 alone: it checks the inputs of A0, B0, C0 and D0 against their
+digests, rebuilds E0, checks it against `release/e0.digest`, and runs the
+unit benches and E0's own checks and sign-off. `make e0-handoff` copies
+E0's abstract and timing models into `release/e0_views/`.
 `make signoff` runs the unit benches, the own scripts, the view checks and
 the sign-off command for A0, then for B0 (`make b0-signoff`), then C0's own
 checks and its sign-off (`make c0-signoff`), then D0's view comparison and
-its own checks and sign-off (`make d0-signoff`);
+its own checks and sign-off (`make d0-signoff`), then E0's view comparison
+and its own checks and sign-off (`make e0-signoff`);
 `SIGNOFF_FLAGS=--record` or `--release` passes that option to each sign-off
-run. `make signoff` first checks the release digests of A0, B0, C0 and D0
+run. `make signoff` first checks the release digests of A0, B0, C0, D0 and E0
 (`make check-digests`: every input that their stages read, their placed cells
 and every GDS layer, against `release/a0.digest`, `release/b0.digest`,
-`release/c0.digest` and `release/d0.digest`, which `make digests` writes from a clean build; record
+`release/c0.digest`, `release/d0.digest` and `release/e0.digest`, which `make digests` writes from a clean build; record
 in `runs/digests.rst`), and `make compare-builds OTHER=<build folder>`
 compares the GDS of A0, B0 and C0 of two builds layer by layer. `make worst-paths` lists the worst paths of the last runs, and
 `make ir-trial GRID=... POWER_REPORT=...` estimates the drop of a grid variant.
@@ -356,12 +453,13 @@ its Python module (`$PYTHON_EXE`), and Python 3 with NumPy.
 | `tests/cases/` | testbench cases generated by `tests/cases/generate.py` |
 | `tests/units/` | unit benches of the RTL groups |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
-| `a0.mk`, `b0.mk`, `views.mk`, `c0.mk`, `d0.mk` | stage rules of A0, B0, the hand-off views, C0 and D0 |
+| `a0.mk`, `b0.mk`, `views.mk`, `c0.mk`, `d0.mk`, `e0.mk` | stage rules of A0, B0, the hand-off views, C0, D0 and E0 |
 | `c0/` | C0's RTL (laid over B0's sources), layout scripts and A0's pin places |
 | `d0/` | D0's RTL (laid over C0's sources), constraints at 813.802 ps, design file and layout scripts |
+| `e0/` | E0's floorplan and pin plan, density plan and check, targets, layout scripts, congestion map and the analyses of C0's channels |
 | `flow/` | layout stages (Tcl), floorplan geometry, GDS merge and picture (Python) |
 | `scripts/` | stage stamps, log checks, own checks (floorplan and scan targets, tie, scan enable, views, release digests), power sources, analyses (drop map, clock arrivals, worst paths, IR trial, DRC windows) |
-| `release/` | digests of the released revisions A0, B0, C0 and D0 (generated by `make digests`) |
+| `release/` | digests of the released revisions A0, B0, C0, D0 and E0 (generated by `make digests`), E0's abstract and timing models (`make e0-handoff`) |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | table of runs and records of the runs that decided something |
 | `eco/` | the B0 source patch and how the B0 sources are made |
