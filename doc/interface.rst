@@ -169,7 +169,8 @@ A core reset alone:
 * returns every register to its reset value, aborts a capture or search,
   clears the candidate list, drops ``result_valid`` and discards any result
   word not yet accepted;
-* clears ``TABLE_READY`` and restarts the twiddle table fill;
+* clears ``TABLE_READY`` and restarts the twiddle table fill; TABLE_READY
+  rises within 41,100 clk_core cycles of the end of the reset;
 * holds ``fwd_strobe`` low from edge e3 after the fall until the forward path
   refills after the reset, and ignores ``sample_strobe`` and
   ``result_ready`` while in reset;
@@ -302,7 +303,8 @@ and a clear meet in one access cycle, the set wins.
 
 ``CAPTURE_BUSY`` is high from the accepted trigger until the last capture
 word is written. ``SEARCH_BUSY`` is high from then, also while the search waits
-for TABLE_READY, until the last result word of the search has been accepted. ``BIN_CYCLES`` counts from the first load
+for TABLE_READY, until the last result word of the search has been accepted,
+and falls within 20 clk_core cycles of that acceptance. ``BIN_CYCLES`` counts from the first load
 cycle of a bin and hypothesis to the end of its detection, including the seam
 windows.
 
@@ -327,7 +329,9 @@ SAT_ENABLE, over BIN_COUNT bins from BIN_FIRST, and both hypotheses. For each
 satellite every bin is searched with h = +1 first, then with h = -1, so a
 satellite takes about ``68,000 + 2 * BIN_COUNT * 60,000`` cycles (BIN_COUNT
 = 0 counts as 1).
-SAT_ENABLE, BIN_RANGE and THRESHOLD are copied when the search starts. Bins
+SAT_ENABLE, BIN_RANGE and THRESHOLD are copied when the search starts, which
+is when TABLE_READY is high after the capture, so values written while the
+search waits for TABLE_READY are used. Bins
 count modulo 256 as signed 8-bit numbers, so BIN_FIRST = 127 with two bins
 searches bins 127 and -128, and reports them so.
 
@@ -358,7 +362,7 @@ Where requests meet
    * - result_ready low at the end of a satellite
      - the engine stalls before the next satellite; nothing is lost
    * - SAT_ENABLE is 0 at the search start
-     - the search ends at once with no result words
+     - SEARCH_BUSY falls within 20 clk_core cycles, with no result words
    * - register read of TAG_LOW, TAG_HIGH during a capture
      - the previous capture's tag until the capture ends
 
@@ -368,7 +372,9 @@ Result stream
 A word is transferred at each rising clk_core edge with ``result_valid`` and
 ``result_ready`` both high. ``result_valid`` and ``result_data`` come
 straight from registers beside the east pins. While ``result_valid`` is high and
-``result_ready`` low, ``result_valid`` and ``result_data`` hold.
+``result_ready`` low, ``result_valid`` and ``result_data`` hold. While
+``result_ready`` is high, each word of a satellite follows the one before
+within 12 clk_core cycles.
 
 Each searched satellite gives 18 words, in this order: header, noise floor,
 then for rank r = 0 to 7 a candidate word and a neighbor word.
