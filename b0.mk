@@ -44,7 +44,7 @@ b0-synth: $(B0)/synth/nannygai_acq.v
 
 # Metal-only ECO on the A0 database
 $(B0)/eco/inputs.sha: $(BUILD)/eco/eco.odb FORCE
-	@$(STAMP) $@ $< $(BUILD)/place/scan_chains.txt flow/eco_b0.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
+	@$(STAMP) $@ $< $(BUILD)/place/scan_chains.txt flow/eco_b0.tcl flow/eco_spares.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
 
 $(B0)/eco/b0.odb: $(B0)/eco/inputs.sha
 	STAGE_DIR=$(B0)/eco INPUT=$(BUILD)/eco/eco.odb CHAINS=$(BUILD)/place/scan_chains.txt \
@@ -82,7 +82,41 @@ b0-check-scan-enable: $(B0)/eco/b0.odb
 	@grep -E "^(scan flops|check)" $(B0)/eco/check_scan_enable.log
 
 # Sign-off of B0 with its own configuration
-b0-signoff: b0-synth b0-compare b0-scan-shift b0-four-state b0-check-tie b0-check-scan-enable b0-check-views
+b0-signoff: b0-patched-synth b0-compare b0-scan-shift b0-four-state b0-check-tie b0-check-scan-enable b0-check-views
 	signoff run signoff/nannygai_acq_b0.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(B0)/signoff/full
 
 .DEFAULT_GOAL := $(b0_default_goal)
+
+# Each revision's RTL: the sources that its layout was placed from, with eco/list_overrun.patch
+# The layout of each revision takes the patch by a metal ECO, so the placed sources stay as they are and the
+# patched copy is what its sign-off proves and simulates. $(1) is the revision's build folder, $(2) its
+# synthesis command, $(3) its Vt flavors and $(4) the further inputs of its synthesis.
+define patched_rules
+$(1)/patched/inputs.sha: $(1)/src/design.json FORCE
+	@$$(STAMP) $$@ $(1)/inputs.sha eco/list_overrun.patch
+
+$(1)/patched/src/design.json: $(1)/patched/inputs.sha
+	rm -rf $(1)/patched/src
+	mkdir -p $(1)/patched
+	cp -r $(1)/src $(1)/patched/src
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(1)/patched/src < eco/list_overrun.patch \
+	    || (echo "$(1)/patched: eco/list_overrun.patch does not apply cleanly"; rm -rf $(1)/patched/src; exit 1)
+
+$(1)/patched/design.json: $(1)/patched/src/design.json scripts/b0_sources.py
+	python3 scripts/b0_sources.py $(1)/patched/src/design.json $(1)/patched/src $$@
+
+$(1)/patched/synth/inputs.sha: $(1)/patched/design.json FORCE
+	@$$(STAMP) $$@ $(1)/patched/design.json $$$$(python3 scripts/design_files.py $(1)/patched/design.json) \
+	    flow/cells/clock_gate.v flow/cells/tie_high.v flow/cells/tie_low.v $(4)
+
+$(1)/patched/synth/nannygai_acq.v: $(1)/patched/synth/inputs.sha
+	@echo "synthesis of $(1)/patched: $$$$(python3 scripts/design_files.py $(1)/patched/design.json | wc -w) RTL files"
+	$(2) $$(ROOT) $$(abspath $(1)/patched/synth) "$(3)" $$$$(python3 scripts/design_files.py $(1)/patched/design.json) \
+	    > $(1)/patched/synth/synth.log 2>&1 || (tail -30 $(1)/patched/synth/synth.log; exit 1)
+	@grep -E "^(cells|area|registers|worst|total)" $(1)/patched/synth/synth.log || true
+endef
+
+.PHONY: b0-patched b0-patched-synth
+$(eval $(call patched_rules,$(B0),$(SYNTHESIZE),$$(SYNTH_FLAVORS),tools/synth.tcl constraints/func.sdc))
+b0-patched: $(B0)/patched/design.json
+b0-patched-synth: $(B0)/patched/synth/nannygai_acq.v

@@ -10,7 +10,7 @@ B0 ?= $(BUILD)/b0
 C0 := $(BUILD)/c0
 C0_RTL := $(sort $(wildcard c0/rtl/*.sv))
 
-.PHONY: c0-sources c0-synth c0-floorplan c0-place c0-cts c0-global-route c0-route c0-eco c0-gds
+.PHONY: c0-metal c0-sources c0-synth c0-floorplan c0-place c0-cts c0-global-route c0-route c0-eco c0-gds
 
 # B0's sources, with C0's RTL files in place of those of the same name
 $(C0)/inputs.sha: $(B0)/src/design.json FORCE
@@ -39,6 +39,12 @@ $(C0)/synth/nannygai_acq.v: $(C0)/synth/inputs.sha
 	@grep -E "^(cells|area|registers|worst|total)" $(C0)/synth/synth.log || true
 
 c0-synth: $(C0)/synth/nannygai_acq.v
+
+# C0's RTL: the placed sources with eco/list_overrun.patch (b0.mk)
+.PHONY: c0-patched c0-patched-synth
+$(eval $(call patched_rules,$(C0),$(SYNTHESIZE),$$(SYNTH_FLAVORS),tools/synth.tcl constraints/func.sdc))
+c0-patched: $(C0)/patched/design.json
+c0-patched-synth: $(C0)/patched/synth/nannygai_acq.v
 
 # Floorplan, pins, taps, grid and scan flops
 # The plan is A0's, computed from A0's netlist, so that C0 keeps A0's outline, macros and pins.
@@ -118,17 +124,29 @@ $(C0)/eco/eco.odb: $(C0)/eco/inputs.sha
 
 c0-eco: $(C0)/eco/eco.odb
 
+# Metal-only ECO of eco/list_overrun.patch on the routed design, from spare cells
+$(C0)/metal/inputs.sha: $(C0)/eco/eco.odb FORCE
+	@$(STAMP) $@ $< flow/eco_list_overrun.tcl flow/eco_spares.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
+
+$(C0)/metal/metal.odb: $(C0)/metal/inputs.sha
+	STAGE_DIR=$(C0)/metal INPUT=$(C0)/eco/eco.odb SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+	    $(LAYOUT) flow/eco_list_overrun.tcl > $(C0)/metal/metal.log 2>&1 || (tail -30 $(C0)/metal/metal.log; exit 1)
+	@python3 scripts/log_check.py $(C0)/metal/metal.log
+	@grep -E "^metal (func|shift)|^metal: [0-9]+ (spare|router)" $(C0)/metal/metal.log
+
+c0-metal: $(C0)/metal/metal.odb
+
 # GDS and the files of sign-off
-$(C0)/final/nannygai_acq.gds: $(C0)/eco/eco.odb flow/gds.py
+$(C0)/final/nannygai_acq.gds: $(C0)/metal/metal.odb flow/gds.py
 	mkdir -p $(C0)/final
-	cp $(C0)/eco/nannygai_acq.def $(C0)/eco/nannygai_acq.v $(C0)/final/
+	cp $(C0)/metal/nannygai_acq.def $(C0)/metal/nannygai_acq.v $(C0)/final/
 	DEF=$(C0)/final/nannygai_acq.def GDS=$@ $(PYTHON_KLAYOUT) flow/gds.py
 
 c0-gds: $(C0)/final/nannygai_acq.gds
 
 # SRAM clock gates of the routed design (or of the database that C0_GATE_DB names)
 .PHONY: c0-check-sram-gates
-C0_GATE_DB ?= $(C0)/eco/eco.odb
+C0_GATE_DB ?= $(C0)/metal/metal.odb
 c0-check-sram-gates: $(C0_GATE_DB)
 	CHECK_DB=$(abspath $(C0_GATE_DB)) $(LAYOUT) scripts/check_sram_gates.tcl > $(C0)/check_sram_gates.log 2>&1 \
 	    || (grep -E "^(check|bad|fault)" $(C0)/check_sram_gates.log || tail -20 $(C0)/check_sram_gates.log; exit 1)
@@ -144,7 +162,7 @@ c0-check-sram-gates: $(C0_GATE_DB)
 C0_INSERTION_TOLERANCE := 15
 C0_ARC_TOLERANCE := 15
 C0_BASE_VIEWS ?= $(BUILD)/views
-$(eval $(call view_rules,$(C0)/views,$(C0)/eco/eco.odb,$(C0)/eco/nannygai_acq.def,c0-check-views))
+$(eval $(call view_rules,$(C0)/views,$(C0)/metal/metal.odb,$(C0)/metal/nannygai_acq.def,c0-check-views))
 c0-views: $(foreach corner,$(VIEW_CORNERS),$(C0)/views/nannygai_acq_$(corner).lib)
 
 # Mean clock insertion of a folder of views at each corner, each in a session of its own
@@ -186,15 +204,15 @@ c0-check-floorplan: $(C0)/place/place.odb
 	    || (cat $(C0)/place/check_floorplan.log; exit 1)
 	@grep -E "^check" $(C0)/place/check_floorplan.log
 
-c0-check-final: $(C0)/eco/eco.odb
-	CHECK_DIR=$(abspath $(C0)/place) CHECK_DB=$(abspath $(C0)/eco/eco.odb) \
-	    $(LAYOUT) scripts/check_floorplan.tcl > $(C0)/eco/check_final.log 2>&1 || (cat $(C0)/eco/check_final.log; exit 1)
-	@grep -E "^check" $(C0)/eco/check_final.log
+c0-check-final: $(C0)/metal/metal.odb
+	CHECK_DIR=$(abspath $(C0)/place) CHECK_DB=$(abspath $(C0)/metal/metal.odb) \
+	    $(LAYOUT) scripts/check_floorplan.tcl > $(C0)/metal/check_final.log 2>&1 || (cat $(C0)/metal/check_final.log; exit 1)
+	@grep -E "^check" $(C0)/metal/check_final.log
 
-c0-check-scan-enable: $(C0)/eco/eco.odb
-	CHECK_DB=$(abspath $(C0)/eco/eco.odb) $(LAYOUT) scripts/check_scan_enable.tcl > $(C0)/eco/check_scan_enable.log 2>&1 \
-	    || (grep -E "^(check|bad)" $(C0)/eco/check_scan_enable.log || tail -20 $(C0)/eco/check_scan_enable.log; exit 1)
-	@grep -E "^(scan flops|check)" $(C0)/eco/check_scan_enable.log
+c0-check-scan-enable: $(C0)/metal/metal.odb
+	CHECK_DB=$(abspath $(C0)/metal/metal.odb) $(LAYOUT) scripts/check_scan_enable.tcl > $(C0)/metal/check_scan_enable.log 2>&1 \
+	    || (grep -E "^(check|bad)" $(C0)/metal/check_scan_enable.log || tail -20 $(C0)/metal/check_scan_enable.log; exit 1)
+	@grep -E "^(scan flops|check)" $(C0)/metal/check_scan_enable.log
 
 c0-scan-shift: $(C0)/final/nannygai_acq.gds
 	scripts/scan_shift.sh $(C0)/final/nannygai_acq.v $(C0)/place/scan_chains.txt $(C0)/scan
@@ -236,7 +254,7 @@ c0-gate-bench:
 
 # Sign-off of C0 with its own configuration
 c0-signoff: c0-check-floorplan c0-check-final c0-check-scan-enable c0-check-sram-gates c0-scan-shift c0-four-state \
-	    c0-gate-bench c0-check-views c0-compare-views
+	    c0-gate-bench c0-check-views c0-compare-views c0-patched-synth
 	signoff run signoff/nannygai_acq_c0.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(C0)/signoff/full
 
 # Layout picture of C0 after the clock tree and global routing, as A0's

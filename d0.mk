@@ -18,7 +18,7 @@ D0_SDC := d0/constraints/func.sdc
 D0_SHIFT_SDC := d0/constraints/shift.sdc
 D0_SYNTH_FLAVORS ?= $(SYNTH_FLAVORS)
 
-.PHONY: d0-sources d0-bench d0-synth d0-floorplan d0-place d0-cts d0-global-route d0-route d0-eco d0-gds
+.PHONY: d0-metal d0-sources d0-bench d0-synth d0-floorplan d0-place d0-cts d0-global-route d0-route d0-eco d0-gds
 
 # C0's sources, with D0's RTL files in place of those of the same name and D0's design file
 $(D0)/inputs.sha: $(C0)/src/design.json d0/design.json FORCE
@@ -52,6 +52,12 @@ $(D0)/synth/nannygai_acq.v: $(D0)/synth/inputs.sha
 	@grep -E "^(cells|area|registers|worst|total)" $(D0)/synth/synth.log || true
 
 d0-synth: $(D0)/synth/nannygai_acq.v
+
+# D0's RTL: the placed sources with eco/list_overrun.patch (b0.mk)
+.PHONY: d0-patched d0-patched-synth
+$(eval $(call patched_rules,$(D0),$(D0_SYNTHESIZE),$$(D0_SYNTH_FLAVORS),tools/d0_synth.tcl $(D0_SDC)))
+d0-patched: $(D0)/patched/design.json
+d0-patched-synth: $(D0)/patched/synth/nannygai_acq.v
 
 # Floorplan, pins, taps, grid and scan flops
 # The plan is A0's, computed from A0's netlist, so that D0 keeps A0's outline, macros and pins.
@@ -131,10 +137,22 @@ $(D0)/eco/eco.odb: $(D0)/eco/inputs.sha
 
 d0-eco: $(D0)/eco/eco.odb
 
+# Metal-only ECO of eco/list_overrun.patch on the routed design, from spare cells
+$(D0)/metal/inputs.sha: $(D0)/eco/eco.odb FORCE
+	@$(STAMP) $@ $< flow/eco_list_overrun.tcl flow/eco_spares.tcl flow/setup.tcl $(D0_SDC) $(D0_SHIFT_SDC)
+
+$(D0)/metal/metal.odb: $(D0)/metal/inputs.sha
+	STAGE_DIR=$(D0)/metal INPUT=$(D0)/eco/eco.odb SDC=$(D0_SDC) SHIFT_SDC=$(D0_SHIFT_SDC) \
+	    $(LAYOUT) flow/eco_list_overrun.tcl > $(D0)/metal/metal.log 2>&1 || (tail -30 $(D0)/metal/metal.log; exit 1)
+	@python3 scripts/log_check.py $(D0)/metal/metal.log
+	@grep -E "^metal (func|shift)|^metal: [0-9]+ (spare|router)" $(D0)/metal/metal.log
+
+d0-metal: $(D0)/metal/metal.odb
+
 # GDS and the files of sign-off
-$(D0)/final/nannygai_acq.gds: $(D0)/eco/eco.odb flow/gds.py
+$(D0)/final/nannygai_acq.gds: $(D0)/metal/metal.odb flow/gds.py
 	mkdir -p $(D0)/final
-	cp $(D0)/eco/nannygai_acq.def $(D0)/eco/nannygai_acq.v $(D0)/final/
+	cp $(D0)/metal/nannygai_acq.def $(D0)/metal/nannygai_acq.v $(D0)/final/
 	DEF=$(D0)/final/nannygai_acq.def GDS=$@ $(PYTHON_KLAYOUT) flow/gds.py
 
 d0-gds: $(D0)/final/nannygai_acq.gds
@@ -175,37 +193,37 @@ d0-check-floorplan: $(D0)/place/place.odb d0-band-density
 	    || (cat $(D0)/place/check_floorplan.log; exit 1)
 	@grep -E "^check" $(D0)/place/check_floorplan.log
 
-d0-check-final: $(D0)/eco/eco.odb
-	CHECK_DIR=$(abspath $(D0)/place) CHECK_DB=$(abspath $(D0)/eco/eco.odb) \
-	    $(LAYOUT) scripts/check_floorplan.tcl > $(D0)/eco/check_final.log 2>&1 || (cat $(D0)/eco/check_final.log; exit 1)
-	@grep -E "^check" $(D0)/eco/check_final.log
+d0-check-final: $(D0)/metal/metal.odb
+	CHECK_DIR=$(abspath $(D0)/place) CHECK_DB=$(abspath $(D0)/metal/metal.odb) \
+	    $(LAYOUT) scripts/check_floorplan.tcl > $(D0)/metal/check_final.log 2>&1 || (cat $(D0)/metal/check_final.log; exit 1)
+	@grep -E "^check" $(D0)/metal/check_final.log
 
-d0-check-scan-enable: $(D0)/eco/eco.odb
-	CHECK_DB=$(abspath $(D0)/eco/eco.odb) $(LAYOUT) scripts/check_scan_enable.tcl > $(D0)/eco/check_scan_enable.log 2>&1 \
-	    || (grep -E "^(check|bad)" $(D0)/eco/check_scan_enable.log || tail -20 $(D0)/eco/check_scan_enable.log; exit 1)
-	@grep -E "^(scan flops|check)" $(D0)/eco/check_scan_enable.log
+d0-check-scan-enable: $(D0)/metal/metal.odb
+	CHECK_DB=$(abspath $(D0)/metal/metal.odb) $(LAYOUT) scripts/check_scan_enable.tcl > $(D0)/metal/check_scan_enable.log 2>&1 \
+	    || (grep -E "^(check|bad)" $(D0)/metal/check_scan_enable.log || tail -20 $(D0)/metal/check_scan_enable.log; exit 1)
+	@grep -E "^(scan flops|check)" $(D0)/metal/check_scan_enable.log
 
-d0-check-sram-gates: $(D0)/eco/eco.odb
-	CHECK_DB=$(abspath $(D0)/eco/eco.odb) $(LAYOUT) scripts/check_sram_gates.tcl > $(D0)/check_sram_gates.log 2>&1 \
+d0-check-sram-gates: $(D0)/metal/metal.odb
+	CHECK_DB=$(abspath $(D0)/metal/metal.odb) $(LAYOUT) scripts/check_sram_gates.tcl > $(D0)/check_sram_gates.log 2>&1 \
 	    || (grep -E "^(check|bad|fault)" $(D0)/check_sram_gates.log || tail -20 $(D0)/check_sram_gates.log; exit 1)
 	@grep -E "^check" $(D0)/check_sram_gates.log
 
 # Setup slack into the control registers of the routed design, at least 100 ps at SS
 .PHONY: d0-check-control-slack d0-sram-clock-lead
-d0-check-control-slack: $(D0)/eco/eco.odb
-	CHECK_DB=$(abspath $(D0)/eco/eco.odb) FUNC_SDC=$(abspath $(D0_SDC)) \
-	    $(LAYOUT) scripts/control_slack.tcl > $(D0)/eco/control_slack.log 2>&1 \
-	    || (grep -E "^(check|control)" $(D0)/eco/control_slack.log || tail -20 $(D0)/eco/control_slack.log; exit 1)
-	@grep -E "^(check|control)" $(D0)/eco/control_slack.log
+d0-check-control-slack: $(D0)/metal/metal.odb
+	CHECK_DB=$(abspath $(D0)/metal/metal.odb) FUNC_SDC=$(abspath $(D0_SDC)) \
+	    $(LAYOUT) scripts/control_slack.tcl > $(D0)/metal/control_slack.log 2>&1 \
+	    || (grep -E "^(check|control)" $(D0)/metal/control_slack.log || tail -20 $(D0)/metal/control_slack.log; exit 1)
+	@grep -E "^(check|control)" $(D0)/metal/control_slack.log
 
 # Clock lead of each SRAM over its pin registers, and its pins' slack, at FF and SS (an analysis, as for C0)
-d0-sram-clock-lead: $(D0)/eco/eco.odb
+d0-sram-clock-lead: $(D0)/metal/metal.odb
 	for corner in fast slow; do \
-	    CORNER=$$corner CHECK_DB=$(abspath $(D0)/eco/eco.odb) FUNC_SDC=$(abspath $(D0_SDC)) \
-	        $(LAYOUT) scripts/sram_clock_lead.tcl > $(D0)/eco/sram_clock_lead_$$corner.log 2>&1 \
-	        || { tail -20 $(D0)/eco/sram_clock_lead_$$corner.log; exit 1; }; \
+	    CORNER=$$corner CHECK_DB=$(abspath $(D0)/metal/metal.odb) FUNC_SDC=$(abspath $(D0_SDC)) \
+	        $(LAYOUT) scripts/sram_clock_lead.tcl > $(D0)/metal/sram_clock_lead_$$corner.log 2>&1 \
+	        || { tail -20 $(D0)/metal/sram_clock_lead_$$corner.log; exit 1; }; \
 	done
-	@grep -h -v -E "^\[|^$$" $(D0)/eco/sram_clock_lead_fast.log | tail -20
+	@grep -h -v -E "^\[|^$$" $(D0)/metal/sram_clock_lead_fast.log | tail -20
 
 d0-scan-shift: $(D0)/final/nannygai_acq.gds
 	scripts/scan_shift.sh $(D0)/final/nannygai_acq.v $(D0)/place/scan_chains.txt $(D0)/scan
@@ -215,18 +233,18 @@ d0-four-state: $(D0)/final/nannygai_acq.gds
 
 # Sign-off of D0 with its own configuration
 d0-signoff: d0-check-floorplan d0-check-final d0-check-scan-enable d0-check-sram-gates d0-check-control-slack \
-	    d0-scan-shift d0-four-state d0-check-views c0-gate-bench
+	    d0-scan-shift d0-four-state d0-check-views c0-gate-bench d0-patched-synth
 	signoff run signoff/nannygai_acq_d0.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(D0)/signoff/full
 
 # Hand-off views, as A0's (views.mk) with D0's constraints and view script
 .PHONY: d0-views d0-check-views d0-compare-views
 D0_VIEWS := $(D0)/views
-$(D0_VIEWS)/inputs.sha: $(D0)/eco/eco.odb FORCE
-	@$(STAMP) $@ $(D0)/eco/eco.odb d0/flow/views.tcl flow/setup.tcl $(D0_SDC) $(D0_SHIFT_SDC)
+$(D0_VIEWS)/inputs.sha: $(D0)/metal/metal.odb FORCE
+	@$(STAMP) $@ $(D0)/metal/metal.odb d0/flow/views.tcl flow/setup.tcl $(D0_SDC) $(D0_SHIFT_SDC)
 
 $(D0_VIEWS)/nannygai_acq.spef: $(D0_VIEWS)/inputs.sha
 	mkdir -p $(D0_VIEWS)/run
-	VIEWS=$(abspath $(D0_VIEWS)) VIEW=layout INPUT=$(abspath $(D0)/eco/eco.odb) \
+	VIEWS=$(abspath $(D0_VIEWS)) VIEW=layout INPUT=$(abspath $(D0)/metal/metal.odb) \
 	    $(LAYOUT) d0/flow/views.tcl > $(D0_VIEWS)/run/layout.log 2>&1 || (tail -30 $(D0_VIEWS)/run/layout.log; exit 1)
 	@python3 scripts/log_check.py $(D0_VIEWS)/run/layout.log
 
@@ -236,7 +254,7 @@ $(D0_VIEWS)/run/model.sdc: $(D0_VIEWS)/inputs.sha
 
 # Timing model of one corner, each in a session of its own
 $(D0_VIEWS)/nannygai_acq_%.lib: $(D0_VIEWS)/nannygai_acq.spef $(D0_VIEWS)/run/model.sdc
-	VIEWS=$(abspath $(D0_VIEWS)) VIEW=$* INPUT=$(abspath $(D0)/eco/eco.odb) MODEL_SDC=$(abspath $(D0_VIEWS))/run/model.sdc \
+	VIEWS=$(abspath $(D0_VIEWS)) VIEW=$* INPUT=$(abspath $(D0)/metal/metal.odb) MODEL_SDC=$(abspath $(D0_VIEWS))/run/model.sdc \
 	    $(LAYOUT) d0/flow/views.tcl > $(D0_VIEWS)/run/$*.log 2>&1 || (tail -30 $(D0_VIEWS)/run/$*.log; exit 1)
 	@python3 scripts/log_check.py $(D0_VIEWS)/run/$*.log
 
@@ -247,12 +265,12 @@ d0-check-views: d0-views
 	mkdir -p $(D0_VIEWS)/check
 	for corner in $(VIEW_CORNERS); do \
 	    echo "check views: flat timing at $$corner"; \
-	    FUNC_SDC=$(abspath $(D0_SDC)) CHECK_CORNER=$$corner CHECK_DB=$(abspath $(D0)/eco/eco.odb) \
+	    FUNC_SDC=$(abspath $(D0_SDC)) CHECK_CORNER=$$corner CHECK_DB=$(abspath $(D0)/metal/metal.odb) \
 	        CHECK_TABLE=$(abspath $(D0_VIEWS))/check/$$corner.txt \
 	        $(LAYOUT) scripts/check_views.tcl > $(D0_VIEWS)/check/$$corner.log 2>&1 \
 	        || { tail -20 $(D0_VIEWS)/check/$$corner.log; exit 1; }; \
 	done
-	python3 scripts/check_views.py --lef $(D0_VIEWS)/nannygai_acq.lef --def $(D0)/eco/nannygai_acq.def --sdc $(D0_SDC) \
+	python3 scripts/check_views.py --lef $(D0_VIEWS)/nannygai_acq.lef --def $(D0)/metal/nannygai_acq.def --sdc $(D0_SDC) \
 	    --tolerance $(VIEW_TOLERANCE) $(foreach corner,$(VIEW_CORNERS),$(corner):$(D0_VIEWS)/nannygai_acq_$(corner).lib:$(D0_VIEWS)/check/$(corner).txt) \
 	    > $(D0_VIEWS)/check/check_views.log 2>&1 || { cat $(D0_VIEWS)/check/check_views.log; exit 1; }
 	@cat $(D0_VIEWS)/check/check_views.log

@@ -14,7 +14,7 @@ E0_SDC := constraints/func.sdc
 E0_SHIFT_SDC := constraints/shift.sdc
 E0_NETLIST := $(C0)/synth/nannygai_acq.v
 
-.PHONY: e0-floorplan e0-place e0-cts e0-global-route e0-route e0-eco e0-gds
+.PHONY: e0-metal e0-floorplan e0-place e0-cts e0-global-route e0-route e0-eco e0-gds
 
 # Floorplan, pins, taps, grid and scan flops
 # The plan is E0's own (e0/floorplan.py), computed from the die goal and C0's netlist.
@@ -97,10 +97,22 @@ $(E0)/eco/eco.odb: $(E0)/eco/inputs.sha
 
 e0-eco: $(E0)/eco/eco.odb
 
+# Metal-only ECO of eco/list_overrun.patch on the routed design, from spare cells
+$(E0)/metal/inputs.sha: $(E0)/eco/eco.odb FORCE
+	@$(STAMP) $@ $< flow/eco_list_overrun.tcl flow/eco_spares.tcl flow/setup.tcl $(E0_SDC) $(E0_SHIFT_SDC)
+
+$(E0)/metal/metal.odb: $(E0)/metal/inputs.sha
+	STAGE_DIR=$(E0)/metal INPUT=$(E0)/eco/eco.odb SDC=$(E0_SDC) SHIFT_SDC=$(E0_SHIFT_SDC) \
+	    $(LAYOUT) flow/eco_list_overrun.tcl > $(E0)/metal/metal.log 2>&1 || (tail -30 $(E0)/metal/metal.log; exit 1)
+	@python3 scripts/log_check.py $(E0)/metal/metal.log
+	@grep -E "^metal (func|shift)|^metal: [0-9]+ (spare|router)" $(E0)/metal/metal.log
+
+e0-metal: $(E0)/metal/metal.odb
+
 # GDS and the files of sign-off
-$(E0)/final/nannygai_acq.gds: $(E0)/eco/eco.odb flow/gds.py
+$(E0)/final/nannygai_acq.gds: $(E0)/metal/metal.odb flow/gds.py
 	mkdir -p $(E0)/final
-	cp $(E0)/eco/nannygai_acq.def $(E0)/eco/nannygai_acq.v $(E0)/final/
+	cp $(E0)/metal/nannygai_acq.def $(E0)/metal/nannygai_acq.v $(E0)/final/
 	DEF=$(E0)/final/nannygai_acq.def GDS=$@ $(PYTHON_KLAYOUT) flow/gds.py
 
 e0-gds: $(E0)/final/nannygai_acq.gds
@@ -178,36 +190,36 @@ e0-check-floorplan: $(E0)/place/place.odb
 	    $(LAYOUT) scripts/check_floorplan.tcl > $(E0)/place/check_floorplan.log 2>&1 || (cat $(E0)/place/check_floorplan.log; exit 1)
 	@grep -E "^check" $(E0)/place/check_floorplan.log
 
-e0-check-final: $(E0)/eco/eco.odb
-	CHECK_DIR=$(abspath $(E0)/place) CHECK_DB=$(abspath $(E0)/eco/eco.odb) CHECK_TARGETS=$(abspath $(E0_TARGETS)) \
-	    $(LAYOUT) scripts/check_floorplan.tcl > $(E0)/eco/check_final.log 2>&1 || (cat $(E0)/eco/check_final.log; exit 1)
-	@grep -E "^check" $(E0)/eco/check_final.log
+e0-check-final: $(E0)/metal/metal.odb
+	CHECK_DIR=$(abspath $(E0)/place) CHECK_DB=$(abspath $(E0)/metal/metal.odb) CHECK_TARGETS=$(abspath $(E0_TARGETS)) \
+	    $(LAYOUT) scripts/check_floorplan.tcl > $(E0)/metal/check_final.log 2>&1 || (cat $(E0)/metal/check_final.log; exit 1)
+	@grep -E "^check" $(E0)/metal/check_final.log
 
-e0-check-scan-enable: $(E0)/eco/eco.odb
-	CHECK_DB=$(abspath $(E0)/eco/eco.odb) $(LAYOUT) scripts/check_scan_enable.tcl > $(E0)/eco/check_scan_enable.log 2>&1 \
-	    || (grep -E "^(check|bad)" $(E0)/eco/check_scan_enable.log || tail -20 $(E0)/eco/check_scan_enable.log; exit 1)
-	@grep -E "^(scan flops|check)" $(E0)/eco/check_scan_enable.log
+e0-check-scan-enable: $(E0)/metal/metal.odb
+	CHECK_DB=$(abspath $(E0)/metal/metal.odb) $(LAYOUT) scripts/check_scan_enable.tcl > $(E0)/metal/check_scan_enable.log 2>&1 \
+	    || (grep -E "^(check|bad)" $(E0)/metal/check_scan_enable.log || tail -20 $(E0)/metal/check_scan_enable.log; exit 1)
+	@grep -E "^(scan flops|check)" $(E0)/metal/check_scan_enable.log
 
-e0-check-sram-gates: $(E0)/eco/eco.odb
-	CHECK_DB=$(abspath $(E0)/eco/eco.odb) $(LAYOUT) scripts/check_sram_gates.tcl > $(E0)/check_sram_gates.log 2>&1 \
+e0-check-sram-gates: $(E0)/metal/metal.odb
+	CHECK_DB=$(abspath $(E0)/metal/metal.odb) $(LAYOUT) scripts/check_sram_gates.tcl > $(E0)/check_sram_gates.log 2>&1 \
 	    || (grep -E "^(check|bad|fault)" $(E0)/check_sram_gates.log || tail -20 $(E0)/check_sram_gates.log; exit 1)
 	@grep -E "^check" $(E0)/check_sram_gates.log
 
 # Setup slack into the control registers of the routed design, at least 100 ps at SS
-e0-check-control-slack: $(E0)/eco/eco.odb
-	CHECK_DB=$(abspath $(E0)/eco/eco.odb) FUNC_SDC=$(abspath $(E0_SDC)) \
-	    $(LAYOUT) scripts/control_slack.tcl > $(E0)/eco/control_slack.log 2>&1 \
-	    || (grep -E "^(check|control)" $(E0)/eco/control_slack.log || tail -20 $(E0)/eco/control_slack.log; exit 1)
-	@grep -E "^(check|control)" $(E0)/eco/control_slack.log
+e0-check-control-slack: $(E0)/metal/metal.odb
+	CHECK_DB=$(abspath $(E0)/metal/metal.odb) FUNC_SDC=$(abspath $(E0_SDC)) \
+	    $(LAYOUT) scripts/control_slack.tcl > $(E0)/metal/control_slack.log 2>&1 \
+	    || (grep -E "^(check|control)" $(E0)/metal/control_slack.log || tail -20 $(E0)/metal/control_slack.log; exit 1)
+	@grep -E "^(check|control)" $(E0)/metal/control_slack.log
 
 # Clock lead of each SRAM over its pin registers, and its pins' slack, at FF and SS
-e0-sram-clock-lead: $(E0)/eco/eco.odb
+e0-sram-clock-lead: $(E0)/metal/metal.odb
 	for corner in fast slow; do \
-	    CORNER=$$corner CHECK_DB=$(abspath $(E0)/eco/eco.odb) FUNC_SDC=$(abspath $(E0_SDC)) \
-	        $(LAYOUT) scripts/sram_clock_lead.tcl > $(E0)/eco/sram_clock_lead_$$corner.log 2>&1 \
-	        || { tail -20 $(E0)/eco/sram_clock_lead_$$corner.log; exit 1; }; \
+	    CORNER=$$corner CHECK_DB=$(abspath $(E0)/metal/metal.odb) FUNC_SDC=$(abspath $(E0_SDC)) \
+	        $(LAYOUT) scripts/sram_clock_lead.tcl > $(E0)/metal/sram_clock_lead_$$corner.log 2>&1 \
+	        || { tail -20 $(E0)/metal/sram_clock_lead_$$corner.log; exit 1; }; \
 	done
-	@grep -h -v -E "^\[|^$$" $(E0)/eco/sram_clock_lead_fast.log | tail -20
+	@grep -h -v -E "^\[|^$$" $(E0)/metal/sram_clock_lead_fast.log | tail -20
 
 e0-scan-shift: $(E0)/final/nannygai_acq.gds
 	scripts/scan_shift.sh $(E0)/final/nannygai_acq.v $(E0)/place/scan_chains.txt $(E0)/scan
@@ -217,12 +229,12 @@ e0-four-state: $(E0)/final/nannygai_acq.gds
 
 # Sign-off of E0 with its own configuration
 e0-signoff: e0-check-floorplan e0-check-final e0-density e0-check-scan-enable e0-check-sram-gates e0-check-control-slack \
-	    e0-scan-shift e0-four-state e0-check-views c0-gate-bench
+	    e0-scan-shift e0-four-state e0-check-views c0-gate-bench c0-patched-synth
 	signoff run signoff/nannygai_acq_e0.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(E0)/signoff/full
 
 # Hand-off views, as C0's (views.mk), and E0's port groups and insertion against C0's
 .PHONY: e0-views e0-compare-views
-$(eval $(call view_rules,$(E0)/views,$(E0)/eco/eco.odb,$(E0)/eco/nannygai_acq.def,e0-check-views))
+$(eval $(call view_rules,$(E0)/views,$(E0)/metal/metal.odb,$(E0)/metal/nannygai_acq.def,e0-check-views))
 e0-views: $(foreach corner,$(VIEW_CORNERS),$(E0)/views/nannygai_acq_$(corner).lib)
 
 $(E0)/views/mean_insertion.txt: $(E0)/views/nannygai_acq.spef scripts/mean_insertion.tcl constraints/func.sdc
