@@ -20,17 +20,32 @@ clear_at_start {u_detector.peak_valid$_DFF_P_}
 clear_at_start {u_detector.list.candidate_valid$_DFF_P_}
 
 # Set the overrun flag from the trigger register's output
-# The synthesized flag keeps its flop, its read path and its scan position; only its D input moves to the new
-# next-state logic, and the old logic is left without a load.
+# Synthesis forms the set as an OA21 or OA211 of the two busy flags and the CONTROL write's decode. Its decode
+# inputs move to the trigger register's output, so the flag keeps its flop, hold and clear logic, read path and
+# scan position. Without that gate the whole next state is built from spares.
 set flag {u_control_registers.overrun$_DFFE_PP_}
 set flop [find_inst $flag]
 lassign [$flop getLocation] x y
-set reset [core_reset $x $y]
-lassign [status_clear_n $x $y] clear_n status_n valid_n
-set old_next [pin_net $flag D]
-lassign [overrun_next [pin_net $flag QN] $clear_n $reset $x $y] next flag_q
-move_pin $flop D $next
-puts "metal: [$old_next getName] left without a load by $flag/D"
+set busy [list [inverted_nets [pin_net {u_search_control.search_busy$_DFFE_PP_} QN]] \
+    [inverted_nets [pin_net {u_capture.capture_busy$_DFFE_PP_} QN]]]
+set set_gate [busy_gate [pin_net $flag D] $busy]
+if {$set_gate ne "NULL"} {
+    lassign [$set_gate getLocation] gate_x gate_y
+    set trigger [gate invx1 trigger [list A [pin_net {u_control_registers.trigger$_DFF_P_} QN]] $gate_x $gate_y]
+    foreach pin {B C} {
+        if {[$set_gate findITerm $pin] ne "NULL"} {
+            move_pin $set_gate $pin $trigger
+        }
+    }
+    puts "metal: set gate [$set_gate getName] ([[$set_gate getMaster] getName]) takes the trigger register's output"
+} else {
+    set reset [core_reset $x $y]
+    lassign [status_clear_n $x $y] clear_n status_n valid_n
+    set old_next [pin_net $flag D]
+    lassign [overrun_next [pin_net $flag QN] $clear_n $reset $x $y] next flag_q
+    move_pin $flop D $next
+    puts "metal: no set gate in the flag's next state; [$old_next getName] left without a load by $flag/D"
+}
 puts "metal: [dict size $used] spare cells used"
 
 set violations [route_touched $out]

@@ -138,6 +138,56 @@ proc core_reset {x y} {
     return $reset
 }
 
+# Return the nets that inverters make of a net
+proc inverted_nets {net} {
+    set nets {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[string match INV* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+    return $nets
+}
+
+# Find, within two levels of a net's driver, an OA21 or OA211 whose A1 and A2 are the given busy flags
+proc busy_gate {net busy} {
+    set level [list $net]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next_level {}
+        foreach candidate $level {
+            foreach term [$candidate getITerms] {
+                if {![$term isOutputSignal]} continue
+                set inst [$term getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match OA21x* $master] || [string match OA211x* $master]} {
+                    set inputs [list [[$inst findITerm A1] getNet] [[$inst findITerm A2] getNet]]
+                    set found 0
+                    foreach flag_nets $busy {
+                        foreach flag_net $flag_nets {
+                            if {[lsearch -exact $inputs $flag_net] >= 0} {
+                                incr found
+                                break
+                            }
+                        }
+                    }
+                    if {$found == 2} {
+                        return $inst
+                    }
+                }
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                        lappend next_level [$input getNet]
+                    }
+                }
+            }
+        }
+        set level $next_level
+    }
+    return NULL
+}
+
 # Clear a register with the list when a satellite starts: D becomes D & ~det_satellite_start
 proc clear_at_start {flop_name} {
     set start_n [pin_net {u_search_control.det_satellite_start$_DFF_P_} QN]
