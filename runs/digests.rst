@@ -168,3 +168,40 @@ digest held three ``e0/__pycache__`` files from a byte-compile in the
 working tree, which the clean build lacked; ``digest.py`` now skips
 bytecode caches in the folders it walks (97708a9), which no earlier digest
 held, and E0's digest was written again (c2513bf).
+
+Digests after the candidate list and overrun ECOs
+-------------------------------------------------
+
+The metal ECOs of ``eco/list_overrun.patch`` (``runs/list_overrun.rst``)
+changed the inputs of every digest and the wiring of B0 to E0, so all five
+were written again by ``make digests`` on the build that the sign-off runs
+of the ECOs judged (commit cac485b with ``scripts/digest.py`` reading the
+new patch as an input of B0 and every later revision). In each revision the
+placed cells line is unchanged, since the ECOs only connect spare cells that
+were already placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - digest
+     - lines
+     - what changed
+   * - ``release/a0.digest``
+     - 178
+     - inputs only: ``flow/eco_b0.tcl`` and the two new ECO scripts in
+       ``flow/``, which A0's digest walks; cells and all 42 layers equal
+   * - ``release/b0.digest``
+     - 185
+     - inputs, and the layers from M1 (19/0) to M7 (70/0) with their vias;
+       every layer below M1 equal
+   * - ``release/c0.digest``, ``release/e0.digest``
+     - 201, 217
+     - inputs, and M1 to M7 with their vias
+   * - ``release/d0.digest``
+     - 224
+     - inputs, and M1 to M6 with their vias
+
+Before the rewrite, ``digest.py check a0`` on the rebuilt A0 gave "FAIL, 3
+of 176 lines differ", all three inputs in ``flow/`` (``eco_b0.tcl`` differs,
+``eco_list_overrun.tcl`` and ``eco_spares.tcl`` not in the digest), with
+A0's placed cells and layers equal to the release digest.

@@ -32,8 +32,10 @@ A0_FILES = [
     "signoff/nannygai_acq.limits.toml", "signoff/nannygai_acq.power.toml",
 ]
 A0_FOLDERS = ["constraints", "flow"]
-# B0 reads all of A0's and its own patch, sources copy and configuration
-B0_FILES = ["b0.mk", "eco/b0.patch", "scripts/b0_sources.py", "signoff/nannygai_acq_b0.toml"]
+# B0 reads all of A0's and its own patches, sources copy and configuration; every later revision reads the
+# second patch too
+B0_FILES = ["b0.mk", "eco/b0.patch", "eco/list_overrun.patch", "scripts/b0_sources.py",
+            "signoff/nannygai_acq_b0.toml"]
 B0_FOLDERS = ["tb"]
 # C0 reads all of B0's, its own stage rules, sources and layout scripts, and its configurations
 C0_FILES = ["c0.mk", "signoff/nannygai_acq_c0.toml", "signoff/nannygai_acq_c0.limits.toml"]
