@@ -187,6 +187,7 @@ early: $(BUILD)/place/place.odb
 ci: bench place check-floorplan early
 	$(MAKE) equivalence
 	$(MAKE) e0-check-floorplan e0-density
+	$(MAKE) list-overrun
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/signoff

@@ -51,4 +51,9 @@ units: $(foreach tree,$(LIST_OVERRUN_TREES),$(word 2,$(subst :, ,$(tree))))
 	if [ -n "$$failed" ]; then echo "units: FAIL:$$failed"; exit 1; fi; \
 	echo "units: PASS, $(words $(UNITS_BENCHES)) benches"
 
+# The list and overrun bench alone, as CI runs it
+.PHONY: list-overrun
+list-overrun: $(foreach tree,$(LIST_OVERRUN_TREES),$(word 2,$(subst :, ,$(tree))))
+	tests/units/list_overrun/run_tests.sh $(abspath $(BUILD))/units/list_overrun $(LIST_OVERRUN_TREES)
+
 .DEFAULT_GOAL := $(units_default_goal)
