@@ -262,6 +262,19 @@ while CAPTURE_BUSY is high, and B0 then reads OVERRUN as 1, while A0 always
 reads 0. Of candidates with equal keys, A0 lists the later arrival first, B0
 the lower code phase first (interface specification).
 
+A0 keeps a fault of its candidate list that B0 and every later revision
+mend. A satellite that starts while the resolver still turns the ring after
+the satellite before it (within about ten cycles of that satellite's last
+result word, or on the first satellite of a search after the detector's
+clock gate stopped such a turn) can list up to two entries of the satellite
+before, marked as that satellite's and possibly detected. On A0, firmware
+can recognise such entries, because they repeat the code phase, bin,
+hypothesis and powers of an entry in the previous satellite's list, and a
+core reset between searches clears them. B0's OVERRUN flag is set
+only by a trigger that the engine ignores: a trigger is either accepted or
+flagged, never both. Each later revision (C0, D0, E0) carries the same two
+repairs in metal, from its own spare cells (``eco/README.rst``).
+
 Revision C0
 ~~~~~~~~~~~
 

@@ -296,10 +296,12 @@ the last edge in reset or at any later edge.
      - [31:0] cycles of the last completed bin and hypothesis
      - 0
 
-In revision B0, OVERRUN is set by a TRIGGER written while CAPTURE_BUSY or
-SEARCH_BUSY is high, and is cleared by writing STATUS with bit 3 set. Other
+In revision B0, OVERRUN is set when a TRIGGER is ignored because CAPTURE_BUSY
+or SEARCH_BUSY is high, and is cleared by writing STATUS with bit 3 set. A
+TRIGGER is either accepted, and starts a capture with OVERRUN unchanged, or
+ignored and flagged, never both. Other
 writes to STATUS are ignored, as are all writes to STATUS in A0. When a set
-and a clear meet in one access cycle, the set wins.
+and a clear meet in one cycle, the set wins.
 
 ``CAPTURE_BUSY`` is high from the accepted trigger until the last capture
 word is written. ``SEARCH_BUSY`` is high from then, also while the search waits
@@ -377,7 +379,11 @@ straight from registers beside the east pins. While ``result_valid`` is high and
 within 12 clk_core cycles.
 
 Each searched satellite gives 18 words, in this order: header, noise floor,
-then for rank r = 0 to 7 a candidate word and a neighbor word.
+then for rank r = 0 to 7 a candidate word and a neighbor word. Every word
+reports the satellite's own correlation. A0 is the exception: a satellite
+that starts while the resolver still turns the ring after the satellite
+before it can list up to two of that satellite's entries (specification,
+Detector). B0 and later revisions do not.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ the eight strongest code-phase candidates of each satellite on a result
 stream. The block is flat, on ASAP7, with 14 SRAM macros and about 50,000
 standard cells, clocked at 1.024 GHz (976.5625 ps, 250 times the sample rate).
 
-Revision A0 is closed with spare cells placed. Revision B0 changes two
+Revision A0 is closed with spare cells placed. Revision B0 changes three
 functions through metal and vias only (see `Revisions`_).
 
 The ports, registers and result words are given in the interface
@@ -260,7 +260,14 @@ at code phases ``4096q + m`` in lane q (q = 0 to 3). It is not written back.
 * Each entry holds its key, its power P, code phase, bin, hypothesis, X, and
   the powers at phases ``n-2`` and ``n+2`` (its half-chip neighbors).
 * The list is cleared when a satellite starts and is kept across its bins and
-  hypotheses.
+  hypotheses. The start also clears the candidate register and the peak
+  register, which with the eight entries form the resolver's ring, because
+  the resolver may still turn the ring for up to ten cycles after the
+  previous satellite's last result word, or have been stopped in that turn
+  by the group's clock gate between searches. A0 clears the entries alone,
+  so a satellite that starts during such a turn can inherit up to two entries
+  of the satellite before it. A0 keeps this fault; B0 and later revisions
+  clear all ten registers.
 * Noise floor. For each bin and hypothesis, ``F`` is the sum of its 16,384
   powers. Its floor key has the exponent ``X + lz(F)`` and the 15 bits of F
   from its leading one down as mantissa (truncated, and 0 if F = 0). The
@@ -535,30 +542,37 @@ NAND2, NOR2 and INV, two each of XOR2, XNOR2, AOI22, OAI22 and BUF, and tie
 cells. Inputs are tied, outputs open, and spare flops neither clocked nor
 stitched.
 
-B0 changes two functions with spare cells and metal only:
+B0 changes three functions with spare cells and metal only:
 
 1. Ties. The tie bit of new candidates moves to a spare TIELO, so a listed
    entry is kept against a new one of equal key unless the new one has the
    lower code phase.
-2. A sticky capture-overrun status flag, set by a trigger while a capture or
-   search is busy and cleared by writing one.
+2. A sticky capture-overrun status flag, set by a trigger that the capture
+   ignores because a capture or search is busy, and cleared by writing one.
+3. The list clear. A satellite's start clears the candidate and peak
+   registers together with the list (see the detector above).
 
-The B0 RTL is the A0 RTL with the patch in ``eco/``. The layout change is a
-script on the routed A0 database (``flow/eco_b0.tcl``), which edits only
+The B0 RTL is the A0 RTL with the two patches in ``eco/``. The layout change
+is a script on the routed A0 database (``flow/eco_b0.tcl``), which edits only
 connections of cells that A0 placed:
 
 * the inverter that reads the tie bit moves from the kept TIEHI cell's net to
-  the tie-low net of the nearest spare group (4.7 um away), so the insertion
+  the tie-low net of the nearest spare group (5.7 um away), so the insertion
   loop's timed paths are those that A0 already closed with the tie net held
   at 0.
-* the overrun flag is one spare scan flop and 17 spare gates of the groups in
-  and beside the control registers. With ``T`` the trigger register's D input
-  (which already holds the core reset low), ``next = ~rst & (T & busy | flag &
-  ~clear)``, where busy is CAPTURE_BUSY or SEARCH_BUSY and clear is a STATUS
-  write with bit 3 set. The STATUS decode reuses the register map's decode of
-  address bits 7 to 2. The read data register's bit 3 takes ``flag`` on a
-  STATUS access. The flop hangs on the trigger register's clock leaf, which no
-  clock gate stops, and enters the trigger's scan chain just ahead of it.
+* the overrun flag is one spare scan flop and 18 spare gates of the groups in
+  and beside the control registers. With ``T`` the trigger register's output,
+  ``next = ~rst & (T & busy | flag & ~clear)``, where busy is CAPTURE_BUSY or
+  SEARCH_BUSY in the same cycle and clear is a STATUS write with bit 3 set.
+  The capture accepts the trigger from ``T`` against the same busy flags, so
+  a trigger is either accepted or flagged. The STATUS decode reuses the
+  register map's decode of address bits 7 to 2. The read data register's
+  bit 3 takes ``flag`` on a STATUS access. The flop hangs on the trigger
+  register's clock leaf, which no clock gate stops, and enters the trigger's
+  scan chain just ahead of it.
+* the list clear is a spare NAND2 and INV at each of the peak register and
+  the list's candidate register, which AND the register's D input with the
+  complement of the satellite start.
 
 Only the changed nets are routed again, on M1 to M7, so every layer below M1
 stays identical to A0's.

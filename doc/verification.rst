@@ -400,6 +400,67 @@ The figures are from runs of each script on commit 62a4d15, with and
 without each fault; ``make units`` in the release 1.2 build passed all six
 benches.
 
+Candidate list and overrun bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make units`` also runs ``tests/units/list_overrun/run_tests.sh``, a bench
+of the RTL top ``nannygai_acq`` with the front-end benches' SRAM models, on
+six source trees: the RTL of B0, C0 and D0 (their placed sources with
+``eco/list_overrun.patch``), which must pass every test, and the placed
+sources themselves, which must fail every test in the way each fault
+predicts. ``make_cases.py`` writes the cases from the bit-exact model with
+tie bit 0 into the build folder, and also the words that the model gives
+when the first one or two entries of the satellite before stay in the list,
+so that a failure names the leak it saw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - stimulus
+     - checks
+   * - ``list_one_search``
+     - satellites 0 and 4, bin 0, THRESHOLD 4, satellite 0 at phase 3,000
+       and 0.4 of the noise level, result_ready high
+     - all 36 words; SEARCH_BUSY falls within 20 cycles of the last word's
+       acceptance
+   * - ``list_two_searches``
+     - satellite 14 alone on a capture of satellite 14, then satellite 2
+       alone on a new capture that again holds only satellite 14
+     - all 18 words of each search
+   * - ``overrun_sweep``
+     - empty searches (SAT_ENABLE = 0), a second CONTROL write whose access
+       lands at each of the 41 cycles from 20 before to 20 after the first
+       cycle with SEARCH_BUSY low
+     - STATUS after each write is 0x3 (accepted, OVERRUN 0) or 0x9 (ignored,
+       OVERRUN 1); the sweep must hit the last SEARCH_BUSY cycle
+
+On the placed sources of B0, C0 and D0, 17 of the 36 words of the first
+test differ, and satellite 4 reports 1 detected candidate: its words equal
+the model's with satellite 0's first two entries left in the list, because
+satellite 4 starts 7 cycles after satellite 0's last word with both the
+candidate and the peak register holding entries. In the second test the
+clock gate stops the ring in its turn, and 17 of the 18 words of satellite
+2 differ, with satellite 14's strongest entry at rank 0. In the sweep only
+the access in the last cycle of SEARCH_BUSY gives STATUS 0xB. On the RTL of
+the three revisions every test passes, SEARCH_BUSY falls 13 cycles after
+satellite 4's last word (17 - n for satellite n last, read from the
+sequencer), and the access in the last SEARCH_BUSY cycle gives 0x3.
+
+The bench was also seen to fail on a sweep that misses the fault's cycle, on
+a latency limit of 12 and on a missing case folder, and the script on a
+missing design file, a broken source, a time-out and a repaired tree
+expected to fail. The figures are from ``make units`` at commit f1853d5,
+which passed all seven benches (list_overrun 168 s including six builds).
+
+The bench sees the list fault only where the ring stands when the next
+satellite starts, which depends on the satellites' distance and the
+result_ready pattern. Both tests end their first satellite at ring slot 0; a
+gap of more than five satellites in one search, or a second search starting
+on a satellite other than 0 to 2, would not show it. The sweep covers empty
+searches with result_ready high, at an exact 8:1 ratio of the two clocks, so
+it does not exercise an arbitrary phase between them.
+
 Run times
 ---------
 

@@ -758,6 +758,58 @@ after.
      - 0 (deck)
      - 10,517 cells
      - release_1.3.rst
+   * - b0-eco-2
+     - faad795
+     - ``make b0-gds`` on A0's routed database (equal to its digest): B0's
+       ECO with the ring clear and the flag set from the trigger register,
+       24 spare cells, 46 nets routed again, worst slacks as before the ECO
+     - +75.3
+     - 0
+     - +10.0 (func, FF), +10.1 (shift)
+     -
+     - 0 (router)
+     -
+     - list_overrun.rst
+   * - c0-metal-1, d0-metal-1, e0-metal-1
+     - faad795
+     - ``make c0-metal d0-metal e0-metal``: the flag's whole next state
+       from spares (23, 19, 23 cells), 0 router violations, worst slacks
+       unchanged; D0's control register check +87.8 ps against its bar of
+       100 (E0's +112.7), so the ECO was changed
+     - +47.4, +16.5, +35.2
+     - 0
+     - +10.4, +10.1, +10.5 (shift)
+     -
+     - 0 (router)
+     -
+     - list_overrun.rst
+   * - c0-metal-2, d0-metal-2, e0-metal-2
+     - cac485b
+     - the same with the set gate's decode inputs moved to the trigger
+       register: 5 spare cells each, 13, 12 and 14 nets routed again,
+       worst slacks unchanged; control register checks +166.1 ps (D0) and
+       +194.9 ps (E0); the ECO netlists proved equal to the patched RTL
+     - +47.4, +16.5, +35.2
+     - 0
+     - +10.4, +10.1, +10.5 (shift)
+     -
+     - 0 (router)
+     -
+     - list_overrun.rst
+   * - signoff-b0-4
+     - faad795
+     - ``make b0-signoff SIGNOFF_FLAGS=--record`` on b0-eco-2, judged
+       against B0's patched RTL: SIGNOFF PASS, 29 checks, frozen among them
+       (the overrun flop's clock pin the one listed change), mutants 28 of
+       30 and 19 of 20 (survivors 2, 23, 94 as before), 110.3 mW, IR
+       1.20%; 53 minutes beside other runs
+     - +86.9
+     - 0
+     - +7.9 (shift, FF), +10.2 (func)
+     -
+     - 0 (deck)
+     -
+     - signoff_b0.txt, list_overrun.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

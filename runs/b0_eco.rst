@@ -6,7 +6,10 @@ moves to a spare tie-low net (B0 keeps a listed entry against a new one of
 equal key unless the new one has the lower code phase), and a sticky OVERRUN
 flag enters STATUS[3]. The B0 RTL and bench are the A0 files with
 ``eco/b0.patch``; the layout is ``flow/eco_b0.tcl`` on the signed-off A0
-database of build-3 (``runs/search_and_detector.rst``).
+database of build-3 (``runs/search_and_detector.rst``). B0's current ECO
+also clears the candidate ring at a satellite's start and sets the flag from
+the trigger register (``list_overrun.rst``); this record covers the first two
+changes as first built.
 
 What the ECO did
 ----------------

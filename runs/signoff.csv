@@ -23,10 +23,10 @@ nannygai_acq_b0,hold_slack_ns,0.007925
 nannygai_acq_b0,max_delays_ns,10.9766
 nannygai_acq_b0,period_ns,0.976562
 nannygai_acq_b0,power_mw,110.3
-nannygai_acq_b0,setup_slack_ns,0.086331
-nannygai_acq_b0,synth_cells,53520
+nannygai_acq_b0,setup_slack_ns,0.086853
+nannygai_acq_b0,synth_cells,53425
 nannygai_acq_b0,timed_endpoints,46607
-nannygai_acq_b0,wire_length_um,722435
+nannygai_acq_b0,wire_length_um,722565
 nannygai_acq_c0,bench_cycles_per_bin,59796
 nannygai_acq_c0,cell_area_um2,10495.2
 nannygai_acq_c0,core_area_um2,74032.8

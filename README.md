@@ -8,8 +8,14 @@ correlation, four points per cycle. It is one flat block on ASAP7 with 14
 SRAM macros and about 53,000 standard cells, clocked at 1.024 GHz. Revision A0
 is laid out with spare cells; revision B0 is a metal-only change of it that
 keeps a listed candidate on equal keys unless the new one has the lower code
-phase, and adds a sticky capture-overrun status flag. A0 and B0 are signed
-off and released (release 1.0, rebuilt unchanged in release 1.1). Revision
+phase, adds a sticky capture-overrun status flag, and clears the detector's
+whole candidate ring when a satellite starts. A0 keeps a fault there, which
+it cannot lose since it has taped out: a satellite that starts while the
+resolver still turns the ring can list up to two entries of the satellite
+before it. A0 and B0 are signed off; A0 is released (release 1.0, rebuilt
+unchanged in release 1.1), and B0's current layout, which also carries the
+ring clear and sets OVERRUN only for a trigger that is ignored, is signed
+off by signoff-b0-4 but has not been through a release run. Revision
 C0, a full-mask respin with B0's function and gated SRAM clocks for power,
 is built and handed over in release 1.1 but is not signed off: its one open
 check, mutants, fails for a limitation of the sign-off command (see below).
@@ -67,21 +73,26 @@ since the build reproduces that layout exactly (`runs/digests.rst`).
 | unit benches | pass | detector, FFT and front end pass | `make units` |
 
 Revision B0 is a metal-only ECO of this database (`flow/eco_b0.tcl`, with the
-RTL and bench change as `eco/b0.patch`), judged by its own configuration,
+RTL and bench change as `eco/b0.patch` and `eco/list_overrun.patch`, see
+`eco/README.rst`), judged by its own configuration,
 `signoff/nannygai_acq_b0.toml`, which freezes A0's placement, base layers,
-pins and clock tree. Its figures come from the same `make signoff` run, the
-release run release-b0-1 (SIGNOFF PASS with 30 checks, frozen and record
-among them; excerpt in `runs/release_b0.txt`). Record: `runs/b0_eco.rst`.
+pins and clock tree. Its figures come from the whole sign-off run
+signoff-b0-4 (`make b0-signoff SIGNOFF_FLAGS=--record` at commit faad795;
+SIGNOFF PASS with 29 checks, frozen among them; excerpt in
+`runs/signoff_b0.txt`, B0's rows of `runs/signoff.csv`). Records:
+`runs/b0_eco.rst` for the tie bit and the flag, `runs/list_overrun.rst`
+for the ring clear and the flag's set.
 
 | B0 target | limit | measured | run |
 | --- | --- | --- | --- |
-| cells added, removed, resized or moved | none | 0, 0, 0, 0; 39 nets routed again; the overrun flop's clock pin is the one listed clock-tree change | sign-off, frozen |
+| cells added, removed, resized or moved | none | 0, 0, 0, 0; 24 spare cells connected, 48 nets routed again; the overrun flop's clock pin is the one listed clock-tree change | sign-off, frozen |
 | layers below M1 | identical to A0 | identical; M1 to M7 and V1 to V6 differ | layer comparison |
-| setup and hold, every mode and corner | no negative slack | setup +86.3 ps, hold +7.9 ps (shift, FF), functional hold +10.2 ps | sign-off |
+| setup and hold, every mode and corner | no negative slack | setup +86.9 ps, hold +7.9 ps (shift, FF), functional hold +10.2 ps | sign-off |
 | insertion loop with the tie net at 0 as built | A0's slack with the net held at 0 | +96.8 ps, equal | tie check |
 | static IR drop | 3% | 1.20% | sign-off |
 | bench at revision b0, gate simulation, equivalence with the B0 RTL | pass | pass | sign-off |
-| mutants of the B0 RTL | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors shown to change no output | sign-off |
+| ring clear and overrun flag (list and overrun bench) | a satellite's words are its own; a trigger is accepted or flagged | pass on B0's RTL; both faults seen on the sources B0 was placed from | `make units` |
+| mutants of the B0 RTL | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors (2, 23; 94 in control) shown to change no output | sign-off |
 
 ### Revision C0
 
@@ -383,8 +394,10 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench, coverage and mutants
 checks, synthesis, the floorplan and placement stages, the floorplan and scan
 target check, the early sign-off run on the placed DEF, the equivalence
-of the RTL with the synthesized and the placed netlists, and E0's
-floorplan and scan target check and region densities on E0's placement. `make` alone builds
+of the RTL with the synthesized and the placed netlists, E0's
+floorplan and scan target check and region densities on E0's placement, and
+the list and overrun bench (`make list-overrun`) on the RTL of B0, C0 and D0
+and on the sources their layouts were placed from. `make` alone builds
 through placement and the layout picture; `make gds` continues through the
 clock tree, routing, the hold ECO and the GDS, and `make views` writes the
 hand-off views (LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC).
