@@ -300,7 +300,7 @@ follows (records ``runs/c0_clock_gates.rst``, ``runs/c0_drop_in.rst``,
   its pins, and a buffer between the clock port and the tree's root centres
   the mean insertion on A0's. Mean clock insertion at the registers, which
   the port budgets count from: 331.6, 244.9 and 195.9 ps at SS, TT and FF,
-  against A0's 329.7, 246.5 and 199.6 (sign-off's clocks check, c0-signoff-5);
+  against A0's 329.7, 246.5 and 199.6 (sign-off's clocks check, c0-signoff-6);
   on the views, within 15 ps of A0's at each corner (+5.4, +1.9, -0.3 ps,
   ``make c0-compare-views``). Skew at the registers 29.0 ps (A0 26.8); port
   skew 12.8 ps (A0 12.9). The models' earliest and latest clock tree paths, which the
@@ -308,7 +308,7 @@ follows (records ``runs/c0_clock_gates.rst``, ``runs/c0_drop_in.rst``,
   at SS. A chip whose tree was balanced to A0's mean insertion needs no
   change for C0's.
 - Power and energy on the whole workload run of the B0 bench (sign-off's
-  power check, c0-signoff-5, at TT): 73.9 mW against A0's 110.3, and 26,021
+  power check, c0-signoff-6, at TT): 73.9 mW against A0's 110.3, and 26,021
   nJ against 38,831 over the run's 352.1 us. The static IR drop at that
   power is 0.90% on VDD and 1.21% on VSS (A0 0.90% and 1.20%); the chip's
   bumps and grid need no change.

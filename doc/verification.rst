@@ -880,7 +880,12 @@ Not covered
 The bench runs in functional mode only: ``scan_en``, ``test_mode`` and
 ``scan_in`` stay 0 and ``scan_out`` is not checked. The B0 capture-overrun
 flag is checked only by the B0 bench, in its trigger_busy run, because it
-does not exist in A0.
+does not exist in A0. The locked bench passes on the placed sources of B0,
+C0 and D0, so none of its runs shows the list fault or the overrun race.
+Only the list and overrun unit bench checks the ring clear and the flag's
+set, and the sign-off's mutants check, which runs the locked bench alone,
+is not expected to catch a mutant of either. The sign-off allows at most
+twelve runs, so no run of its own was added for them.
 
 No run reaches a pass shift of 4, which needs a component of -128, so the
 butterfly's rounding at that shift is not covered.

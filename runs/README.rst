@@ -810,6 +810,22 @@ after.
      - 0 (deck)
      -
      - signoff_b0.txt, list_overrun.rst
+   * - c0-signoff-6
+     - cac485b
+     - the sign-off command of ``make c0-signoff SIGNOFF_FLAGS=--record`` on
+       c0-layout-7 with c0-metal-2, after C0's own checks by make (routed
+       design, scan enable, SRAM gates, scan shift, four-state, views within
+       2 ps, drop-in comparison, clock-gate bench), against C0's patched
+       RTL: SIGNOFF OPEN, 27 passed, only mutants open (tool: row, the same
+       five survivors, 25 of 30); every figure equal to c0-signoff-5's;
+       55 minutes for the command
+     - +55.2
+     - 0
+     - +9.6 (shift, FF), +10.7 (func)
+     -
+     - 0 (deck)
+     - 10,495
+     - signoff_c0.txt, list_overrun.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

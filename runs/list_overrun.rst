@@ -150,3 +150,11 @@ checks, one at a time.
      - 1.20%
      - 110.3 mW, 38,831 nJ
      - 28 of 30, 19 of 20
+   * - c0-signoff-6
+     - cac485b
+     - SIGNOFF OPEN, 27 checks passed, mutants open (``tool:`` row)
+     - +55.2 ps
+     - +9.6 ps
+     - 1.21%
+     - 73.9 mW, 26,021 nJ
+     - 25 of 30, 19 of 20

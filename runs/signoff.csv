@@ -36,11 +36,11 @@ nannygai_acq_c0,exceptions,15
 nannygai_acq_c0,hold_slack_ns,0.009628
 nannygai_acq_c0,max_delays_ns,10.9766
 nannygai_acq_c0,period_ns,0.976562
-nannygai_acq_c0,power_mw,73.9119
+nannygai_acq_c0,power_mw,73.912
 nannygai_acq_c0,setup_slack_ns,0.055176
-nannygai_acq_c0,synth_cells,53615
+nannygai_acq_c0,synth_cells,53531
 nannygai_acq_c0,timed_endpoints,46705
-nannygai_acq_c0,wire_length_um,700441
+nannygai_acq_c0,wire_length_um,700541
 nannygai_acq_d0,bench_cycles_per_bin,59824
 nannygai_acq_d0,cell_area_um2,11446.4
 nannygai_acq_d0,core_area_um2,74032.8

@@ -100,19 +100,20 @@ C0 carries B0's function with a clock gate at each SRAM and at each SRAM's
 read-data register, for power (`doc/power.rst`). It has its own sources
 (`c0/rtl/`, laid over B0's), stage rules (`c0.mk`), layout scripts
 (`c0/flow/`), build folder (`build/c0/`) and configuration
-(`signoff/nannygai_acq_c0.toml`, with the locked C0 limits). Its figures
-come from the layout c0-layout-7 (`make c0-gds` of commit 2449a6f, which the
-later commits do not change) and the whole sign-off run c0-signoff-5 on it,
-made by `make c0-signoff SIGNOFF_FLAGS=--record` at commit 4bab15d, with the
-corrected lock, on a clean build of 89777e6 (excerpt in
-`runs/signoff_c0.txt`; C0's rows of `runs/signoff.csv`): SIGNOFF OPEN, 26
-checks passed, power, ir and both power goals among them, and open only the
-mutants check, whose row in `signoff/pending` starts with `tool:` (below).
-Release 1.1's run of C0, release-c0-1 (`make signoff SIGNOFF_FLAGS=--release`
-from a clean clone of 1eb6b87, `runs/release_1.1.rst`, excerpt
-`runs/release_1.1_c0.txt`), fails on that one check alone: 28 checks
-pass, the record check among them, and mutants fails, since a release run
-cannot pass a pending row. C0 is therefore not SIGNOFF PASS.
+(`signoff/nannygai_acq_c0.toml`, with the locked C0 limits). Its layout is
+c0-layout-7 (`make c0-gds` of commit 2449a6f) with the metal ECO of
+`eco/list_overrun.patch` from five spare cells, c0-metal-2 (`make c0-metal`,
+commit cac485b; `runs/list_overrun.rst`). Its figures come from the whole
+sign-off run c0-signoff-6 on that layout, the command of `make c0-signoff
+SIGNOFF_FLAGS=--record` run after C0's own checks at commit cac485b
+(excerpt in `runs/signoff_c0.txt`; C0's rows of `runs/signoff.csv`):
+SIGNOFF OPEN, 27 checks passed, power, ir and both power goals among them,
+and open only the mutants check, whose row in `signoff/pending` starts with
+`tool:` (below). Every figure in the table equals that of c0-signoff-5, the
+run of C0 before the ECO. Release 1.1's run of C0, release-c0-1, judged C0
+before the ECO (`runs/release_1.1.rst`) and failed on that one check alone,
+since a release run cannot pass a pending row. C0 is therefore not SIGNOFF
+PASS.
 
 | C0 target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -129,6 +130,7 @@ cannot pass a pending row. C0 is therefore not SIGNOFF PASS.
 | scan | 16 chains, new gates on scan_en | 935 or 934 flops on clk_core, 80 on clk_reg; shift simulation clean; scan-enable check passes | own checks |
 | spares, SLVT | 3% of cell area within 30 um; at most 35% | 3.41%, 29.6 um; 4.2% | routed design check |
 | DRC, LVS, equivalence, gate simulation, bench at revision b0 | pass | pass | sign-off |
+| ring clear and overrun flag (list and overrun bench) | a satellite's words are its own; a trigger is accepted or flagged | pass on C0's RTL; both faults seen on the sources C0 was placed from | `make units` |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20: open, `tool:` row. The five survivors change no output; the command's proofs stop at a 20 s CPU limit that its patience does not change (same at patience 60). The own clock-gate bench fails on each of the three gate survivors and stands in for them | sign-off, c0-mutants-p60, `make c0-gate-bench` |
 
 ### Revision D0
