@@ -377,7 +377,7 @@ SDC of both modes and timing models at SS, TT and FF, each written in a
 session of its own from D0's constraints; ``make d0-check-views`` finds them
 within 0.74 ps of flat timing). Records: ``runs/d0_layout.rst``,
 ``runs/d0_power.rst`` and ``runs/d0_port_groups.txt``; sign-off run
-d0-signoff-1.
+d0-signoff-2.
 
 - Clock: the port budgets in ns are C0's (west 440 ps, east 390 and 490 ps
   outside the block), so the block's share of each period is 162.8 ps smaller
@@ -385,7 +385,7 @@ d0-signoff-1.
   tree structure (a gate and a buffer of its own for each SRAM, a buffer
   between the clock port and the root). Mean clock insertion at the port
   registers, from which the budgets count (sign-off's clocks check,
-  d0-signoff-1): 375.6, 280.8 and 227.0 ps at SS, TT and FF, against C0's
+  d0-signoff-2): 375.6, 280.8 and 227.0 ps at SS, TT and FF, against C0's
   331.6, 244.9 and 195.9; on the views 374.7, 279.5 and 225.6 ps, +45.7,
   +37.2 and +32.2 ps on C0's. Skew at the registers 27.6 ps (plan 30; C0
   29.0); port skew 14.0 ps at SS (C0 12.8). A chip whose tree was balanced
@@ -397,9 +397,10 @@ d0-signoff-1.
   is 1.11% on VDD and 1.17% on VSS, so the chip's bumps and grid need no
   change.
 - Port timing: every port arc meets the budgets at D0's period against
-  D0's mean clock arrival (sign-off's slack check: worst input setup +24.5
-  ps from result_ready, worst output setup +121.5 ps at result_data[57],
-  output hold +44.2 ps at FF). The worst arc of each group on the views,
+  D0's mean clock arrival (sign-off's slack check: worst input setup +23.9
+  ps from result_ready in d0-signoff-2; worst output setup +121.5 ps at
+  result_data[57] and output hold +44.2 ps at FF in d0-signoff-1, before the
+  metal ECO, which touches no net on a path to an output port). The worst arc of each group on the views,
   against C0's (ps, counted from the clock port, so D0's later insertion is
   in them; for outputs the latest clock-to-output at SS and the earliest at
   FF, for inputs the largest setup requirement at SS and the largest hold

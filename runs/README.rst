@@ -826,6 +826,22 @@ after.
      - 0 (deck)
      - 10,495
      - signoff_c0.txt, list_overrun.rst
+   * - d0-signoff-2
+     - cac485b
+     - the sign-off command of ``make d0-signoff SIGNOFF_FLAGS=--record`` on
+       d0-layout-2 with d0-metal-2, after D0's own checks by make (control
+       slack 166.1 ps, views within 0.74 ps), against D0's patched RTL:
+       SIGNOFF OPEN, 27 passed, only mutants open (tool: row, the same five
+       survivors, 25 of 30); setup +23.9 ps into results_done from
+       result_ready (d0-signoff-1 +24.5), every other figure equal; 55
+       minutes for the command
+     - +23.9
+     - 0
+     - +7.4 (shift, FF), +16.0 (func)
+     -
+     - 0 (deck)
+     - 11,446
+     - signoff_d0.txt, list_overrun.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

@@ -158,3 +158,11 @@ checks, one at a time.
      - 1.21%
      - 73.9 mW, 26,021 nJ
      - 25 of 30, 19 of 20
+   * - d0-signoff-2
+     - cac485b
+     - SIGNOFF OPEN, 27 checks passed, mutants open (``tool:`` row)
+     - +23.9 ps (d0-signoff-1 +24.5)
+     - +7.4 ps
+     - 1.17%
+     - 85.0 mW, 25,116 nJ
+     - 25 of 30, 19 of 20

@@ -50,11 +50,11 @@ nannygai_acq_d0,exceptions,15
 nannygai_acq_d0,hold_slack_ns,0.007445
 nannygai_acq_d0,max_delays_ns,10.9766
 nannygai_acq_d0,period_ns,0.813802
-nannygai_acq_d0,power_mw,85.0368
-nannygai_acq_d0,setup_slack_ns,0.024533
-nannygai_acq_d0,synth_cells,60490
+nannygai_acq_d0,power_mw,85.0369
+nannygai_acq_d0,setup_slack_ns,0.023857
+nannygai_acq_d0,synth_cells,59597
 nannygai_acq_d0,timed_endpoints,48889
-nannygai_acq_d0,wire_length_um,733508
+nannygai_acq_d0,wire_length_um,733593
 nannygai_acq_e0,bench_cycles_per_bin,59796
 nannygai_acq_e0,cell_area_um2,10517.2
 nannygai_acq_e0,core_area_um2,61724.8

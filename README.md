@@ -149,41 +149,46 @@ and the spectrum multiplier, a skid buffer on result_ready and a look-ahead
 compare in the candidate list brought placement to -29.3 ps, inside the
 freeze bar of -40.7 ps (5% of the period). **D0's RTL froze at commit
 e49f105**; later RTL changes need a reason from a report, a review or a
-failing test.
+failing test. `eco/list_overrun.patch` is such a change, made for the
+failing list and overrun bench.
 
-The figures below come from the layout d0-layout-2 (`make d0-gds` at
-commit f44c405, whose figures equal d0-layout-1's at the freeze; record
-`runs/d0_layout.rst`) and the whole sign-off run d0-signoff-1 on it
-(`make d0-signoff SIGNOFF_FLAGS=--record`, excerpt `runs/signoff_d0.txt`,
-D0's rows of `runs/signoff.csv`): SIGNOFF OPEN, 27 checks passed, goals,
-power and ir among them; open only the mutants check, whose row in
-`signoff/pending` starts with `tool:`. Release 1.2's run of D0,
-release-d0-1 on a rebuild from a clean clone of b7ee743, gave the same
-figures and fails on that one check alone (28 checks passed, record and
-goals among them). D0 is therefore not SIGNOFF PASS.
+D0's layout is d0-layout-2 (`make d0-gds` at commit f44c405, whose figures
+equal d0-layout-1's at the freeze; record `runs/d0_layout.rst`) with the
+metal ECO of `eco/list_overrun.patch` from five spare cells, d0-metal-2
+(`make d0-metal`, commit cac485b; `runs/list_overrun.rst`). The figures
+below come from the whole sign-off run d0-signoff-2 on that layout, the
+command of `make d0-signoff SIGNOFF_FLAGS=--record` run after D0's own
+checks at commit cac485b (excerpt `runs/signoff_d0.txt`, D0's rows of
+`runs/signoff.csv`): SIGNOFF OPEN, 27 checks passed, goals, power and ir
+among them; open only the mutants check, whose row in `signoff/pending`
+starts with `tool:`. Its figures equal those of d0-signoff-1, the run
+before the ECO, but for the setup slack (+23.9 ps against +24.5). Release
+1.2's run of D0, release-d0-1, judged D0 before the ECO and failed on that
+one check alone. D0 is therefore not SIGNOFF PASS.
 
 | D0 target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 813.802 ps | met, setup slack +24.5 ps (result_ready into the skid buffer) | d0-signoff-1 |
-| hold at FF, 8 ps uncertainty | no negative slack | +16.0 ps (func), +7.4 ps (shift) | d0-signoff-1 |
-| cycles per bin and hypothesis | 64,000 (goal) | 59,824 (C0 59,796): 48.7 us | d0-signoff-1, goals |
-| workload energy (B0 bench) | 29,900 nJ (goal) | 25,116 nJ over 295.3 us (C0 26,021) | d0-signoff-1, goals (`runs/d0_power.rst`) |
-| average power on the workload | reported, no goal | 85.0 mW (C0 73.9; plan's estimate about 82) | d0-signoff-1 |
-| die area | 76,500 um2 (goal) | 76,422.5 um2, A0's outline | d0-signoff-1, goals |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 813.802 ps | met, setup slack +23.9 ps (result_ready into results_done) | d0-signoff-2 |
+| hold at FF, 8 ps uncertainty | no negative slack | +16.0 ps (func), +7.4 ps (shift) | d0-signoff-2 |
+| cycles per bin and hypothesis | 64,000 (goal) | 59,824 (C0 59,796): 48.7 us | d0-signoff-2, goals |
+| workload energy (B0 bench) | 29,900 nJ (goal) | 25,116 nJ over 295.3 us (C0 26,021) | d0-signoff-2, goals (`runs/d0_power.rst`) |
+| average power on the workload | reported, no goal | 85.0 mW (C0 73.9; plan's estimate about 82) | d0-signoff-2 |
+| die area | 76,500 um2 (goal) | 76,422.5 um2, A0's outline | d0-signoff-2, goals |
 | outline and pins | A0's | equal: 314.496 x 243.000 um, all 359 LEF pins | `make d0-compare-views` |
-| static IR drop, per rail | 3% | VDD 1.11%, VSS 1.17% at 85.0 mW | d0-signoff-1 |
-| result_ready (finding D2) | registered ready at the resolver; valid/ready rules | +96.5 ps into the skid buffer at placement (no path to the resolver); +24.5 ps at sign-off; backpressure runs pass at revision b0; `tests/units/d0_result` | d0-layout-2, d0-signoff-1 |
+| static IR drop, per rail | 3% | VDD 1.11%, VSS 1.17% at 85.0 mW | d0-signoff-2 |
+| result_ready (finding D2) | registered ready at the resolver; valid/ready rules | +96.5 ps into the skid buffer at placement (no path to the resolver); +23.9 ps at sign-off; backpressure runs pass at revision b0; `tests/units/d0_result` | d0-layout-2, d0-signoff-2 |
 | insertion loop (finding D3) | one cycle; C0's list contents and tie rule | loop +75.0 ps at placement; 16 million cycles beside C0's list, fails on a wrong tie rule (`tests/units/d0_candidates`) | d0-layout-2, `make units` |
 | control registers' setup (finding D4) | 100 ps at SS | 166.1 ps | `make d0-check-control-slack` |
-| clock tree | 30 ps skew planned; C0's SRAM clock lead | skew 27.6 ps; mean insertion 375.6, 280.8, 227.0 ps at SS, TT, FF (C0 331.6, 244.9, 195.9; listed); 14 of 14 SRAM gates, each macro 14.7 to 52.4 ps ahead of its pin registers at FF | d0-signoff-1, `make d0-check-sram-gates`, `make d0-sram-clock-lead` |
-| port arcs | the specification's budgets in ns | met; each group's worst arc against C0's in `runs/d0_port_groups.txt` and the integration notes | d0-signoff-1, `make d0-compare-views` |
+| clock tree | 30 ps skew planned; C0's SRAM clock lead | skew 27.6 ps; mean insertion 375.6, 280.8, 227.0 ps at SS, TT, FF (C0 331.6, 244.9, 195.9; listed); 14 of 14 SRAM gates, each macro 14.7 to 52.4 ps ahead of its pin registers at FF | d0-signoff-2, `make d0-check-sram-gates`, `make d0-sram-clock-lead` |
+| port arcs | the specification's budgets in ns | met; each group's worst arc against C0's in `runs/d0_port_groups.txt` and the integration notes | d0-signoff-2, `make d0-compare-views` |
 | SLVT cells | 35% at most | 5.5%, all chosen by the flow's repair (slew and load at placement, setup after the tree and at global route), none by synthesis; 25.2 uW of leakage at TT over LVT | routed design check, `make d0-vt-share` |
 | datapath band density | 50% planned | 23.1% at placement | `make d0-band-density` |
 | spare groups | 3% of cell area, every cell within 30 um, scan flops in each | 3.52%, 28.5 um, 101 groups with four scan flops | routed design check |
 | scan | 16 chains, full scan | 983 or 984 flops on clk_core, 80 on clk_reg; shift simulation clean; scan enable proved (14,831 from scan_en, 404 tied low) | own checks |
 | control outputs after reset, four-state | never unknown | none unknown in 2,008 cycles | four-state script |
-| DRC, LVS, equivalence, gate simulation, bench at revision b0, coverage | pass | pass; lines 99.8%, branches 99.4% | d0-signoff-1, `make d0-equivalence` |
-| mutants, a new draw on D0's RTL | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20: open, `tool:` row. The survivors are C0's, in files D0 does not change, and change no output; every mutant in D0's own files is caught or proved equivalent | d0-signoff-1, d0-mutants-1 |
+| DRC, LVS, equivalence, gate simulation, bench at revision b0, coverage | pass | pass; lines 99.8%, branches 99.4% | d0-signoff-2, `make d0-equivalence` |
+| ring clear and overrun flag (list and overrun bench) | a satellite's words are its own; a trigger is accepted or flagged | pass on D0's RTL; both faults seen on the sources D0 was placed from | `make units` |
+| mutants, a new draw on D0's RTL | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20: open, `tool:` row. The survivors are C0's, in files D0 does not change, and change no output; every mutant in D0's own files is caught or proved equivalent | d0-signoff-2, d0-mutants-1 |
 | hand-off views | LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC | built; within 0.74 ps of flat timing, LEF pins equal the DEF's | `make d0-check-views` |
 
 Cycles per bin and hypothesis after each RTL change (the locked bench's
@@ -282,9 +287,9 @@ release-e0-1: SIGNOFF FAIL on the mutants check alone, 28 checks passed,
 lock, record and goals among them (excerpt `runs/release_1.3_e0.txt`). E0's
 abstract and timing models as released are in `release/e0_views/`.
 
-Revision D0 (table above): every target is met at 1.2288 GHz, setup +24.5
+Revision D0 (table above): every target is met at 1.2288 GHz, setup +23.9
 ps and hold +7.4 ps (shift) at sign-off, 59,824 cycles per bin, 25,116 nJ
-on the workload, 85.0 mW; its whole sign-off d0-signoff-1 is SIGNOFF OPEN
+on the workload, 85.0 mW; its whole sign-off d0-signoff-2 is SIGNOFF OPEN
 with the mutants row alone open (`tool:`, as C0's). The findings of the
 review of the D0 plan, D1 to D5, are closed by the runs and tests named in
 the design review record (doc/design_review.rst). Release 1.2
