@@ -459,7 +459,7 @@ views (``make e0-views``: abstract, netlists, SPEF, SDC of both modes and
 timing models at SS, TT and FF, each written in a session of its own;
 ``make e0-check-views`` finds them within 1.14 ps of flat timing). Records:
 ``runs/e0_floorplan.rst``, ``runs/e0_layout.rst``, ``runs/e0_power.rst``
-and ``runs/e0_port_groups.txt``; sign-off run e0-signoff-1.
+and ``runs/e0_port_groups.txt``; sign-off run e0-signoff-2.
 
 - Outline and pins: every bus keeps A0's edge, layer and order along the
   edge, at E0's places (``make e0-compare-views`` holds the 359 pins' names,
@@ -478,7 +478,7 @@ and ``runs/e0_port_groups.txt``; sign-off run e0-signoff-1.
 
 - Clock: the tree has no buffer between the clock port and the root.
   Mean clock insertion at the registers, from which the port budgets count
-  (sign-off's clocks check, e0-signoff-1): 314.9 ps at SS; on the views
+  (sign-off's clocks check, e0-signoff-2): 314.9 ps at SS; on the views
   314.6, 234.6 and 189.8 ps at SS, TT and FF, against C0's 329.0, 242.3 and
   193.4 (-14.4, -7.7 and -3.6 ps; plan 300 at SS). Skew at the registers
   19.4 ps (plan 30; C0 29.0); port skew 9.2 ps at SS (C0 12.8). clk_reg's mean
@@ -527,7 +527,7 @@ and ``runs/e0_port_groups.txt``; sign-off run e0-signoff-1.
   the arc that changed most, is ``runs/e0_port_groups.txt``.
 - Spare cells: 90 groups, 3.41% of cell area, every cell within 25.0 um,
   four scan flops in each. The control registers' read data and
-  status-flag logic keep 195.0 ps of setup slack at SS on the routed design
+  status-flag logic keep 194.9 ps of setup slack at SS on the routed design
   (``make e0-check-control-slack``, at least 100 ps), so a metal-only change
   of B0's kind fits within the period.
 - Test: 15 chains of 934 or 935 flops on clk_core and one of 80 on clk_reg;

@@ -797,6 +797,16 @@ command version 1.6d as before): the same
 draw, 25 of 30 and the same six survivors, with the proofs still under
 ``prlimit --cpu=20``.
 
+The ``tool:`` rows were tried again on the patched RTL of each revision, in
+the whole sign-off runs of the list and overrun ECOs (command version 1.6d,
+``runs/list_overrun.rst``). B0's draw (signoff-b0-4) caught 28 of 30 and
+19 of 20, with B0's three survivors above, and passes. C0's (c0-signoff-6)
+and D0's (d0-signoff-2) left the same five survivors, under the same
+numbers, and the same control survivor, 25 of 30 and 19 of 20, so both rows
+stand. E0's (e0-signoff-2) is C0's draw again, with the same result. No
+mutant of the four draws lies in the lines that the patch changes
+(``mutants/mutants.csv`` of each run).
+
 Mutants of E0
 ~~~~~~~~~~~~~
 

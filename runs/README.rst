@@ -842,6 +842,21 @@ after.
      - 0 (deck)
      - 11,446
      - signoff_d0.txt, list_overrun.rst
+   * - e0-signoff-2
+     - cac485b
+     - the sign-off command of ``make e0-signoff SIGNOFF_FLAGS=--record`` on
+       e0-layout-2 with e0-metal-2, after E0's own checks by make (control
+       slack 194.9 ps, views within 1.14 ps, region densities), against
+       C0's patched RTL: SIGNOFF OPEN, 27 passed, only mutants open (tool:
+       row, C0's five survivors, 25 of 30); every figure equal to
+       e0-signoff-1's; 60 minutes for the command
+     - +48.0
+     - 0
+     - +7.0 (shift, FF), +11.3 (func)
+     -
+     - 0 (deck)
+     - 10,517
+     - signoff_e0.txt, list_overrun.rst
 
 The IR drops of the grid runs are in the power grid record: 6.19% and 6.32%
 (grid-1, within signoff-1), then VDD under 3% and VSS 3.76% (grid-2), then

@@ -205,3 +205,8 @@ Before the rewrite, ``digest.py check a0`` on the rebuilt A0 gave "FAIL, 3
 of 176 lines differ", all three inputs in ``flow/`` (``eco_b0.tcl`` differs,
 ``eco_list_overrun.tcl`` and ``eco_spares.tcl`` not in the digest), with
 A0's placed cells and layers equal to the release digest.
+
+On the build that the sign-off runs of the ECOs judged, ``make
+check-digests`` then passed for all five: A0 133 inputs, B0 140, C0 156,
+D0 179 and E0 172, with the placed cells and all 42 layers of each equal to
+their digests.

@@ -166,3 +166,28 @@ checks, one at a time.
      - 1.17%
      - 85.0 mW, 25,116 nJ
      - 25 of 30, 19 of 20
+   * - e0-signoff-2
+     - cac485b
+     - SIGNOFF OPEN, 27 checks passed, mutants open (``tool:`` row)
+     - +48.0 ps
+     - +7.0 ps
+     - 1.38%
+     - 74.5 mW, 26,242 nJ
+     - 25 of 30, 19 of 20
+
+Every figure of c0-signoff-6 and e0-signoff-2 equals that of the run before
+the ECO (c0-signoff-5, e0-signoff-1), as does every figure of d0-signoff-2
+but its setup slack, +23.9 ps from result_ready into ``results_done``
+against +24.5 ps. B0's setup slack is +86.9 ps against +86.3 ps in its
+release run release-b0-1. The mutants rows of C0, D0 and E0 stay open with
+``tool:`` rows, with the same survivors as before (doc/verification.rst).
+
+Not checked
+-----------
+
+The locked bench cannot show either fault, so the sign-off's mutants check
+would not catch a mutant of the new logic; none of the four draws placed
+one there. No release run has judged the repaired B0 to E0, and
+``release/e0_views/`` still holds E0's models from release 1.3, before the
+ECO. The list and overrun bench was run with Verilator, as the other unit
+benches are, and not with the team's simulator.

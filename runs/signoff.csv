@@ -64,8 +64,8 @@ nannygai_acq_e0,exceptions,15
 nannygai_acq_e0,hold_slack_ns,0.007043
 nannygai_acq_e0,max_delays_ns,10.9766
 nannygai_acq_e0,period_ns,0.976562
-nannygai_acq_e0,power_mw,74.541
+nannygai_acq_e0,power_mw,74.5412
 nannygai_acq_e0,setup_slack_ns,0.048016
-nannygai_acq_e0,synth_cells,53615
+nannygai_acq_e0,synth_cells,53531
 nannygai_acq_e0,timed_endpoints,46705
-nannygai_acq_e0,wire_length_um,693062
+nannygai_acq_e0,wire_length_um,693263

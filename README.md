@@ -222,38 +222,43 @@ The first arrangement met the die goal with no global-route overflow.
 E0 is not a drop-in for A0: the chip's floorplan is redrawn for it, and its
 timing is run with E0's views (doc/integration.rst, Revision E0).
 
-The figures below come from the layout e0-layout-2 (`make e0-gds` at
-commit b9fbc2a; records `runs/e0_floorplan.rst`, `runs/e0_layout.rst`) and
-the whole sign-off run e0-signoff-1 on it (`make e0-signoff
-SIGNOFF_FLAGS=--record`, excerpt `runs/signoff_e0.txt`, E0's rows of
+E0's layout is e0-layout-2 (`make e0-gds` at commit b9fbc2a; records
+`runs/e0_floorplan.rst`, `runs/e0_layout.rst`) with the metal ECO of
+`eco/list_overrun.patch` from five spare cells, e0-metal-2 (`make
+e0-metal`, commit cac485b; `runs/list_overrun.rst`). The figures below come
+from the whole sign-off run e0-signoff-2 on that layout, the command of
+`make e0-signoff SIGNOFF_FLAGS=--record` run after E0's own checks at
+commit cac485b (excerpt `runs/signoff_e0.txt`, E0's rows of
 `runs/signoff.csv`): SIGNOFF OPEN, 27 checks passed, goals, power and ir
 among them; open only the mutants check, whose row in `signoff/pending`
-starts with `tool:`, as C0's. E0 is therefore not SIGNOFF PASS.
+starts with `tool:`, as C0's. Every figure equals that of e0-signoff-1, the
+run before the ECO. E0 is therefore not SIGNOFF PASS.
 
 | E0 target | limit | measured | run |
 | --- | --- | --- | --- |
-| die area, 1.3:1, long side east-west | 64,000 um2 (goal) | 63,908.5 um2 (287.604 x 222.210 um), core 283.284 x 217.890 um | e0-signoff-1, goals |
+| die area, 1.3:1, long side east-west | 64,000 um2 (goal) | 63,908.5 um2 (287.604 x 222.210 um), core 283.284 x 217.890 um | e0-signoff-2, goals |
 | starting utilization | from the die goal, about 63.5% | 63.6% (A0 53.0%); placed cells fill 41.7% of the rows | `make e0-check-floorplan` |
 | width budget (finding E5) | 298.4 um of A0's row into 283.3 um, 2 um of reserve | 10 um from the pin strip and field gap, 8 um from the capture and twiddle channels, 2.80 um reserve | `runs/e0_floorplan.rst` |
 | channels (finding E1) | none under 9.4 um, no row segment at the die edge | narrowest 10.0 um; gaps at macro backs 4 um with no row; every grid shape connected at placement | `e0/floorplan.py`, e0-layout-2 |
 | region density at placement | band 45%, bank channels 45%, capture and twiddle channels 50%, spectrum and code channels 60%, east strip 50% | 29.9%, 30.8 to 31.5%, 36.0% and 33.1%, 39.0% and 43.2%, 33.5% | `make e0-density` |
 | global route | no overflow | 0; congestion map per layer `doc/congestion_e0.png` | e0-layout-2, `make e0-congestion` |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 976.6 ps | met, setup slack +48.0 ps (the twiddle square); placed -13.7 ps with ideal clocks | e0-signoff-1 |
-| hold at FF, 8 ps uncertainty | no negative slack | +11.3 ps (func), +7.0 ps (shift) | e0-signoff-1 |
-| clock tree | 300 ps insertion, 30 ps skew planned; no root delay buffer; C0's SRAM clock lead | mean insertion 314.9 ps at SS (views 314.6, 234.6, 189.8 ps at SS, TT, FF; C0 329.0, 242.3, 193.4; 15 ps over plan, listed); skew 19.4 ps; 14 of 14 SRAM gates, each macro 23.2 to 45.9 ps ahead of its pin registers at FF | e0-signoff-1, `make e0-compare-views`, `make e0-sram-clock-lead` |
-| static IR drop, per rail (finding E2) | 3% | VDD 1.27%, VSS 1.38% at 74.5 mW, from E0's own sources (30 bumps a rail); IR trial on the first placed grid 1.07% and 1.21% | e0-signoff-1, e0-ir-trial-1 (`runs/e0_power.rst`) |
-| power on the workload | 85 mW (goal) | 74.5 mW (C0 73.9; estimate about 72) | e0-signoff-1, goals |
-| workload energy (B0 bench) | 29,900 nJ (goal) | 26,242 nJ over 352.1 us (C0 26,021; estimate about 25,500) | e0-signoff-1, goals |
-| cycles per bin and hypothesis | 64,000 (goal) | 59,796 | e0-signoff-1, goals |
-| port arcs | the specification's budgets | met; worst input setup +93.3 ps (result_ready); each group's worst arc against C0's in `runs/e0_port_groups.txt` and the integration notes | e0-signoff-1, `make e0-compare-views` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 976.6 ps | met, setup slack +48.0 ps (the twiddle square); placed -13.7 ps with ideal clocks | e0-signoff-2 |
+| hold at FF, 8 ps uncertainty | no negative slack | +11.3 ps (func), +7.0 ps (shift) | e0-signoff-2 |
+| clock tree | 300 ps insertion, 30 ps skew planned; no root delay buffer; C0's SRAM clock lead | mean insertion 314.9 ps at SS (views 314.6, 234.6, 189.8 ps at SS, TT, FF; C0 329.0, 242.3, 193.4; 15 ps over plan, listed); skew 19.4 ps; 14 of 14 SRAM gates, each macro 23.2 to 45.9 ps ahead of its pin registers at FF | e0-signoff-2, `make e0-compare-views`, `make e0-sram-clock-lead` |
+| static IR drop, per rail (finding E2) | 3% | VDD 1.27%, VSS 1.38% at 74.5 mW, from E0's own sources (30 bumps a rail); IR trial on the first placed grid 1.07% and 1.21% | e0-signoff-2, e0-ir-trial-1 (`runs/e0_power.rst`) |
+| power on the workload | 85 mW (goal) | 74.5 mW (C0 73.9; estimate about 72) | e0-signoff-2, goals |
+| workload energy (B0 bench) | 29,900 nJ (goal) | 26,242 nJ over 352.1 us (C0 26,021; estimate about 25,500) | e0-signoff-2, goals |
+| cycles per bin and hypothesis | 64,000 (goal) | 59,796 | e0-signoff-2, goals |
+| port arcs | the specification's budgets | met; worst input setup +93.3 ps (result_ready); each group's worst arc against C0's in `runs/e0_port_groups.txt` and the integration notes | e0-signoff-2, `make e0-compare-views` |
 | SLVT cells | 35% at most | 3.8%, 15.7 uW of leakage at TT over LVT (3.7% at placement) | routed design check, `make e0-vt-share` |
 | spare groups | 3% of cell area, every cell within 30 um, scan flops in each | 3.41%, 25.0 um, 90 groups with four scan flops | routed design check |
-| control registers' setup | 100 ps at SS | 195.0 ps | `make e0-check-control-slack` |
+| control registers' setup | 100 ps at SS | 194.9 ps | `make e0-check-control-slack` |
 | floorplan and scan targets (finding E3) | E0's own targets | pass on the placed and the routed design and in CI; fails with A0's 53% target | `make e0-check-floorplan`, `make e0-check-final` |
 | scan | 16 chains, full scan | 934 or 935 flops on clk_core, 80 on clk_reg; shift simulation clean; 14,091 SE pins from scan_en, 360 tied low | own checks |
 | control outputs after reset, four-state | never unknown | none unknown in 2,008 cycles | four-state script |
-| DRC, LVS, equivalence, gate simulation, bench at revision b0, coverage | pass | pass; lines 99.8%, branches 99.4% | e0-signoff-1 |
-| mutants (C0's draw) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20: open, `tool:` row, C0's survivors, none visible at a port | e0-signoff-1 |
+| DRC, LVS, equivalence, gate simulation, bench at revision b0, coverage | pass | pass; lines 99.8%, branches 99.4% | e0-signoff-2 |
+| ring clear and overrun flag (list and overrun bench) | a satellite's words are its own; a trigger is accepted or flagged | pass on C0's RTL, which E0 carries; both faults seen on C0's placed sources, whose netlist E0 places | `make units` |
+| mutants (C0's draw) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20: open, `tool:` row, C0's survivors, none visible at a port | e0-signoff-2 |
 | digests (finding E4) | A0 to D0 unchanged | `make check-digests` passes for A0, B0, C0, D0 and E0; `release/e0.digest` fails on a changed E0 input | `runs/digests.rst` |
 | hand-off views | LEF, Liberty at SS, TT, FF, netlists, SPEF, SDC | built; within 1.14 ps of flat timing, LEF pins equal the DEF's | `make e0-check-views` |
 
@@ -266,10 +271,36 @@ e0-congestion`, generated). The worst paths of each mode are in
 
 ## Status
 
+Candidate list and overrun repair (B0 to E0, `runs/list_overrun.rst`). Two
+faults of the RTL that B0, C0 and D0 share are mended by
+`eco/list_overrun.patch` and built into each layout by a metal ECO from
+spare cells: a satellite's start now clears the list's candidate register
+and the detector's peak register together with the list, and OVERRUN is set
+from the trigger register, so that a trigger is either accepted or flagged.
+A0 keeps the list fault; it has taped out and has no OVERRUN. The list and
+overrun bench passes on the RTL of B0, C0 and D0 and sees both faults on
+the sources their layouts were placed from (`make units`, and CI through
+`make list-overrun`). B0's whole sign-off signoff-b0-4 is SIGNOFF PASS with
+29 checks, frozen and the layer comparison (every layer below M1 equal to
+A0's) among its checks. C0's c0-signoff-6, D0's d0-signoff-2 and E0's
+e0-signoff-2 are SIGNOFF OPEN with only their mutants rows open (`tool:`,
+the same survivors as before), and their figures equal those of the runs
+before the ECO, but for D0's setup slack (+23.9 ps against +24.5). The
+digests of all five revisions were written again and `make check-digests`
+passes (`runs/digests.rst`). The interface specification now states when
+SEARCH_BUSY falls, how far apart a satellite's words are, how long the
+twiddle table fill takes and when the search settings are copied. Listed
+weaknesses: the locked bench cannot show either fault, so the sign-off's
+mutants check would not catch a mutant of the new logic (none was drawn);
+no release run has judged the repaired B0 to E0. The figures of B0 come
+from commit faad795 and those of C0, D0 and E0 from commit cac485b, whose
+layouts the later commits leave as they are.
+
 Revision E0 (table above): C0 in a die of 63,908.5 um2 at 1.3:1, the goal
 64,000; every target of C0 is met there, setup +48.0 ps and hold +7.0 ps
 (shift) at sign-off, 74.5 mW and 26,242 nJ on the workload, IR drop 1.27%
-and 1.38%; its whole sign-off e0-signoff-1 (layout of commit b9fbc2a) is
+and 1.38%; its whole sign-off e0-signoff-2 (layout of commit b9fbc2a with
+the metal ECO of commit cac485b) is
 SIGNOFF OPEN with the mutants row alone open (`tool:`, C0's draw and
 survivors, with C0's clock-gate bench standing in). The findings of the
 review of the E0 plan, E1 to E5, are closed by the runs and checks named in
@@ -285,7 +316,9 @@ against their digests (all equal; the four were not rebuilt in 1.3), ran
 the unit benches and E0's own checks, and ran E0's release run
 release-e0-1: SIGNOFF FAIL on the mutants check alone, 28 checks passed,
 lock, record and goals among them (excerpt `runs/release_1.3_e0.txt`). E0's
-abstract and timing models as released are in `release/e0_views/`.
+abstract and timing models as released are in `release/e0_views/`; they are
+release 1.3's, from before the list and overrun ECO, and `make e0-views`
+builds those of the current layout.
 
 Revision D0 (table above): every target is met at 1.2288 GHz, setup +23.9
 ps and hold +7.4 ps (shift) at sign-off, 59,824 cycles per bin, 25,116 nJ
