@@ -281,8 +281,8 @@ A0 keeps the list fault; it has taped out and has no OVERRUN. The list and
 overrun bench passes on the RTL of B0, C0 and D0 and sees both faults on
 the sources their layouts were placed from (`make units`, and CI through
 `make list-overrun`). B0's whole sign-off signoff-b0-4 is SIGNOFF PASS with
-29 checks, frozen and the layer comparison (every layer below M1 equal to
-A0's) among its checks. C0's c0-signoff-6, D0's d0-signoff-2 and E0's
+29 checks, frozen among them, and the layer comparison finds every layer
+below M1 equal to A0's. C0's c0-signoff-6, D0's d0-signoff-2 and E0's
 e0-signoff-2 are SIGNOFF OPEN with only their mutants rows open (`tool:`,
 the same survivors as before), and their figures equal those of the runs
 before the ECO, but for D0's setup slack (+23.9 ps against +24.5). The
